@@ -1,0 +1,404 @@
+Revelstoke-JSF specification
+============================
+
+Revelstoke-JSF is the jaggy-suppression filter that follows the upscaler of
+the monitor scaler chip. It takes 8-bit BT.709 YCbCr 4:2:2 video at two
+pixels a cycle, finds stair-stepped edges with a Sobel classifier and a run
+tracer, and blends each pixel on such an edge with its neighbour across the
+edge. The block is one flat macro named ``jsf`` on IHP SG13G2, clocked at
+120 MHz (8.333 ns), with eight RM_IHPSG13_1P_512x64_c2_bm_bist SRAMs. It is
+one flat level, so the timing that sign-off reports is the flat timing of the
+whole block.
+
+The ports, registers and the ring frame format are in the interface
+specification (``doc/interface.rst``). This document gives the function, the
+pipeline, the memories, the clocks and resets, and the floorplan.
+
+Video format
+------------
+
+A frame has ``W`` columns and ``H`` rows. Every beat carries two pixels of one
+row as ``{Cr, Y1, Cb, Y0}``. Pixel ``x = 2p`` (Y0) is the left pixel of pair
+``p`` and ``x = 2p + 1`` (Y1) the right one. Both share ``Cb(p, y)`` and
+``Cr(p, y)``. A line of ``W`` pixels takes ``W / 2`` beats.
+
+``W`` and ``H`` come from the FRAME_WIDTH and FRAME_HEIGHT registers. The
+width in use is FRAME_WIDTH with bit 0 cleared, limited to 16..1920. The
+height in use is FRAME_HEIGHT limited to 1..2047. The limits are applied
+when a frame starts, so a register can hold any value.
+
+Function
+--------
+
+The filter output is defined on whole frames. The reference model
+(``model/jsf_model_pkg.sv``) computes exactly the steps below, and the RTL
+must match it bit for bit.
+
+Edge codes
+~~~~~~~~~~
+
+Every pixel gets a 4-bit edge code. Pixels outside the frame, and pixels in
+the first and last row and column of the frame, have code 0. For every other
+pixel the Sobel gradients are
+
+.. code-block:: none
+
+   gx = (Y(x+1,y-1) + 2 Y(x+1,y) + Y(x+1,y+1)) - (Y(x-1,y-1) + 2 Y(x-1,y) + Y(x-1,y+1))
+   gy = (Y(x-1,y+1) + 2 Y(x,y+1) + Y(x+1,y+1)) - (Y(x-1,y-1) + 2 Y(x,y-1) + Y(x+1,y-1))
+
+Both lie in -1020..1020. With ``ax = |gx|``, ``ay = |gy|`` and
+``mag = ax + ay``, the pixel is strong when ``mag >= 4 * EDGE_THRESHOLD`` and
+``mag != 0``. A weak pixel has code 0. A strong pixel has code
+``{1, sign, orientation}``:
+
+============  =====  ===================================  ==============
+orientation   value  condition, first that holds          sign bit is 1
+============  =====  ===================================  ==============
+horizontal    0      ``ay >= 2 * ax``                     ``gy < 0``
+vertical      1      ``ax >= 2 * ay``                     ``gx < 0``
+diagonal +    2      ``gx`` and ``gy`` of one sign        ``gx < 0``
+diagonal -    3      otherwise                            ``gx < 0``
+============  =====  ===================================  ==============
+
+"Of one sign" means ``(gx < 0) == (gy < 0)``.
+
+Run tracing
+~~~~~~~~~~~
+
+Only pixels with a strong horizontal or vertical code are traced. Diagonal
+edges are left alone. Let ``c`` be the code of pixel ``(x, y)`` and
+``R = TRACE_REACH``.
+
+For a horizontal code the run follows row ``y``:
+
+* ``r`` is the largest ``k`` in 0..R for which ``code(x+j, y) == c`` for every
+  ``j`` in 1..k. ``l`` is the same to the left.
+* The run length is ``L = l + r + 1``.
+* The right step exists only when ``r < R``. At ``e = x + r + 1`` it is -1
+  (up) when ``code(e, y-1) == c``, else +1 (down) when ``code(e, y+1) == c``,
+  else 0. The left step is found the same way at ``s = x - l - 1`` and exists
+  only when ``l < R``.
+
+For a vertical code the run follows column ``x`` with a reach of 4 lines:
+``d`` and ``u`` are the extents down and up (0..4), ``L = u + d + 1``, and the
+lower step at row ``y + d + 1`` (only when ``d < 4``) is -1 (left) when
+``code(x-1, y+d+1) == c``, else +1 (right) when ``code(x+1, y+d+1) == c``,
+else 0. The upper step is found the same way at row ``y - u - 1``.
+
+Because codes outside the frame are 0, a run never crosses the frame edge,
+and the tracer needs code rows ``y-4..y+4`` but wide columns only in rows
+``y-1..y+1``.
+
+Segment fitting
+~~~~~~~~~~~~~~~
+
+The fitter picks the nearer end of the run, with ties going to the right (or
+lower) end: for a horizontal run, ``d = r`` and ``step`` = the right step when
+``r <= l``, else ``d = l`` and ``step`` = the left step. A vertical run uses
+``d`` and ``u`` the same way, the lower end taking ties.
+
+The coverage weight is
+
+.. code-block:: none
+
+   w = ((L - 1 - 2 d) * RECIP[L]) >> 6        RECIP[L] = floor(2048 / L)
+
+so ``w`` is 0..31 and approximates ``32 (L - 1 - 2d) / L``, the share of the
+pixel that the ideal edge line covers. ``w`` is 0 when ``step`` is 0 or
+``L < RUN_MIN``. The partner is ``(x, y + step)`` for a horizontal run and
+``(x + step, y)`` for a vertical one. A partner outside the frame is never
+used (it cannot occur, since border pixels have code 0).
+
+Blending
+~~~~~~~~
+
+With CONTROL.ENABLE set, each luma sample becomes
+
+.. code-block:: none
+
+   Y'(x,y) = clip(Y(x,y) + ((w * (Y(partner) - Y(x,y)) + 32) >> 6), 16, 235)
+
+where ``>>`` is an arithmetic shift (it rounds towards minus infinity).
+Chroma is blended per pair, so that Cb is never mixed with Cr. The pair takes
+the lane with the larger weight (lane 0 on a tie), and uses that lane's
+weight ``wc`` and the pair ``pp`` and row of that lane's partner:
+
+.. code-block:: none
+
+   Cb'(p,y) = clip(Cb(p,y) + ((wc * (Cb(pp,py) - Cb(p,y)) + 32) >> 6), 16, 240)
+
+and Cr alike. Every output sample is clipped, blended or not. With
+CONTROL.ENABLE clear, every pixel leaves unchanged and unclipped.
+
+The per-frame count is the number of pixels with ``w != 0`` while ENABLE is
+set, and 0 while it is clear.
+
+Pipeline
+--------
+
+The pipeline moves in beat slots. A global advance enable (``adv``) moves
+every window and pipeline register at once. A slot advances when an input
+beat is accepted, when the input is idle and the slot lies past the end of a
+line (tail slot), or in the frame-end drain. Back-to-back lines insert no
+tail slots, so a 1,920-pixel line takes 960 cycles.
+
+Rows are named from the output row ``y``. The input delivers row ``y+5``. The
+classifier makes the codes of row ``y+4`` from pixel rows ``y+3``, ``y+4``
+(from SRAM) and ``y+5`` (live). The tracer reads code rows ``y-4..y+4``, eight
+from the code SRAMs and the new one. The blender reads pixel rows
+``y-1..y+1``, which were read from the SRAMs beside rows ``y+3`` and ``y+4``
+and carried in the pixel window.
+
+Latency
+~~~~~~~
+
+Output pair ``p`` needs code column ``2p + 1 + R`` and so pixel column
+``2p + R + 2`` of row ``y+5``. That is a lookahead of ``ceil((R + 2) / 2)``
+beats. The pipeline adds at most 17 cycles:
+
+==========================  ======
+stage                       cycles
+==========================  ======
+input register              1
+Sobel and code              3
+code window                 1
+trace                       5
+fit                         3
+blend                       3
+output register             1
+total                       17
+==========================  ======
+
+The latency from the acceptance of input beat ``(p, y+5)`` to the output of
+beat ``(p, y)``, without backpressure, is therefore at most 9 + 17 = 26 cycles
+at a reach of 16 and 13 + 17 = 30 at a reach of 24, inside the limit of 30
+over the whole accepted range. The SRAM read, capture and transport stages are
+not in this sum because the reads run ahead of the writes (see below). For the
+last five rows of a frame, input row ``y+5`` is a virtual line, and the
+latency counts from that virtual line's slot.
+
+Line ends and idle input
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+When the input goes idle after the last beat of a line, tail slots carry the
+rest of the line out, one a cycle, until every output beat of that row has
+left. Input idle in the middle of a line stalls the pipeline. A window column
+that belongs to another line, or to no line, reads as code 0 and is never a
+partner, so runs stop at line ends whether or not tail slots ran.
+
+Frame start, frame end and settings
+-----------------------------------
+
+Settings take effect at frame start. The clock side keeps the latest whole
+set that has crossed from the ring. When a beat with ``pix_in_sof`` starts a
+frame, that set is loaded before the beat is processed, and the limits on
+``W`` and ``H`` are applied.
+
+A frame ends after ``H`` rows, or earlier when a beat with ``pix_in_sof``
+arrives at the first beat of a row after at least one whole row (early frame
+end). The filter then drains: it runs five virtual lines and then the
+lookahead and pipeline slots, so that the last row has left, with
+``pix_in_ready`` low. The sof beat of the next frame waits at the input until
+the drain has ended. Then the count of the ended frame is latched and the next
+frame is accepted.
+
+The virtual lines keep the input line period, so the last rows leave at the
+same distance from their input as every other row. The period ``P`` is the
+number of cycles between the acceptance of the first beats of the last two
+rows of the frame (``W / 2`` for a one-row frame). Virtual line ``k``
+(``k`` = 1..5) starts ``k * P`` cycles after the first beat of the last row,
+and its slots then advance one a cycle.
+
+At 1920x1200 and 60 Hz with reduced blanking (1,235 lines a frame, 35 blank),
+a line period is about 1,619 cycles. The drain takes 5 periods plus 26 cycles,
+so it fits whenever the vertical blanking is at least 6 lines. This is the
+shortest vertical blanking that costs no input stall: with 6 blank lines
+(6 periods) the drain's five periods and 26 cycles end before the next sof.
+For back-to-back lines (``P = W / 2``) it is likewise 6 line times.
+
+Framing marks
+~~~~~~~~~~~~~
+
+The frame geometry follows ``W`` and ``H``. ``pix_in_sof`` and
+``pix_in_eol`` are checked:
+
+* While no frame is open (after reset, after a drain, after BIST), beats
+  without sof are accepted and dropped.
+* An sof at the first beat of a row after at least one whole row ends the
+  frame early, as above.
+* An sof anywhere else in a frame, an eol on a beat that is not the last of a
+  row, and a missing eol on the last beat of a row are ignored.
+
+Each of the last three cases, and an early frame end, sets the framing-error
+bit that is reported with the frame's count. The output always carries sof on
+the first beat of a frame and eol on the last beat of each row, from the
+filter's own counters.
+
+Memories
+--------
+
+Pixel SRAMs
+~~~~~~~~~~~
+
+Six SRAMs hold six rows of pixels, four pixels (Y and C, 16 bits each) a
+64-bit word, 480 words for 1,920 pixels. Row ``n`` of a frame lives in SRAM
+``n mod 6``. Every two beats the six SRAMs are read at word ``a + 2``, and
+the word ``a`` just assembled from the live row is written to the SRAM that
+holds the oldest row, in the other cycle. The read runs two words ahead of the
+write, so the read, capture and transport cycles are hidden and the stored
+rows reach the classifier with the live row. Each SRAM makes at most one
+access a cycle.
+
+The written SRAM is also read, because its oldest row is row ``y-1`` of the
+blender. When ``W / 2`` is odd, the last word of a row holds two pixels and
+has only one cycle, so its write is queued into the next row, in which that
+SRAM is only read and has a free cycle in every pair. A write still queued
+at a frame end is done in the first drain cycle. A row never needs more than
+``W / 2`` cycles of SRAM time.
+
+Code SRAMs
+~~~~~~~~~~
+
+Two SRAMs hold eight rows of codes, sixteen codes a word, in slots of 128
+words at offsets 0, 128, 256 and 384 (four slots a macro, 120 words a row).
+Code row ``n`` lives in slot ``n mod 8``. Every eight beats each macro reads
+its four slots one word ahead of the write, and one of them writes the new
+word into the oldest slot: at most five accesses in eight cycles. When
+``W`` is not a multiple of 16 the last word of a row has fewer cycles, so the
+first words of the next row are read one group earlier into a holding
+register, and the last write may be queued into the next row. The schedule
+holds for every even width from 16 to 1920.
+
+Capture and transport
+~~~~~~~~~~~~~~~~~~~~~
+
+Each macro's DOUT is captured at once by 64 flops placed at its pins. The next
+cycle carries the data through the read crossbar (pixel rows by role, since
+the roles rotate each row) to a transport register near the windows. A macro
+access is issued only in an advance cycle, and captured data is held while
+the pipeline stalls.
+
+Rows above the frame's first row are never read as data: the window masks
+them, so the SRAM contents left from an earlier frame or from BIST are never
+seen.
+
+Memory test
+-----------
+
+``bist_en`` is registered into a BIST mode. Entering it lowers
+``pix_in_ready``, stops functional macro accesses, drops the frame in flight
+and keeps two idle cycles on each side of every change of the macros'
+A_BIST_EN. In BIST mode the capture registers load every cycle, so
+``bist_dout`` follows the macro under test. The frame cut by BIST is lost, its
+count is not reported, and video restarts at the next ``pix_in_sof`` after
+BIST mode ends. The timing seen at the BIST ports is in the interface
+specification.
+
+Clocks and resets
+-----------------
+
+=========  ==========  =============================================
+clock      period      use
+=========  ==========  =============================================
+clk        8.333 ns    video pipeline, SRAMs and their BIST port
+ring_clk   37.037 ns   register ring node, asynchronous to clk
+=========  ==========  =============================================
+
+In scan shift both clocks run at 20 ns.
+
+Crossings
+~~~~~~~~~
+
+Two four-phase handshakes cross between the clocks, each with held data:
+
+* Settings, ring to clk. The ring side sends the whole committed set again
+  and again, starting a new transfer whenever the previous handshake has
+  finished. A clock side leaving reset therefore receives the current set
+  within one round trip, without a ring write.
+* Count, clk to ring. After a frame's drain the clock side latches the
+  frame's count and framing-error bit and sends them. If a newer frame ends
+  while a transfer is in flight, the newest result is sent when the
+  handshake is free.
+
+The held data of each crossing has no reset and loads only while request and
+acknowledge are both low, so a transfer cut by a reset delivers the whole word
+or nothing. A requester leaving reset waits for acknowledge low before it
+asks again. One round trip takes at most about 3 clk and 3 ring_clk cycles in
+each direction, under 0.3 us.
+
+Resets
+~~~~~~
+
+``rst_n`` and ``ring_rst_n`` are active low, asserted asynchronously and
+released through two-flop synchronizers. Each must be held low for at least
+4 cycles of its own clock while that clock runs. Asynchronous assertion clears
+every register of the domain at once, and the synchronizer then needs two
+edges to release it, so 4 cycles leave a margin of two.
+
+A reset of ``rst_n`` alone clears the video pipeline, the clock side of both
+crossings and BIST mode. The frame in flight is lost. ``pix_in_ready`` and
+``pix_out_valid`` are low while ``rst_n`` is low and until its release has
+passed the synchronizer. After that, ``pix_in_ready`` stays low until one
+whole set of settings has arrived from the ring side, and the next frame
+starts at the next sof.
+
+A reset of ``ring_rst_n`` alone returns every ring register to its reset
+value and clears the ring side of both crossings. While it is low the node
+ignores ``ring_in_*`` and drives ``ring_out_valid`` low. The reset values
+then cross to the clock side as a new set and apply from the next frame on.
+
+In ``scan_mode`` the reset ports drive the registers' resets directly and BIST
+is off.
+
+Scan and clock gating
+---------------------
+
+Every flop is a scan flop. Seven chains run on ``clk`` and one on
+``ring_clk``, stitched by placement, in slice order inside the slices, and
+never ending on a synchronizer's first stage. The clock gates (``jsf_icg``,
+sg13g2_slgcp_1) gate groups of window and pipeline registers by ``adv``, with
+``scan_en`` as their test enable.
+
+Floorplan
+---------
+
+The core is a landscape rectangle of about 1.6:1, sized so that the
+synthesized cell area plus the macro area (8 x 150,102 um2 = 1.20 mm2) is 54%
+of the core. With 0.60 mm2 of cells that is 1.80 mm2 / 0.54 = 3.33 mm2, or
+about 2,310 x 1,440 um. The outline is fixed at RTL freeze.
+
+* North strip: the eight macros, each turned a quarter turn so that its pin
+  edge is upright (191.34 um wide, 784.48 um tall), in four mirrored pairs
+  whose pin edges face a shared 80 um channel. Four pairs take
+  8 x 191.34 + 4 x 80 = 1,851 um plus the gaps between pairs, about
+  1,910 x 785 um, centred against the north edge, with the code pair second
+  from the west. Capture registers, BIST wiring and write drivers sit in the
+  channels, and the BIST ports on the north edge above them.
+* South band, about 2,310 x 630 um, west to east: input stage and classifier,
+  code window and tracer, fitter, pixel window and blender, output stage. The
+  read crossbar and transport registers run along the strip's south edge.
+* The ring node, crossings and reset synchronizers sit near the south edge
+  west of centre, by their ports.
+* Power: Metal1 rails, Metal5 straps and TopMetal1 straps and pins. Nothing is
+  drawn on TopMetal2. The macros' Metal4 supply pins join the grid through
+  Metal5 straps. Signals stay on Metal1 to Metal5. The static IR drop limit is
+  3% on each rail.
+
+Clock tree
+~~~~~~~~~~
+
+``clk`` enters at the south-west corner. A buffered trunk on Metal5 and
+Metal4 with a non-default rule runs to the centroid of the sinks, an H-tree
+feeds taps over the south band and the four macro channels, and the tree
+builder finishes from the taps. The macros' clock pins and their capture
+registers hang on the same taps. Insertion delay must be at most 2.7 ns and
+skew at most 0.6 ns at every corner, over every register and macro clock pin.
+
+Bit slices
+----------
+
+A Tcl script places the registers of ``jsf_pixwin``, ``jsf_codewin`` and the
+``jsf_blend`` pipeline at fixed sites, one slice a bit position, columns in
+shift order, and fixes them before global placement. The site plan is a
+committed file written by the same script. After routing, a check compares
+every scripted register with its planned site.
