@@ -394,6 +394,28 @@ builder finishes from the taps. The macros' clock pins and their capture
 registers hang on the same taps. Insertion delay must be at most 2.7 ns and
 skew at most 0.6 ns at every corner, over every register and macro clock pin.
 
+Timing budgets
+~~~~~~~~~~~~~~
+
+Setup is checked at the slow corner (1.08 V, 125 C) with 5% on-chip
+variation and 0.25 ns of uncertainty, and hold also at the fast corner with
+0.05 ns. Of the 8.333 ns period, 8.08 ns remain after the uncertainty.
+
+================================  ========  ===========================================
+path                              budget    what is left inside the block
+================================  ========  ===========================================
+``pix_in_*`` to first register    3.3 ns    8.08 - 3.3 = 4.78 ns, into the west skid buffer
+last register to ``pix_out_*``    4.2 ns    8.08 - 4.2 = 3.88 ns, from the east output register
+``ring_*`` ports                  16.67 ns  45% of 37.037 ns on each side, 3.7 ns inside
+SRAM clock to capture register    6.42 ns   access time at slow, 6.74 ns with 5%, leaving
+                                            about 1.1 ns for setup and skew
+capture to transport register     8.08 ns   one whole cycle across the die
+================================  ========  ===========================================
+
+The SRAM read path is the tightest. Its capture registers sit at the macro
+pins and may take their clock later than the macro (useful skew) if the tree
+needs it.
+
 Bit slices
 ----------
 

@@ -1,0 +1,166 @@
+Design review of the plan
+=========================
+
+The plan was reviewed against the requirements before design work started.
+Each review worked concrete cases through the plan: ordinary operation,
+limits, errors and mode changes, and the budgets. Every fault that could be
+shown with a failing case is listed below with its fix and the bench run or
+flow run that covers it. Bench runs are named by their plusargs
+(``tb/jsf_tb.sv``).
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 1
+     - The latency budget left out the SRAM read, capture and transport
+       cycles. Reads of word ``a`` could start only after both beats of word
+       ``a`` were registered, so stored rows reached the classifier 3 cycles
+       after the live row, giving 33 cycles at a reach of 24.
+     - high
+     - Pixel SRAMs read word ``a + 2`` while writing word ``a``, and code
+       SRAMs read one word ahead of their write. The pixel window holds rows
+       ``y-1..y+1`` four beats longer.
+     - ``test=workload`` prints ``FIGURE latency_cycles`` and fails over 30.
+   * - 2
+     - Chroma was blended against the wrong component. On a near-vertical
+       red and white edge with ``w = 32``, pixel 100's Cb (128) blended with
+       pixel 99's Cr (240) gave 184 instead of 115.
+     - medium
+     - Cb and Cr are blended per pair with the partner pair's Cb and Cr
+       under one pair weight (the lane with the larger weight, lane 0 on a
+       tie). The pixel window covers columns ``x-2..x+3``.
+     - Coloured near-vertical and diagonal edges, bit-exact against the
+       model (``test=color``).
+   * - 3
+     - The frame-end drain stalls a source that sends frames back to back:
+       1,200 lines at full rate plus a 5-line drain averages 964 cycles a
+       line.
+     - medium
+     - None in the design. The drain fits in the vertical blanking of every
+       supported panel timing. The specification states the shortest
+       blanking that costs no stall (6 line periods).
+     - Frames separated by the shortest stated blanking: no input stall, no
+       lost pixel, 960 cycles a line (``test=blanking``).
+   * - 4
+     - BIST read-back did not work with video stopped, and BIST entry during
+       video broke the macro's rules: capture registers loaded only on
+       ``adv``, and ``bist_en`` reached A_BIST_EN unregistered.
+     - high
+     - ``bist_en`` is registered into a BIST mode that stops video and
+       functional accesses, keeps two idle cycles on each side of each
+       A_BIST_EN change, and loads the capture registers every cycle.
+     - Every macro written and read through the BIST ports with video
+       stopped, BIST entered mid-frame, then a clean next frame
+       (``test=bist``).
+   * - 5
+     - A reset of ``rst_n`` alone left the filter on default settings, so a
+       1280x1024 stream ran as 1920x1200.
+     - medium
+     - The settings crossing carries the whole set, and after ``rst_n``
+       ``pix_in_ready`` stays low until a whole set has arrived.
+     - Small frame size committed, ``rst_n`` pulsed alone mid-frame, next
+       frame bit-exact at that size (``test=resets``).
+   * - 6
+     - A reset of the sending side could change held data while the receiver
+       sampled it, giving a mixed value.
+     - medium
+     - Held-data registers have no reset and load only while request and
+       acknowledge are both low.
+     - Each reset asserted in each cycle of a settings transfer and of a
+       count transfer; the applied value is the old or the new one
+       (``test=crossing``).
+   * - 7
+     - When the next frame came early, the frame boundary fell inside the
+       pipeline, so a CONTROL change for frame ``f+1`` applied to the last
+       26 beats of frame ``f`` and their blends were counted in ``f+1``.
+     - medium
+     - The drain also runs the lookahead and pipeline slots. Settings switch
+       and the count latches at its end, before the next frame is accepted.
+     - Frames back to back with a CONTROL and threshold change between them,
+       output bit-exact and each count exact (``test=settings``).
+   * - 8
+     - A count read could return a value that no frame produced (0x0100FF
+       between frames of 0x00FFFF and 0x010000).
+     - medium
+     - Reading COUNT0 copies the whole count into a snapshot that COUNT1,
+       COUNT2 and STATUS return.
+     - Count read started in each ring cycle around a count update
+       (``test=count``).
+
+Second reading of the plan
+--------------------------
+
+A second reading found five more cases. All held for the plan and were
+fixed in the specification before the RTL was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 9
+     - After ``rst_n`` alone, ``pix_in_ready`` stays low for good: the ring
+       side had nothing new to send, and no event started a transfer.
+     - high
+     - The ring side sends the whole committed set again and again.
+     - ``rst_n`` alone with the settings written long before, video resumes
+       at the next frame without a ring write (``test=resets``).
+   * - 10
+     - Settings loaded only after a drain, so a smaller FRAME_HEIGHT written
+       later in the same blanking never loaded and every frame lost its last
+       five rows.
+     - medium
+     - The latest whole set is loaded when an sof starts a frame. An sof at
+       the first beat of a row ends the frame early, with a drain.
+     - Smaller height committed in blanking, next frame with that many rows
+       (``test=framing``).
+   * - 11
+     - The SRAM schedule failed for widths such as 1366 pixels (683 beats):
+       684 accesses in 683 cycles on one port.
+     - medium
+     - The last half word's write is queued into the next row, and code
+       reads of the next row start one group early.
+     - Widths with ``W / 2`` odd and ``W`` not a multiple of 16
+       (``test=odd``).
+   * - 12
+     - The last five rows left thousands of cycles early, since virtual
+       lines ran at 960 cycles whatever the input line period was.
+     - medium
+     - Virtual lines start one measured line period apart.
+     - Lines sent as bursts with idle gaps; the last rows keep the latency
+       of the others (``test=pacing``).
+   * - 13
+     - A frame could start with half-written settings, such as a width of
+       1408 between the two bytes of 1920.
+     - medium
+     - Writes go to staging registers, and a COMMIT write copies them to the
+       set that crosses.
+     - A frame boundary between the two width bytes without COMMIT changes
+       nothing (``test=registers``).
+
+Budgets
+-------
+
+The budget review recomputed these figures without finding a fault. They are
+confirmed or corrected by the flow runs in ``runs/``.
+
+* Core 2,310 x 1,440 um at 54% with 0.60 mm2 of cells.
+* SRAM read path slack about +0.85 ns at the slow corner.
+* Transport across the die about 3.7 ns of 8.33 ns.
+* Clock insertion about 2.2 to 2.4 ns against the limit of 2.7 ns.
+* SRAM input hold needs about 0.3 ns of delay a net at the fast corner.
+* Channel mouths use about 65% of the vertical tracks, so ``bist_dout`` is
+  spread over the four channels.
