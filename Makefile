@@ -1,0 +1,105 @@
+# jsf: synthesis, layout and sign-off, all under build/
+#
+#   make synth | floorplan | gp | place    the flow up to that stage
+#   make early                             signoff --early on the placed design, both modes
+#   make check-floorplan                   the placed design against the floorplan and scan targets
+#   make ci                                what .ci/run runs
+#
+# Each stage reruns when the content of its inputs changes, not their dates:
+# build/flow/keys/STAGE holds a hash of them and is rewritten only when it differs.
+
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= $(or $(PYTHON_EXE),python3)
+NUM_CORES := 6
+VARIANT ?= base
+
+WORK := build/flow
+KEYS := $(WORK)/keys/$(VARIANT)
+RESULTS := $(WORK)/results/ihp-sg13g2/jsf/$(VARIANT)
+REPORTS := $(WORK)/reports/ihp-sg13g2/jsf/$(VARIANT)
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+	WORK_HOME=$(WORK) FLOW_VARIANT=$(VARIANT) NUM_CORES=$(NUM_CORES)
+
+RTL := $(or $(VERILOG_FILES),$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+SYNTH_INPUTS := $(RTL) design.json flow/config.mk flow/synth.tcl constraints/func.sdc
+FLOORPLAN_INPUTS := $(KEYS)/synth flow/config.mk $(wildcard flow/*.tcl)
+PLACE_INPUTS := $(KEYS)/floorplan
+
+# Key: a hash of the named files' content, rewritten only when it changes
+define key
+	@mkdir -p $(dir $@)
+	cat $(filter-out FORCE,$^) | sha256sum > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: all synth floorplan gp place early check-floorplan ci xcheck signoff clean FORCE
+all: place
+
+# Synthesis
+$(KEYS)/synth: $(SYNTH_INPUTS) FORCE
+	$(key)
+$(RESULTS)/1_synth.odb: $(KEYS)/synth
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+synth: $(RESULTS)/1_synth.odb
+
+# Floorplan: core, macros, pins, rows, scan flops, grid
+$(KEYS)/floorplan: $(FLOORPLAN_INPUTS) FORCE
+	$(key)
+$(RESULTS)/2_floorplan.odb: $(KEYS)/floorplan $(RESULTS)/1_synth.odb
+	$(ORFS) do-floorplan
+floorplan: $(RESULTS)/2_floorplan.odb
+
+# Global placement, with the scan chains stitched by place
+$(KEYS)/place: $(PLACE_INPUTS) FORCE
+	$(key)
+$(RESULTS)/3_3_place_gp.odb: $(KEYS)/place $(RESULTS)/2_floorplan.odb
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+gp: $(RESULTS)/3_3_place_gp.odb
+
+# Repair and detailed placement
+$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+place: $(RESULTS)/3_place.odb
+
+# Checks on the placed design
+PLACED ?= $(RESULTS)/3_place.odb
+early: $(PLACED)
+	signoff run signoff/jsf.toml --early $(PLACED)
+
+CHECK_SETTINGS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER CORNERS CTS_CLUSTER_SIZE FILL_CELLS \
+	JSF_UTILIZATION JSF_ASPECT JSF_CHANNEL JSF_PAIR_GAP JSF_HALO JSF_CLK_CHAINS
+check-floorplan: $(PLACED)
+	mkdir -p $(WORK)/check
+	$(ORFS) $(addprefix print-,$(CHECK_SETTINGS)) > $(WORK)/check/settings-$(VARIANT).txt
+	JSF_PLACED=$(PLACED) JSF_SETTINGS=$(WORK)/check/settings-$(VARIANT).txt \
+		openroad -exit -no_init -no_splash -threads $(NUM_CORES) scripts/check_floorplan.tcl
+
+# Four-state reset simulation in Icarus, on the kit's cell and SRAM models
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+XCHECK_BENCH := tb/jsf_xcheck_tb.sv
+XCHECK_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+xcheck:
+	@test -f $(XCHECK_BENCH) || { echo "xcheck: $(XCHECK_BENCH) is not written yet"; exit 1; }
+	mkdir -p build/xcheck
+	iverilog -g2012 -DFUNCTIONAL -o build/xcheck/jsf_xcheck $(XCHECK_MODELS) $(RTL) $(XCHECK_BENCH)
+	vvp -n build/xcheck/jsf_xcheck | tee build/xcheck/run.log
+	grep -q "XCHECK PASS" build/xcheck/run.log
+
+ci:
+	signoff run signoff/jsf.toml --only lock,design,bench
+	$(MAKE) gp
+	$(MAKE) early PLACED=$(RESULTS)/3_3_place_gp.odb
+	$(MAKE) check-floorplan PLACED=$(RESULTS)/3_3_place_gp.odb
+	$(MAKE) xcheck
+
+signoff:
+	@echo "signoff: the flow does not reach a routed layout yet"; exit 1
+
+clean:
+	rm -rf $(WORK)

@@ -1,0 +1,84 @@
+# jsf on IHP SG13G2, through OpenROAD-flow-scripts run from the project's root
+
+export DESIGN_NAME = jsf
+export DESIGN_NICKNAME = jsf
+export PLATFORM = ihp-sg13g2
+export NUM_CORES ?= 6
+
+# Kit views, as sign-off reads them
+KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAM = RM_IHPSG13_1P_512x64_c2_bm_bist
+export TECH_LEF = $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+export SC_LEF = $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+export GDS_FILES = $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+export ADDITIONAL_LEFS = $(KIT)/sg13g2_sram/lef/$(SRAM).lef
+export ADDITIONAL_GDS = $(KIT)/sg13g2_sram/gds/$(SRAM).gds
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(KIT)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib
+export FAST_LIB_FILES = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(KIT)/sg13g2_sram/lib/$(SRAM)_fast_1p32V_m55C.lib
+export TYP_LIB_FILES = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                       $(KIT)/sg13g2_sram/lib/$(SRAM)_typ_1p20V_25C.lib
+export ADDITIONAL_LIBS = $(KIT)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib
+
+# Constraints
+# The flow times functional mode with scan_en and scan_mode out of case
+# analysis, so that the shift paths get hold repair and both get a buffer tree;
+# JSF_SDC is read again once the tree is built.
+export SDC_FILE = constraints/func.sdc
+export JSF_SDC = constraints/func.sdc
+export JSF_SCAN_FREE = 1
+
+# Synthesis
+# Mapped at the slow corner. ABC's speed script maps the schedulers' priority
+# logic far shallower here than the area script does, for about 2% more area.
+export VERILOG_FILES ?= $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SCRIPT = flow/synth.tcl
+export LIB_FILES = $(SLOW_LIB_FILES)
+export ABC_AREA = 0
+export ABC_CLOCK_PERIOD_IN_PS = 8333
+export SYNTH_REPEATABLE_BUILD = 1
+
+# Floorplan
+# The core is sized from the synthesized area; ABC's buffers are left out of
+# that area and removed.
+export JSF_UTILIZATION = 0.54
+export JSF_ASPECT = 1.6
+export JSF_DIE_MARGIN = 10
+export PRE_FLOORPLAN_TCL = flow/core_area.tcl
+export MAKE_TRACKS = flow/tracks.tcl
+export FASTROUTE_TCL = flow/fastroute.tcl
+export REMOVE_ABC_BUFFERS = 1
+export POST_FLOORPLAN_TCL = flow/scan_replace.tcl
+
+# Macros, pins, rows and grid
+export MACRO_PLACEMENT_TCL = flow/macros.tcl
+export POST_MACRO_PLACE_TCL = flow/pins.tcl
+export JSF_CHANNEL = 80
+export JSF_PAIR_GAP = 20
+export JSF_HALO = 10
+export TAPCELL_TCL = flow/rows.tcl
+export PDN_TCL = flow/pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
+export JSF_CLK_CHAINS = 7
+
+# Clock tree
+# IHP's fanout limit of 8 binds the tree too. Port budgets follow the tree,
+# so the SDC is read again before timing repair, in POST_CTS_TCL.
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = flow/cts_post.tcl
+export SETUP_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN = 0.05
+
+# Routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

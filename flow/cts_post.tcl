@@ -1,0 +1,8 @@
+# After the tree: port budgets read again against it, then timing repair
+# ORFS leaves SDC_FILE unset by now; JSF_SDC names the same file.
+set ::clock_tree_built 1
+read_sdc $::env(JSF_SDC)
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose

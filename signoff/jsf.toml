@@ -1,0 +1,49 @@
+# Revelstoke-JSF: one flat block on IHP SG13G2
+include = "signoff/jsf.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/jsf/base/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/jsf/base/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/jsf/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Port budgets the limits leave open
+# BIST ports are on clk: their inputs fan out along the whole macro strip and
+# bist_sel picks bist_dout from capture registers in all four channels, so the
+# block keeps 60% of the period on each side. Scan ports get 45% of their
+# chain's clock, as the ring does.
+[[timing.port]]
+name = "bist_*"
+modes = ["func"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0.0, 45.0]
+output_pct = [0.0, 45.0]
+
+# In shift every port gets 40% of its clock's period
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps in scan flops after the floorplan and stitches the chains after global placement; scan_en also drives the clock gates' test enable from synthesis on"
