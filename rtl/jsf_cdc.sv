@@ -7,15 +7,15 @@
 module jsf_cdc
   import jsf_pkg::*;
 (
-  input  logic       clk,
-  input  logic       rst_n,
-  input  logic       ring_clk,
-  input  logic       ring_rst_n,
-  input  settings_t  ring_settings,
+  input  logic      clk,
+  input  logic      rst_n,
+  input  logic      ring_clk,
+  input  logic      ring_rst_n,
+  input  settings_t ring_settings,
   output settings_t settings,
   output logic      settings_valid,
-  input  result_t    frame_result,
-  input  logic       frame_result_load,
+  input  result_t   frame_result,
+  input  logic      frame_result_load,
   output result_t   ring_result
 );
 
@@ -40,6 +40,7 @@ module jsf_cdc
   result_t    count_hold;
 
   // Settings, ring side
+
   // The acknowledge synchronizer resets high, so a requester leaving reset waits for the
   // real acknowledge to be seen low before it loads and asks again.
   jsf_sync #(
