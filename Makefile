@@ -26,7 +26,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow
 
 RTL := $(or $(VERILOG_FILES),$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 SYNTH_INPUTS := $(RTL) design.json flow/config.mk flow/synth.tcl constraints/func.sdc
-FLOORPLAN_INPUTS := $(KEYS)/synth flow/config.mk $(wildcard flow/*.tcl)
+FLOORPLAN_INPUTS := $(KEYS)/synth flow/config.mk $(wildcard flow/*.tcl) flow/slice_sites.tsv
 PLACE_INPUTS := $(KEYS)/floorplan
 
 # Key: a hash of the named files' content, rewritten only when it changes

@@ -58,7 +58,17 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=gaps +seed=1",
+      "+test=gaps +seed=2",
+      "+test=edges +seed=3",
+      "+test=control +seed=4",
+      "+test=framing +seed=5",
+      "+test=ring +seed=6",
+      "+test=bist +seed=7",
+      "+test=resets +seed=8",
+      "+test=crossing +seed=9",
+      "+test=random +seed=11"
     ]
   },
   "spec": "doc/plan.rst",

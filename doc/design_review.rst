@@ -39,7 +39,7 @@ Findings
        under one pair weight (the lane with the larger weight, lane 0 on a
        tie). The pixel window covers columns ``x-2..x+3``.
      - Coloured near-vertical and diagonal edges, bit-exact against the
-       model (``test=color``).
+       model (``test=edges``).
    * - 3
      - The frame-end drain stalls a source that sends frames back to back:
        1,200 lines at full rate plus a 5-line drain averages 964 cycles a
@@ -49,7 +49,8 @@ Findings
        supported panel timing. The specification states the shortest
        blanking that costs no stall (6 line periods).
      - Frames separated by the shortest stated blanking: no input stall, no
-       lost pixel, 960 cycles a line (``test=blanking``).
+       lost pixel, 960 cycles a line (``test=workload``, and
+       ``test=gaps`` at 128 pixels).
    * - 4
      - BIST read-back did not work with video stopped, and BIST entry during
        video broke the macro's rules: capture registers loaded only on
@@ -86,7 +87,7 @@ Findings
      - The drain also runs the lookahead and pipeline slots. Settings switch
        and the count latches at its end, before the next frame is accepted.
      - Frames back to back with a CONTROL and threshold change between them,
-       output bit-exact and each count exact (``test=settings``).
+       output bit-exact and each count exact (``test=control``).
    * - 8
      - A count read could return a value that no frame produced (0x0100FF
        between frames of 0x00FFFF and 0x010000).
@@ -94,7 +95,7 @@ Findings
      - Reading COUNT0 copies the whole count into a snapshot that COUNT1,
        COUNT2 and STATUS return.
      - Count read started in each ring cycle around a count update
-       (``test=count``).
+       (``test=crossing``).
 
 Second reading of the plan
 --------------------------
@@ -126,7 +127,7 @@ fixed in the specification before the RTL was written.
      - The latest whole set is loaded when an sof starts a frame. An sof at
        the first beat of a row ends the frame early, with a drain.
      - Smaller height committed in blanking, next frame with that many rows
-       (``test=framing``).
+       (``test=control``).
    * - 11
      - The SRAM schedule failed for widths such as 1366 pixels (683 beats):
        684 accesses in 683 cycles on one port.
@@ -134,14 +135,14 @@ fixed in the specification before the RTL was written.
      - The last half word's write is queued into the next row, and code
        reads of the next row start one group early.
      - Widths with ``W / 2`` odd and ``W`` not a multiple of 16
-       (``test=odd``).
+       (``test=gaps``).
    * - 12
      - The last five rows left thousands of cycles early, since virtual
        lines ran at 960 cycles whatever the input line period was.
      - medium
      - Virtual lines start one measured line period apart.
      - Lines sent as bursts with idle gaps; the last rows keep the latency
-       of the others (``test=pacing``).
+       of the others (``test=gaps``).
    * - 13
      - A frame could start with half-written settings, such as a width of
        1408 between the two bytes of 1920.
@@ -149,7 +150,7 @@ fixed in the specification before the RTL was written.
      - Writes go to staging registers, and a COMMIT write copies them to the
        set that crosses.
      - A frame boundary between the two width bytes without COMMIT changes
-       nothing (``test=registers``).
+       nothing (``test=ring``).
 
 Budgets
 -------

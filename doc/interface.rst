@@ -147,9 +147,9 @@ In BIST mode ``bist_men``, ``bist_wen``, ``bist_ren``, ``bist_addr``,
 ``i`` takes ``bist_men[i]``). A write at edge ``n`` stores
 ``(old & ~bist_bm) | (bist_din & bist_bm)``. A read at edge ``n`` sets the
 macro's output after edge ``n``, its capture register loads it at edge
-``n + 1``, and ``bist_dout`` shows the capture register selected by
-``bist_sel`` at edge ``n + 2``, from edge ``n + 2`` on. ``bist_dout`` is
-defined only in BIST mode.
+``n + 1``, and from edge ``n + 2`` on ``bist_dout`` shows the capture
+register of the macro that ``bist_sel`` selected at edge ``n``, so a read and
+its select are given together. ``bist_dout`` is defined only in BIST mode.
 
 Macros 0 to 5 are the pixel SRAMs (row ``n`` of a frame in macro ``n mod 6``)
 and macros 6 and 7 the code SRAMs.

@@ -62,6 +62,10 @@ export JSF_HALO = 10
 export TAPCELL_TCL = flow/rows.tcl
 export PDN_TCL = flow/pdn.tcl
 
+# Bit slices
+# The window and blender registers are placed from the committed site plan and fixed after the grid.
+export POST_PDN_TCL = flow/slices.tcl
+
 # Placement
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
