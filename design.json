@@ -15,6 +15,7 @@
     "rtl/jsf_in.sv",
     "rtl/jsf_lhc.sv",
     "rtl/jsf_out.sv",
+    "rtl/jsf_pick.sv",
     "rtl/jsf_pixsched.sv",
     "rtl/jsf_pixwin.sv",
     "rtl/jsf_ring.sv",

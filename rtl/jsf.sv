@@ -12,7 +12,7 @@ module jsf
   import jsf_pkg::*;
   import jsf_video_pkg::*;
 #(
-  parameter int TRACE_REACH = 16,
+  parameter int TRACE_REACH = 24,
   parameter logic [3:0] RING_NODE = 4'h2
 ) (
   input  logic        clk,
@@ -37,7 +37,10 @@ module jsf
   output logic [7:0]  ring_out_data,
   input  logic        scan_en,
   input  logic        scan_mode,
+  // scan_in reaches the registers only through the chains that the flow inserts
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [7:0]  scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [7:0]  scan_out,
   input  logic        bist_en,
   input  logic [7:0]  bist_men,
@@ -59,7 +62,9 @@ module jsf
   localparam int ADVANCE_BLEND = 5;
   localparam int ADVANCE_OUT = 6;
   localparam int ADVANCE_SCHEDULE = 7;
-  localparam int ADVANCE_COPIES = 8;
+  localparam int ADVANCE_MEMORY = 8;
+  localparam int ADVANCE_CODES = 9;
+  localparam int ADVANCE_COPIES = 10;
 
   localparam int MACROS = PIXEL_MACROS + CODE_MACROS;
 
@@ -119,41 +124,39 @@ module jsf
 
   // Input skid buffer
   logic        in_pop;
-  logic        accept_allowed;
-  logic        accepted;
+  logic        allowed_taken;
+  logic        allowed_idle;
   logic [31:0] head_data;
   logic        head_sof;
   logic        head_eol;
-  logic [1:0]  in_count_next;
-  logic        next_valid;
-  logic        next_sof;
+  logic        kept_valid;
+  logic        kept_sof;
+  logic        can_take;
 
   jsf_in u_in (
-    .clk            (clk),
-    .rst_n          (rst_clk_n),
-    .pix_in_valid   (pix_in_valid),
-    .pix_in_ready   (pix_in_ready),
-    .pix_in_data    (pix_in_data),
-    .pix_in_sof     (pix_in_sof),
-    .pix_in_eol     (pix_in_eol),
-    .pop            (in_pop),
-    .accept_allowed (accept_allowed),
-    .accepted       (accepted),
-    .head_data      (head_data),
-    .head_sof       (head_sof),
-    .head_eol       (head_eol),
-    .count_next     (in_count_next),
-    .next_valid     (next_valid),
-    .next_sof       (next_sof)
+    .clk           (clk),
+    .rst_n         (rst_clk_n),
+    .pix_in_valid  (pix_in_valid),
+    .pix_in_ready  (pix_in_ready),
+    .pix_in_data   (pix_in_data),
+    .pix_in_sof    (pix_in_sof),
+    .pix_in_eol    (pix_in_eol),
+    .pop           (in_pop),
+    .allowed_taken (allowed_taken),
+    .allowed_idle  (allowed_idle),
+    .head_data     (head_data),
+    .head_sof      (head_sof),
+    .head_eol      (head_eol),
+    .kept_valid    (kept_valid),
+    .kept_sof      (kept_sof),
+    .can_take      (can_take)
   );
 
   // Control
   logic [ADVANCE_COPIES-1:0] advance;
-  logic                      advance_next;
   slot_tag_t                 slot_tag;
-  slot_tag_t                 slot_tag_next;
+  logic [2:0]                line_mod6;
   logic [2:0]                line_mod6_next;
-  logic                      opening_next;
   logic                      frame_opening;
   logic                      frame_enable;
   logic [7:0]                frame_threshold;
@@ -177,24 +180,25 @@ module jsf
     .rst_n                  (rst_clk_n),
     .settings               (settings),
     .settings_valid         (settings_valid),
-    .accepted               (accepted),
-    .count_next             (in_count_next),
-    .next_valid             (next_valid),
-    .next_sof               (next_sof),
+    .pix_in_valid           (pix_in_valid),
+    .pix_in_sof             (pix_in_sof),
+    .pix_in_ready           (pix_in_ready),
+    .kept_valid             (kept_valid),
+    .kept_sof               (kept_sof),
+    .can_take               (can_take),
     .head_sof               (head_sof),
     .head_eol               (head_eol),
     .pop                    (in_pop),
-    .accept_allowed         (accept_allowed),
+    .allowed_taken          (allowed_taken),
+    .allowed_idle           (allowed_idle),
     .out_count              (out_count),
     .out_push               (out_push),
     .bist_en                (bist_en),
     .scan_mode              (scan_mode),
     .advance                (advance),
-    .advance_next           (advance_next),
     .tag                    (slot_tag),
-    .tag_next               (slot_tag_next),
+    .line_mod6              (line_mod6),
     .line_mod6_next         (line_mod6_next),
-    .opening_next           (opening_next),
     .frame_opening          (frame_opening),
     .frame_enable           (frame_enable),
     .frame_threshold        (frame_threshold),
@@ -267,55 +271,55 @@ module jsf
     .gated_clk   (clk_out)
   );
 
-  // Memory schedules
+  // Memory schedules: accesses for the advance edge after the slot that moves at the coming one
+  logic                         memory_stop;
   logic [PIXEL_MACROS-1:0]      pixel_read_next;
   logic [PIXEL_MACROS-1:0]      pixel_write_next;
   logic [PIXEL_MACROS-1:0][8:0] pixel_address_next;
-  logic                         take_next;
-  logic [2:0]                   base_next;
+  logic                         take;
   logic [CODE_MACROS-1:0]       code_read_next;
   logic [CODE_MACROS-1:0]       code_write_next;
   logic [CODE_MACROS-1:0][8:0]  code_address_next;
-  logic [CODE_MACROS-1:0]       fetch_valid_next;
   logic [CODE_MACROS-1:0][2:0]  fetch_role_next;
+  logic [CODE_ROLES-1:0]        code_pop;
   slot_tag_t                    entering_tag;
   slot_tag_t                    entering_tag_next;
-  slot_tag_t                    centre_feed_tag;
   slot_tag_t                    centre_feed_tag_next;
 
+  assign memory_stop = !frame_active_next || pipe_clear;
+
   jsf_pixsched u_pixsched (
-    .clk            (clk),
-    .rst_n          (rst_clk_n),
-    .advance_next   (advance_next),
-    .slot_valid     (slot_tag_next.valid),
-    .slot_last      (slot_tag_next.last),
-    .slot_pair      (slot_tag_next.pair),
-    .line_mod6_next (line_mod6_next),
-    .opening_next   (opening_next),
-    .odd_pairs      (frame_pairs[0]),
-    .frame_words    (frame_words),
-    .read_next      (pixel_read_next),
-    .write_next     (pixel_write_next),
-    .address_next   (pixel_address_next),
-    .take_next      (take_next),
-    .base_next      (base_next)
+    .clk          (clk),
+    .rst_n        (rst_clk_n),
+    .advance      (advance[ADVANCE_SCHEDULE]),
+    .active       (frame_active_next),
+    .slot_valid   (slot_tag.valid),
+    .slot_last    (slot_tag.last),
+    .slot_pair    (slot_tag.pair),
+    .line_mod6    (line_mod6),
+    .odd_pairs    (frame_pairs[0]),
+    .frame_words  (frame_words),
+    .read_next    (pixel_read_next),
+    .write_next   (pixel_write_next),
+    .address_next (pixel_address_next),
+    .take         (take)
   );
 
-  jsf_codesched u_codesched (
+  jsf_codesched #(
+    .TRACE_REACH (TRACE_REACH)
+  ) u_codesched (
     .clk              (clk),
     .rst_n            (rst_clk_n),
-    .advance          (advance[ADVANCE_SCHEDULE]),
-    .advance_next     (advance_next),
-    .opening_next     (opening_next),
-    .active_next      (frame_active_next),
+    .advance          (advance[ADVANCE_CODES]),
+    .active           (frame_active_next),
     .frame_code_words (frame_code_words),
     .frame_pairs      (frame_pairs),
-    .entering_tag     (entering_tag),
-    .centre_feed_tag  (centre_feed_tag),
+    .entering_tag_next    (entering_tag_next),
+    .centre_feed_tag_next (centre_feed_tag_next),
+    .pop              (code_pop),
     .read_next        (code_read_next),
     .write_next       (code_write_next),
     .address_next     (code_address_next),
-    .fetch_valid      (fetch_valid_next),
     .fetch_role       (fetch_role_next)
   );
 
@@ -326,38 +330,40 @@ module jsf
   logic [MACROS-1:0][63:0]  capture;
   logic                     memory_clear_next;
 
-  assign memory_clear_next = opening_next;
+  assign memory_clear_next = !frame_active_next;
 
   for (genvar m = 0; m < MACROS; m++) begin : g_memory
     logic        read_next;
     logic        write_next;
     logic [8:0]  address_next;
     logic [63:0] write_data;
-    logic        macro_take_next;
+    logic        macro_take;
 
     if (m < PIXEL_MACROS) begin : g_pixel
       assign read_next = pixel_read_next[m];
       assign write_next = pixel_write_next[m];
       assign address_next = pixel_address_next[m];
       assign write_data = {live_last, live_before};
-      assign macro_take_next = take_next;
+      assign macro_take = take;
     end else begin : g_code
       assign read_next = code_read_next[m - PIXEL_MACROS];
       assign write_next = code_write_next[m - PIXEL_MACROS];
       assign address_next = code_address_next[m - PIXEL_MACROS];
       assign write_data = code_word;
-      assign macro_take_next = 1'b1;
+      assign macro_take = 1'b1;
     end
 
     jsf_sram u_sram (
       .clk              (clk),
       .rst_n            (rst_clk_n),
+      .advance          (advance[ADVANCE_MEMORY]),
+      .stop             (memory_stop),
       .clear_next       (memory_clear_next),
       .read_next        (read_next),
       .write_next       (write_next),
       .address_next     (address_next),
       .write_data       (write_data),
-      .take_next        (macro_take_next),
+      .take             (macro_take),
       .bist_mode_next   (bist_mode),
       .bist_enable_next (bist_macro_enable_next),
       .bist_men         (bist_men[m]),
@@ -392,21 +398,23 @@ module jsf
   jsf_lhc u_lhc (
     .clk               (clk),
     .rst_n             (rst_clk_n),
-    .clear_next        (opening_next || pipe_clear),
+    .stop              (memory_stop),
+    .clear_next        (memory_clear_next || pipe_clear),
     .pixel_capture     (capture[PIXEL_MACROS-1:0]),
-    .take_next         (take_next),
-    .base_next         (base_next),
+    .take              (take),
+    .base_next         (line_mod6_next),
     .window_rows       (window_rows),
     .row_above_word    (row_above_word),
     .row_centre_word   (row_centre_word),
     .row_above_before  (row_above_before),
     .row_centre_before (row_centre_before),
     .code_capture      (capture[MACROS-1:PIXEL_MACROS]),
-    .fetch_valid_next  (fetch_valid_next),
+    .fetch_valid_next  (code_read_next),
     .fetch_role_next   (fetch_role_next),
-    .advance_next      (advance_next),
-    .wide_tag_next     (entering_tag_next),
-    .centre_tag_next   (centre_feed_tag_next),
+    .advance           (advance[ADVANCE_SCHEDULE]),
+    .pop               (code_pop),
+    .wide_select_next   (entering_tag_next.pair[2:0]),
+    .centre_select_next (centre_feed_tag_next.pair[2:0]),
     .role_feed         (role_feed)
   );
 
@@ -436,7 +444,10 @@ module jsf
   // Code window and tracer
   logic [2:0][2*TRACE_REACH+1:0][3:0] row_codes;
   logic [8:0][3:0][3:0]               column_codes;
+  // The output stage reads the centre tag's valid bit and its row and line marks
+  /* verilator lint_off UNUSEDSIGNAL */
   slot_tag_t                          centre_tag;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   jsf_codewin #(
     .TRACE_REACH (TRACE_REACH)
@@ -452,7 +463,6 @@ module jsf
     .row_codes            (row_codes),
     .column_codes         (column_codes),
     .centre_tag           (centre_tag),
-    .centre_feed_tag      (centre_feed_tag),
     .centre_feed_tag_next (centre_feed_tag_next),
     .code_word            (code_word)
   );
@@ -511,7 +521,10 @@ module jsf
     .direction    (direction),
     .pixel_window (pixel_window),
     .beat         (blended_beat),
+    // The output stage counts the frame from the weights, so the blender's flag stays open
+    /* verilator lint_off PINCONNECTEMPTY */
     .blended      ()
+    /* verilator lint_on PINCONNECTEMPTY */
   );
 
   // Output

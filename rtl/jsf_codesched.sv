@@ -2,182 +2,204 @@
 //
 // Code row n lives in slot n mod 8, the even slots in macro 0 and the odd ones in macro 1, at
 // word offsets 0, 128, 256 and 384. Each of the eight rows that the tracer reads from the
-// memories has a queue of three words in the transport. One cycle ahead of the pipeline, in
-// each advance cycle a macro that is not written reads the next word for the row that needs its
-// next word first. A row fetches its words in order, at most one line ahead of its feed and
-// never before the word is written, and the newest row's words are written as they complete.
+// memories has a queue in the transport. Working on the registered advance and slot tags, in
+// each advance cycle a macro that is not written picks the next word for the row whose word is
+// due first, and its access registers take the access, which the macro makes at the next
+// advance edge. A row fetches its words in order, at most one line ahead of its feed and never
+// before the word is written, and the newest row's words are written as they complete.
 
 module jsf_codesched
   import jsf_video_pkg::*;
-(
+#(
+  parameter int TRACE_REACH = 16
+) (
   input  logic                             clk,
   input  logic                             rst_n,
   input  logic                             advance,
-  input  logic                             advance_next,
-  input  logic                             opening_next,
-  input  logic                             active_next,
+  input  logic                             active,
   input  logic [6:0]                       frame_code_words,
   input  logic [9:0]                       frame_pairs,
-  input  slot_tag_t                        entering_tag,
-  input  slot_tag_t                        centre_feed_tag,
+  // The schedule reads the line, pair and line end of the tags, not the row marks
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  slot_tag_t                        entering_tag_next,
+  input  slot_tag_t                        centre_feed_tag_next,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic [CODE_ROLES-1:0]            pop,
   output logic [CODE_MACROS-1:0]           read_next,
   output logic [CODE_MACROS-1:0]           write_next,
   output logic [CODE_MACROS-1:0][8:0]      address_next,
-  output logic [CODE_MACROS-1:0]           fetch_valid,
   output logic [CODE_MACROS-1:0][2:0]      fetch_role
 );
 
-  localparam logic signed [2:0] QUEUE_FULL = 3'(CODE_DEPTH);
+  localparam int HALF_REACH = (TRACE_REACH + 1) / 2;
 
-  // Roles of the wide rows, fed at the newest pair; the others are fed at the centre
-  localparam logic [CODE_ROLES-1:0] WIDE_ROLES = 8'b0011_1000;
+  // Pairs between the newest pair and the centre rows' feed
+  localparam int CENTRE_LAG = HALF_REACH - 1;
 
-  logic [CODE_ROLES-1:0][3:0] fetch_line;
-  logic [CODE_ROLES-1:0][6:0] fetch_word;
-  logic signed [CODE_ROLES-1:0][2:0] queued;
-  logic [3:0]                 live_line;
-  logic [6:0]                 live_written;
-  logic                       write_pending;
-  logic [2:0]                 write_slot;
-  logic [6:0]                 write_word;
-  logic [3:0]                 write_line;
+  // Role 0 must read a word of row n before row n + 8 overwrites it. The write is chosen as the
+  // newest pair passes the word's last pair, CENTRE_LAG pairs before the centre feed, and the
+  // read must be chosen before it, 3 pairs later than the feed alone would allow. So the
+  // deadline comes CENTRE_LAG - 2 - (pairs in the word) pairs earlier, where that is positive:
+  // this many for a word of 8 pairs, and overwrite_last below for the last word of a row.
+  localparam int OVERWRITE_FULL = (CENTRE_LAG > 10) ? CENTRE_LAG - 10 : 0;
 
-  logic [CODE_ROLES-1:0][3:0] fetch_line_n;
-  logic [CODE_ROLES-1:0][6:0] fetch_word_n;
-  logic signed [CODE_ROLES-1:0][2:0] queued_n;
-  logic signed [CODE_ROLES-1:0][2:0] queued_now;
-  logic [3:0]                 live_line_n;
-  logic [6:0]                 live_written_n;
-  logic                       write_pending_n;
-  logic [2:0]                 write_slot_n;
-  logic [6:0]                 write_word_n;
-  logic [3:0]                 write_line_n;
+  logic [CODE_ROLES-1:0][3:0]        fetch_line;
+  logic [CODE_ROLES-1:0][6:0]        fetch_word;
+  logic signed [CODE_ROLES-1:0][3:0] queued;
+  logic [3:0]                        live_line;
+  logic [6:0]                        live_written;
 
-  logic                       complete_now;
-  logic                       centre_end;
-  logic                       write_due;
-  logic                       write_issue;
-  logic [CODE_ROLES-1:0][2:0] role_slot;
-  logic [CODE_ROLES-1:0]      role_ready;
-  logic [CODE_MACROS-1:0]     macro_busy;
-  logic [CODE_ROLES-1:0]      issue;
-  logic [CODE_ROLES-1:0][5:0] deadline_next;
-  logic [CODE_ROLES-1:0][CODE_ROLES-1:0] precedence_next;
+  logic [CODE_ROLES-1:0][3:0]        fetch_line_n;
+  logic [CODE_ROLES-1:0][6:0]        fetch_word_n;
+  logic signed [CODE_ROLES-1:0][3:0] queued_now;
+  logic [3:0]                        live_line_n;
+  logic [6:0]                        live_written_n;
+
+  logic                              complete_now;
+  logic [2:0]                        write_slot;
+  logic [6:0]                        write_word;
+  logic [CODE_ROLES-1:0][2:0]        role_slot;
+  logic [CODE_ROLES-1:0]             role_ready;
+  logic [CODE_MACROS-1:0]            macro_busy;
+  logic [CODE_ROLES-1:0]             issue;
+  logic [CODE_ROLES-1:0]             word_last;
+  logic [CODE_ROLES-1:0][5:0]        deadline;
+  logic [CODE_ROLES-1:0][5:0]        deadline_next;
   logic [CODE_ROLES-1:0][CODE_ROLES-1:0] precedence;
-  logic [3:0]                 row_distance;
-  logic [3:0]                 line_ahead;
 
-  // Events at the coming edge
-  assign complete_now = advance && entering_tag.valid && (entering_tag.last || entering_tag.pair[2:0] == 3'd7);
-  assign centre_end = advance && centre_feed_tag.valid && (centre_feed_tag.last || centre_feed_tag.pair[2:0] == 3'd7);
+  // Line and word of the newest pair, copied here from its next state
+  logic [3:0]                        entering_line;
+  logic [6:0]                        entering_word;
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entering_line <= 4'd0;
+      entering_word <= 7'd0;
+    end else begin
+      entering_line <= entering_tag_next.line_low;
+      entering_word <= entering_tag_next.pair[9:3];
+    end
+  end
+
+  // Line of each row's next fetch against its feed's line, registered from the next state:
+  // 0 two or more lines behind, 1 one behind, 2 the same, 3 one ahead, 4 further ahead. A row
+  // starts up to nine lines ahead at the frame start and runs at most a few lines behind, so
+  // lines count as ahead up to 11.
+  logic [CODE_ROLES-1:0][2:0]        line_place;
+  logic [CODE_ROLES-1:0][2:0]        line_place_next;
+
+  function automatic logic [2:0] place(input logic [3:0] line, input logic [3:0] feed_line);
+    logic [3:0] ahead;
+    ahead = line - feed_line;
+    if (ahead == 4'd0) begin
+      return 3'd2;
+    end else if (ahead == 4'd1) begin
+      return 3'd3;
+    end else if (ahead == 4'd15) begin
+      return 3'd1;
+    end else if (ahead >= 4'd12) begin
+      return 3'd0;
+    end else begin
+      return 3'd4;
+    end
+  endfunction
+
+  // Queue size of each role
+  function automatic int depth(input logic [2:0] role);
+    return CODE_DEEP_ROLES[role] ? CODE_DEPTH + 1 : CODE_DEPTH;
+  endfunction
+
+  // Events of the slots at the feeds, which take place if the coming edge advances, registered
+  // from the feeds' next state. The choice of a fetch assumes that the edge advances, since a
+  // fetch is only taken with the advance.
+  typedef struct packed {
+    logic                  line_starts;
+    logic                  complete;
+    logic [CODE_ROLES-1:0] word_done;
+  } feed_events_t;
+
+  feed_events_t                      events;
+  feed_events_t                      events_next;
+
+  // A row of the frame pops its word at the word's last pair; rows above the frame are never fetched
+  always_comb begin
+    logic centre_complete;
+    events_next.line_starts = entering_tag_next.valid && entering_tag_next.first;
+    events_next.complete = entering_tag_next.valid
+                           && (entering_tag_next.last || entering_tag_next.pair[2:0] == 3'd7);
+    centre_complete = centre_feed_tag_next.valid
+                      && (centre_feed_tag_next.last || centre_feed_tag_next.pair[2:0] == 3'd7);
+    for (int r = 0; r < CODE_ROLES; r++) begin
+      if (CODE_WIDE_ROLES[r]) begin
+        events_next.word_done[r] = events_next.complete && entering_tag_next.line_sat >= 4'(9 - r);
+      end else begin
+        events_next.word_done[r] = centre_complete && centre_feed_tag_next.line_sat >= 4'(9 - r);
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      events <= '0;
+    end else begin
+      events <= events_next;
+    end
+  end
+
+  assign complete_now = advance && events.complete;
+
+  always_comb begin
+    for (int r = 0; r < CODE_ROLES; r++) begin
+      pop[r] = advance && events.word_done[r];
+      queued_now[r] = queued[r] - 4'(pop[r]);
+    end
+  end
+
+  // The newest row's word is written at the advance after it completes
   always_comb begin
     live_line_n = live_line;
     live_written_n = live_written;
-    if (advance && entering_tag.valid && entering_tag.first) begin
-      live_line_n = entering_tag.line_low;
+    if (advance && events.line_starts) begin
+      live_line_n = entering_line;
       live_written_n = 7'd0;
     end
-
-    write_slot_n = write_slot;
-    write_word_n = write_word;
-    write_line_n = write_line;
-    if (complete_now) begin
-      write_slot_n = 3'(entering_tag.line_low - 4'd1);
-      write_word_n = entering_tag.pair[9:3];
-      write_line_n = entering_tag.line_low;
-    end
-    write_due = write_pending || complete_now;
-    write_issue = write_due && advance_next;
-    write_pending_n = write_due && !advance_next;
-
-    // A row of the frame pops its word at the word's last pair; rows above the frame are never fetched
-    for (int r = 0; r < CODE_ROLES; r++) begin
-      queued_now[r] = queued[r];
-      if (WIDE_ROLES[r] ? (complete_now && entering_tag.line_sat >= 4'(9 - r))
-                        : (centre_end && centre_feed_tag.line_sat >= 4'(9 - r))) begin
-        queued_now[r] = queued[r] - 3'sd1;
-      end
+    write_slot = 3'(entering_line - 4'd1);
+    write_word = entering_word;
+    macro_busy = '0;
+    if (events.complete) begin
+      macro_busy[write_slot[0]] = 1'b1;
     end
   end
 
-  // Fetch candidates. A due write holds its macro, whether or not the next edge advances,
-  // since a read needs the advance as well.
+  // Fetch candidates
   always_comb begin
-    macro_busy = '0;
-    if (write_due) begin
-      macro_busy[write_slot_n[0]] = 1'b1;
-    end
     for (int r = 0; r < CODE_ROLES; r++) begin
+      logic [3:0] row_distance;
+      logic [3:0] new_row_distance;
+      logic       row_written;
+      logic       new_row_written;
       role_slot[r] = 3'(fetch_line[r] + 4'd7 + 4'(r));
-      row_distance = fetch_line[r] - live_line_n + 4'(r) - 4'd8;
-      role_ready[r] = active_next && queued_now[r] != QUEUE_FULL
-                      && !macro_busy[role_slot[r][0]];
-      if (row_distance != 4'd0 && !row_distance[3]) begin
-        role_ready[r] = 1'b0;
-      end
-      if (row_distance == 4'd0 && fetch_word[r] >= live_written_n) begin
-        role_ready[r] = 1'b0;
-      end
+
+      // The row is written up to the word: rows behind the newest one are whole
+      row_distance = fetch_line[r] - live_line + 4'(r) - 4'd8;
+      row_written = row_distance[3] || (row_distance == 4'd0 && fetch_word[r] < live_written);
+      new_row_distance = fetch_line[r] - entering_line + 4'(r) - 4'd8;
+      new_row_written = new_row_distance >= 4'd8;
 
       // At most one line ahead of the row's own feed
-      line_ahead = fetch_line[r] - (WIDE_ROLES[r] ? entering_tag.line_low : centre_feed_tag.line_low);
-      if (line_ahead != 4'd0 && line_ahead != 4'd1 && !line_ahead[3]) begin
-        role_ready[r] = 1'b0;
-      end
+      role_ready[r] = active && line_place[r] != 3'd4
+                      && (events.line_starts ? new_row_written : row_written)
+                      && (queued[r] != 4'(depth(3'(r))) || events.word_done[r])
+                      && !macro_busy[role_slot[r][0]];
     end
-  end
-
-  // Pairs left until each row needs the word it fetches next, saturated
-  always_comb begin
-    for (int r = 0; r < CODE_ROLES; r++) begin
-      logic [3:0]  feed_line;
-      logic [9:0]  feed_pair;
-      logic [3:0]  ahead;
-      logic [11:0] line_start;
-      logic [12:0] deadline;
-      feed_line = WIDE_ROLES[r] ? entering_tag.line_low : centre_feed_tag.line_low;
-      feed_pair = WIDE_ROLES[r] ? entering_tag.pair : centre_feed_tag.pair;
-      ahead = fetch_line[r] - feed_line;
-      if (ahead[3] || ahead == 4'd0) begin
-        line_start = 12'd0;
-      end else if (ahead == 4'd1) begin
-        line_start = 12'(frame_pairs);
-      end else begin
-        line_start = 12'(frame_pairs) << 1;
-      end
-      deadline = {1'b0, line_start} + {3'd0, fetch_word[r], 3'd0} - 13'(feed_pair);
-      if (deadline[12]) begin
-        deadline_next[r] = 6'd0;
-      end else if (deadline[11:6] != 6'd0) begin
-        deadline_next[r] = 6'h3F;
-      end else begin
-        deadline_next[r] = deadline[5:0];
-      end
-    end
-  end
-
-  // Precedence of each row over each other row for the next cycle's choice: the earlier
-  // deadline, then the lower role. Registering the comparisons keeps the choice shallow.
-  always_comb begin
-    for (int i = 0; i < CODE_ROLES; i++) begin
-      for (int j = 0; j < CODE_ROLES; j++) begin
-        precedence_next[i][j] = (deadline_next[i] < deadline_next[j])
-                                || (deadline_next[i] == deadline_next[j] && i < j);
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    precedence <= precedence_next;
   end
 
   // One fetch a macro: the ready row that takes precedence over every other ready row
   always_comb begin
     issue = '0;
     read_next = '0;
+    write_next = '0;
     address_next = '0;
-    fetch_valid = '0;
     fetch_role = '0;
     for (int m = 0; m < CODE_MACROS; m++) begin
       logic [CODE_ROLES-1:0] candidate;
@@ -199,35 +221,139 @@ module jsf_codesched
           address_next[m] = {role_slot[r][2:1], fetch_word[r]};
         end
       end
-      fetch_valid[m] = (candidate != '0) && advance_next;
-      read_next[m] = fetch_valid[m];
-      if (!fetch_valid[m]) begin
-        address_next[m] = '0;
-      end
-      issue = issue | (winner & {CODE_ROLES{advance_next}});
+      read_next[m] = candidate != '0;
+      issue = issue | (winner & {CODE_ROLES{advance}});
     end
-
-    write_next = '0;
-    if (write_issue) begin
-      write_next[write_slot_n[0]] = 1'b1;
-      address_next[write_slot_n[0]] = {write_slot_n[2:1], write_word_n};
+    if (events.complete) begin
+      write_next[write_slot[0]] = 1'b1;
+      address_next[write_slot[0]] = {write_slot[2:1], write_word};
     end
   end
 
   // Fetch pointers and queue counts
   always_comb begin
     for (int r = 0; r < CODE_ROLES; r++) begin
+      logic [3:0] feed_line;
+      word_last[r] = fetch_word[r] == frame_code_words - 7'd1;
+      feed_line = CODE_WIDE_ROLES[r] ? entering_tag_next.line_low : centre_feed_tag_next.line_low;
+      if (!active) begin
+        line_place_next[r] = place(4'(9 - r), feed_line);
+      end else if (issue[r] && word_last[r]) begin
+        line_place_next[r] = place(fetch_line[r] + 4'd1, feed_line);
+      end else begin
+        line_place_next[r] = place(fetch_line[r], feed_line);
+      end
       fetch_line_n[r] = fetch_line[r];
       fetch_word_n[r] = fetch_word[r];
-      queued_n[r] = queued_now[r] + 3'(issue[r]);
       if (issue[r]) begin
-        if (fetch_word[r] == frame_code_words - 7'd1) begin
+        if (word_last[r]) begin
           fetch_word_n[r] = 7'd0;
           fetch_line_n[r] = fetch_line[r] + 4'd1;
         end else begin
           fetch_word_n[r] = fetch_word[r] + 7'd1;
         end
       end
+    end
+  end
+
+  // Pairs left until each row needs the word it fetches next, after this cycle's fetches,
+  // saturated. A line is counted as W/2 pairs, as when rows come back to back.
+  logic [3:0] last_length;
+  logic [5:0] overwrite_last;
+
+  always_comb begin
+    last_length = 4'(frame_pairs[2:0] - 3'd1) + 4'd1;
+    overwrite_last = (CENTRE_LAG > int'(last_length) + 2) ? 6'(CENTRE_LAG - int'(last_length) - 2) : 6'd0;
+  end
+
+  function automatic logic [5:0] saturate(input logic signed [12:0] pairs);
+    if (pairs < 0) begin
+      return 6'd0;
+    end else if (pairs > 13'sd63) begin
+      return 6'h3F;
+    end else begin
+      return pairs[5:0];
+    end
+  endfunction
+
+  // Pairs from each feed to the start of the lines 1 before to 2 after its own, registered
+  // from the feeds' next state: [0] the newest pair, [1] the centre rows' feed
+  logic signed [1:0][3:0][12:0] line_offset;
+  logic signed [1:0][3:0][12:0] line_offset_next;
+
+  always_comb begin
+    for (int f = 0; f < 2; f++) begin
+      logic signed [12:0] pair;
+      pair = 13'((f == 0) ? entering_tag_next.pair : centre_feed_tag_next.pair);
+      line_offset_next[f][0] = -13'(frame_pairs) - pair;
+      line_offset_next[f][1] = -pair;
+      line_offset_next[f][2] = 13'(frame_pairs) - pair;
+      line_offset_next[f][3] = (13'(frame_pairs) <<< 1) - pair;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    line_offset <= line_offset_next;
+  end
+
+  // A row two lines behind is due at once, and a row two lines ahead is not fetched
+  always_comb begin
+    for (int r = 0; r < CODE_ROLES; r++) begin
+      int                 feed;
+      int                 line;
+      logic signed [12:0] start;
+      logic signed [12:0] next_start;
+      logic               next_last;
+      logic [5:0]         held;
+      logic [5:0]         stepped;
+      feed = CODE_WIDE_ROLES[r] ? 0 : 1;
+      line = (line_place[r] == 3'd0 || line_place[r] == 3'd4) ? 1 : int'(line_place[r]) - 1;
+      start = line_offset[feed][line] + 13'({fetch_word[r], 3'd0});
+
+      // The word after a fetch starts 8 pairs later, or at the next line after the last word
+      next_start = word_last[r] ? line_offset[feed][line + 1] : start + 13'sd8;
+      next_last = word_last[r] ? frame_code_words == 7'd1 : fetch_word[r] + 7'd1 == frame_code_words - 7'd1;
+      if (r == 0) begin
+        start = start - 13'(word_last[r] ? overwrite_last : 6'(OVERWRITE_FULL));
+        next_start = next_start - 13'(next_last ? overwrite_last : 6'(OVERWRITE_FULL));
+      end
+      held = saturate(start);
+      stepped = saturate(next_start);
+      if (line_place[r] == 3'd0) begin
+        deadline_next[r] = 6'd0;
+      end else if (line_place[r] == 3'd4) begin
+        deadline_next[r] = 6'h3F;
+      end else begin
+        deadline_next[r] = issue[r] ? stepped : held;
+      end
+    end
+  end
+
+  // Precedence of each row over each other row: the earlier deadline, then the lower role.
+  // The deadlines are a cycle old, which moves them all alike.
+  always_comb begin
+    for (int i = 0; i < CODE_ROLES; i++) begin
+      for (int j = 0; j < CODE_ROLES; j++) begin
+        if (i < j) begin
+          precedence[i][j] = deadline[i] <= deadline[j];
+        end else if (i > j) begin
+          precedence[i][j] = !(deadline[j] <= deadline[i]);
+        end else begin
+          precedence[i][j] = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    deadline <= deadline_next;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_place <= '0;
+    end else begin
+      line_place <= line_place_next;
     end
   end
 
@@ -238,11 +364,7 @@ module jsf_codesched
       queued <= '0;
       live_line <= 4'd0;
       live_written <= 7'd0;
-      write_pending <= 1'b0;
-      write_slot <= 3'd0;
-      write_word <= 7'd0;
-      write_line <= 4'd0;
-    end else if (opening_next) begin
+    end else if (!active) begin
       // Role r fetches from line 9-r on, the first line where its row is in the frame
       for (int r = 0; r < CODE_ROLES; r++) begin
         fetch_line[r] <= 4'(9 - r);
@@ -251,17 +373,14 @@ module jsf_codesched
       queued <= '0;
       live_line <= 4'd0;
       live_written <= 7'd0;
-      write_pending <= 1'b0;
     end else begin
       fetch_line <= fetch_line_n;
       fetch_word <= fetch_word_n;
-      queued <= queued_n;
+      for (int r = 0; r < CODE_ROLES; r++) begin
+        queued[r] <= queued_now[r] + 4'(issue[r]);
+      end
       live_line <= live_line_n;
-      live_written <= live_written_n + {6'd0, write_issue && write_line_n == live_line_n};
-      write_pending <= write_pending_n;
-      write_slot <= write_slot_n;
-      write_word <= write_word_n;
-      write_line <= write_line_n;
+      live_written <= live_written_n + 7'(complete_now);
     end
   end
 

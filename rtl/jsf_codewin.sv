@@ -25,7 +25,6 @@ module jsf_codewin
   output logic [2:0][2*TRACE_REACH+1:0][3:0] row_codes,
   output logic [8:0][3:0][3:0]               column_codes,
   output slot_tag_t                          centre_tag,
-  output slot_tag_t                          centre_feed_tag,
   output slot_tag_t                          centre_feed_tag_next,
   output logic [63:0]                        code_word
 );
@@ -150,9 +149,15 @@ module jsf_codewin
   end
 
   // Newest row assembled into memory words of eight pairs
+  // The byte is chosen by a decoded loop because Yosys read a computed part-select base here
+  // as zero, so the netlist wrote every pair into byte 0.
   always_ff @(posedge gated_clk) begin
     if (entering_tag.valid) begin
-      code_word[8 * entering_tag.pair[2:0] +: 8] <= entering_codes;
+      for (int slot = 0; slot < 8; slot++) begin
+        if (entering_tag.pair[2:0] == 3'(slot)) begin
+          code_word[8 * slot +: 8] <= entering_codes;
+        end
+      end
     end
   end
 
@@ -190,7 +195,6 @@ module jsf_codewin
   end
 
   assign centre_tag = tag_position[0];
-  assign centre_feed_tag = tag_position[2];
   assign centre_feed_tag_next = advance ? tag_position[3] : tag_position[2];
 
 endmodule

@@ -5,9 +5,10 @@
 // tail slot past a line end. The decision is registered as the advance enable and copied to
 // each region. The unit also opens and closes frames, checks the framing marks, paces the
 // drain's five virtual lines by the measured line period and sequences the memory test mode.
-// The settings load one edge before a frame's first beat moves, and the next slot's line and
-// pair are compared on the registered counters for both outcomes of the coming edge, which
-// keeps the decision shallow.
+// Every registered outcome is worked out from registered state for each state that the input
+// head can take at the coming edge, and the input ports pick one through two multiplexers
+// before the register, so that they meet no deeper logic. The settings track the crossing
+// while no frame is open and hold from the edge before a frame's first beat moves.
 
 module jsf_ctrl
   import jsf_pkg::*;
@@ -23,15 +24,18 @@ module jsf_ctrl
   input  settings_t                 settings,
   input  logic                      settings_valid,
 
-  // Input skid buffer
-  input  logic                      accepted,
-  input  logic [1:0]                count_next,
-  input  logic                      next_valid,
-  input  logic                      next_sof,
+  // Input skid buffer and input ports
+  input  logic                      pix_in_valid,
+  input  logic                      pix_in_sof,
+  input  logic                      pix_in_ready,
+  input  logic                      kept_valid,
+  input  logic                      kept_sof,
+  input  logic                      can_take,
   input  logic                      head_sof,
   input  logic                      head_eol,
   output logic                      pop,
-  output logic                      accept_allowed,
+  output logic                      allowed_taken,
+  output logic                      allowed_idle,
 
   // Output buffer
   input  logic [2:0]                out_count,
@@ -43,11 +47,9 @@ module jsf_ctrl
 
   // Advance
   output logic [ADVANCE_COPIES-1:0] advance,
-  output logic                      advance_next,
   output slot_tag_t                 tag,
-  output slot_tag_t                 tag_next,
+  output logic [2:0]                line_mod6,
   output logic [2:0]                line_mod6_next,
-  output logic                      opening_next,
   output logic                      frame_opening,
   output logic                      frame_active_next,
 
@@ -74,18 +76,33 @@ module jsf_ctrl
   // Frame state
   logic        frame_open;
   logic        draining;
-  logic        input_closed;
   logic [10:0] frame_rows;
   logic [11:0] line;
-  logic [2:0]  line_mod6;
   logic [9:0]  pair;
   logic [2:0]  virtual_done;
   logic [5:0]  tail;
   logic [18:0] line_clock;
   logic [15:0] period;
   logic [18:0] virtual_start;
-  logic [9:0]  accept_pair;
-  logic [10:0] accept_line;
+
+  // Comparisons of the counters, registered with them, and the start of the virtual line after
+  // the next one, kept in the drain
+  logic        slot_last;
+  logic        pair_before_last;
+  logic        line_last_row;
+  logic [18:0] clock_ahead;
+  logic [18:0] virtual_after;
+
+  // Acceptance count
+  typedef struct packed {
+    logic        closed;
+    logic [9:0]  pair;
+    logic [10:0] line;
+  } accept_t;
+
+  accept_t     accept;
+  accept_t     accept_idle;
+  accept_t     accept_taken;
 
   // Registered decision: the kind of slot that moves at the coming edge
   logic        move_beat;
@@ -105,7 +122,6 @@ module jsf_ctrl
   // Next state
   logic        frame_open_n;
   logic        draining_n;
-  logic        input_closed_n;
   logic        framing_error_n;
   logic [10:0] frame_rows_n;
   logic [11:0] line_n;
@@ -116,8 +132,12 @@ module jsf_ctrl
   logic [18:0] line_clock_n;
   logic [15:0] period_n;
   logic [18:0] virtual_start_n;
-  logic [9:0]  accept_pair_n;
-  logic [10:0] accept_line_n;
+  logic [9:0]  frame_pairs_n;
+  logic        slot_last_n;
+  logic        pair_before_last_n;
+  logic        line_last_row_n;
+  logic [18:0] clock_ahead_n;
+  logic [18:0] virtual_after_n;
 
   // Settings after the limits
   logic [10:0] width_even;
@@ -130,14 +150,12 @@ module jsf_ctrl
   logic        consume_tail;
   logic        consume_pair;
   logic        opening;
-  logic        slot_last;
   logic        line_ends;
+  logic        stop;
 
   // Flags of the registered counters, and of the counters one step on
   logic        pair_zero;
-  logic        pair_before_last;
   logic        line_zero;
-  logic        line_last_row;
   logic [2:0]  line_flags;
   logic [2:0]  line_flags_next;
   logic        line_bottom;
@@ -155,12 +173,9 @@ module jsf_ctrl
   logic        line_zero_n;
   logic        tail_full_n;
   logic        virtual_due;
-  slot_kind_t  kind_d;
   logic        room;
-  logic        early_d;
-  logic        closing_d;
-  logic        drop_d;
-  logic        advance_d;
+  logic        last_position;
+  slot_tag_t   tag_next;
 
   assign bist_block = bist_request || bist_delay_1 || bist_delay_2 || bist_delay_3;
 
@@ -187,15 +202,13 @@ module jsf_ctrl
   assign consume_tail = move_tail;
   assign consume_pair = consume || consume_virtual;
   assign opening = consume && !frame_open;
-  assign slot_last = pair == frame_pairs - 10'd1;
   assign line_ends = consume_pair && slot_last;
+  assign stop = closing || bist_request;
 
   // Counter flags, for this line and for the next one
   always_comb begin
     pair_zero = pair == 10'd0;
-    pair_before_last = pair == frame_pairs - 10'd2;
     line_zero = line == 12'd0;
-    line_last_row = line == 12'(frame_rows) - 12'd1;
     // {zero_row, out_row, out_top} and the saturated line, for line and line+1
     line_flags = {line <= 12'd1 || line >= 12'(frame_rows), line >= 12'd5, line == 12'd5};
     line_flags_next = {line == 12'd0 || line + 12'd1 >= 12'(frame_rows), line >= 12'd4, line == 12'd4};
@@ -206,16 +219,25 @@ module jsf_ctrl
     tail_full = tail == 6'(TAIL_SLOTS);
     tail_nearly_full = tail == 6'(TAIL_SLOTS - 1);
     // Virtual line due at the edge after next, with or without a virtual line ending now
-    due_same_line = line_clock + 19'd2 >= virtual_start;
-    due_after_line = line_clock + 19'd2 >= virtual_start + 19'(period);
-    due_first_line = line_clock + 19'd2 >= 19'(period);
+    due_same_line = clock_ahead >= virtual_start;
+    due_after_line = clock_ahead >= virtual_after;
+    due_first_line = clock_ahead >= 19'(period);
+  end
+
+  // The comparisons on the state after the coming edge, for their registers: the slot's pair
+  // against the line end, the line against the last row, and the line clock two edges on
+  always_comb begin
+    frame_pairs_n = frame_open_n ? frame_pairs : setting_pairs;
+    slot_last_n = pair_n == frame_pairs_n - 10'd1;
+    pair_before_last_n = pair_n == frame_pairs_n - 10'd2;
+    line_last_row_n = line_n == 12'(frame_rows_n) - 12'd1;
+    clock_ahead_n = line_clock_n + 19'd2;
   end
 
   // State after the coming edge
   always_comb begin
     frame_open_n = frame_open;
     draining_n = draining;
-    input_closed_n = input_closed;
     framing_error_n = framing_error;
     frame_rows_n = frame_rows;
     line_n = line;
@@ -225,16 +247,13 @@ module jsf_ctrl
     tail_n = tail;
     period_n = period;
     virtual_start_n = virtual_start;
-    accept_pair_n = accept_pair;
-    accept_line_n = accept_line;
+    virtual_after_n = virtual_after;
     line_clock_n = (line_clock == '1) ? line_clock : line_clock + 19'd1;
 
     // Frame start
     if (opening) begin
       frame_open_n = 1'b1;
       framing_error_n = 1'b0;
-      accept_pair_n = 10'd1 + 10'(count_next);
-      accept_line_n = 11'd0;
     end
 
     // Framing marks of a consumed beat
@@ -272,10 +291,12 @@ module jsf_ctrl
           draining_n = 1'b1;
           virtual_done_n = 3'd0;
           virtual_start_n = 19'(period_n);
+          virtual_after_n = 19'(period_n) << 1;
         end
         if (consume_virtual) begin
           virtual_done_n = virtual_done + 3'd1;
-          virtual_start_n = virtual_start + 19'(period);
+          virtual_start_n = virtual_after;
+          virtual_after_n = virtual_after + 19'(period);
         end
       end else begin
         pair_n = pair + 10'd1;
@@ -285,51 +306,73 @@ module jsf_ctrl
       tail_n = tail + 6'd1;
     end
 
-    // Acceptance count, so that pix_in_ready drops after the last beat of the frame
-    if (frame_open && !input_closed && accepted) begin
-      if (accept_line == frame_rows - 11'd1 && accept_pair == frame_pairs - 10'd1) begin
-        input_closed_n = 1'b1;
-      end
-      if (accept_pair == frame_pairs - 10'd1) begin
-        accept_pair_n = 10'd0;
-        accept_line_n = accept_line + 11'd1;
-      end else begin
-        accept_pair_n = accept_pair + 10'd1;
-      end
-    end
-
     // Early frame end: the rows so far make the frame
     if (early) begin
       draining_n = 1'b1;
-      input_closed_n = 1'b1;
       framing_error_n = 1'b1;
       frame_rows_n = line[10:0];
       virtual_done_n = 3'd0;
       virtual_start_n = 19'(period);
+      virtual_after_n = 19'(period) << 1;
     end
 
     // Drain done, or the memory test drops the frame in flight
-    if (closing || bist_request) begin
+    if (stop) begin
       frame_open_n = 1'b0;
       draining_n = 1'b0;
-      input_closed_n = 1'b0;
       pair_n = 10'd0;
       line_n = 12'd0;
       line_mod6_n = 3'd0;
       tail_n = 6'(TAIL_SLOTS);
     end
 
-    // The settings of a frame load with the decision to take its first beat
-    if (opening_next) begin
+    // The settings track the crossing until the edge before a frame's first beat moves
+    if (!frame_open_n) begin
       frame_rows_n = setting_rows;
     end
   end
 
+  // Acceptance count after the coming edge, without and with a beat accepted at it, so that
+  // pix_in_ready drops after the last beat of the frame
+  function automatic accept_t accept_step(input logic taken);
+    accept_t next;
+    next = accept;
+    if (opening) begin
+      // The first beat leaves the buffer at the coming edge; the beats behind it stay
+      next.pair = 10'd1 + 10'(kept_valid) + 10'(taken);
+      next.line = 11'd0;
+    end else if (frame_open && !accept.closed && taken) begin
+      if (accept.line == frame_rows - 11'd1 && accept.pair == frame_pairs - 10'd1) begin
+        next.closed = 1'b1;
+      end
+      if (accept.pair == frame_pairs - 10'd1) begin
+        next.pair = 10'd0;
+        next.line = accept.line + 11'd1;
+      end else begin
+        next.pair = accept.pair + 10'd1;
+      end
+    end
+    if (early) begin
+      next.closed = 1'b1;
+    end
+    if (stop) begin
+      next.closed = 1'b0;
+    end
+    return next;
+  endfunction
+
+  assign accept_idle = accept_step(1'b0);
+  assign accept_taken = accept_step(pix_in_ready);
+
+  // pix_in_ready after the coming edge
+  assign allowed_idle = !bist_block && settings_valid && !accept_idle.closed;
+  assign allowed_taken = !bist_block && settings_valid && !accept_taken.closed;
+
   // Flags of the state after the coming edge, from the flags above
   always_comb begin
-    pair_zero_n = (consume_pair ? slot_last : pair_zero) || closing || bist_request;
-    line_zero_n = (line_ends ? 1'b0 : line_zero) || closing || bist_request;
-    if (closing || bist_request) begin
+    pair_zero_n = (consume_pair ? slot_last : pair_zero) || stop;
+    line_zero_n = (line_ends ? 1'b0 : line_zero) || stop;
+    if (stop) begin
       tail_full_n = 1'b1;
     end else if (consume_pair && pair_zero) begin
       tail_full_n = 1'b0;
@@ -349,10 +392,8 @@ module jsf_ctrl
 
   // Decision for the edge after the coming one
   assign room = ({1'b0, out_count} + {3'd0, out_push}) <= 4'd3;
+  assign last_position = (consume_pair ? (!slot_last && pair_before_last) : slot_last) && !stop;
 
-  // The decision is made for each state of the input head, and the head, which can be a beat
-  // accepted at the coming edge, picks one at the end, so that the input ports meet the advance
-  // registers through a few gates only.
   typedef struct packed {
     slot_kind_t kind;
     logic       early;
@@ -360,10 +401,23 @@ module jsf_ctrl
     logic       drop;
   } decision_t;
 
-  decision_t decision_empty;
-  decision_t decision_beat;
-  decision_t decision_sof;
-  decision_t decision;
+  // Registered outcome of a decision: the advance, which the regional copies take, and the rest
+  typedef struct packed {
+    logic move_beat;
+    logic move_virtual;
+    logic move_tail;
+    logic pop;
+    logic early;
+    logic closing;
+    logic valid;
+    logic first;
+    logic last;
+  } slot_outcome_t;
+
+  typedef struct packed {
+    logic          advance;
+    slot_outcome_t slot;
+  } outcome_t;
 
   function automatic decision_t decide(input logic head_valid, input logic head_first);
     decision_t choice;
@@ -404,64 +458,82 @@ module jsf_ctrl
     return choice;
   endfunction
 
+  function automatic outcome_t outcome(input decision_t choice);
+    outcome_t result;
+    result.advance = choice.kind != SLOT_NONE && room;
+    result.slot.move_beat = result.advance && choice.kind == SLOT_BEAT;
+    result.slot.move_virtual = result.advance && choice.kind == SLOT_VIRTUAL;
+    result.slot.move_tail = result.advance && choice.kind == SLOT_TAIL;
+    result.slot.pop = choice.drop || result.slot.move_beat;
+    result.slot.early = choice.early;
+    result.slot.closing = choice.closing;
+    result.slot.valid = choice.kind == SLOT_BEAT || choice.kind == SLOT_VIRTUAL;
+    result.slot.first = result.slot.valid && pair_zero_n;
+    result.slot.last = result.slot.valid && last_position;
+    return result;
+  endfunction
+
+  // Outcomes for each state of the input head after the coming edge: the head that stays, or
+  // else a beat or an sof beat accepted into the empty buffer. The input ports pick one.
+  outcome_t outcome_held;
+  outcome_t outcome_beat;
+  outcome_t outcome_sof;
+  slot_outcome_t outcome_next;
+
   always_comb begin
-    decision_empty = decide(1'b0, 1'b0);
-    decision_beat = decide(1'b1, 1'b0);
-    decision_sof = decide(1'b1, 1'b1);
-    if (!next_valid) begin
-      decision = decision_empty;
-    end else if (!next_sof) begin
-      decision = decision_beat;
+    if (kept_valid) begin
+      outcome_held = outcome(decide(1'b1, kept_sof));
     end else begin
-      decision = decision_sof;
+      outcome_held = outcome(decide(1'b0, 1'b0));
     end
-    kind_d = decision.kind;
-    early_d = decision.early;
-    closing_d = decision.closing;
-    drop_d = decision.drop;
-    advance_d = kind_d != SLOT_NONE && room;
+    outcome_beat = can_take ? outcome(decide(1'b1, 1'b0)) : outcome_held;
+    outcome_sof = can_take ? outcome(decide(1'b1, 1'b1)) : outcome_held;
   end
 
-  // Tag of the decided slot
+  jsf_pick #(
+    .WIDTH ($bits(slot_outcome_t))
+  ) u_pick_outcome (
+    .valid          (pix_in_valid),
+    .select         (pix_in_sof),
+    .held           (outcome_held.slot),
+    .taken          (outcome_beat.slot),
+    .taken_selected (outcome_sof.slot),
+    .picked         (outcome_next)
+  );
+
+  // Tag of the decided slot; valid, first and last come with the outcome
   always_comb begin
     logic [2:0] flags;
     logic       bottom;
     logic       step_line;
-    step_line = line_ends && !(closing || bist_request);
+    step_line = line_ends && !stop;
     flags = step_line ? line_flags_next : line_flags;
     bottom = step_line ? line_bottom_next : line_bottom;
     if (early) begin
       flags[2] = 1'b1;
       bottom = 1'b0;
     end
-    tag_next.valid = kind_d == SLOT_BEAT || kind_d == SLOT_VIRTUAL;
-    tag_next.first = tag_next.valid && pair_zero_n;
-    tag_next.last = tag_next.valid && (consume_pair ? (!slot_last && pair_before_last) : slot_last)
-                    && !(closing || bist_request);
+    tag_next.valid = outcome_next.valid;
+    tag_next.first = outcome_next.first;
+    tag_next.last = outcome_next.last;
     tag_next.pair = pair_n;
     tag_next.line_low = line_n[3:0];
-    tag_next.line_sat = step_line ? line_sat_next : ((closing || bist_request) ? 4'd0 : line_sat);
-    tag_next.zero_row = flags[2] || closing || bist_request;
-    tag_next.out_row = flags[1] && !(closing || bist_request);
-    tag_next.out_top = flags[0] && !(closing || bist_request);
-    tag_next.out_bottom = bottom && !(closing || bist_request);
+    tag_next.line_sat = step_line ? line_sat_next : (stop ? 4'd0 : line_sat);
+    tag_next.zero_row = flags[2] || stop;
+    tag_next.out_row = flags[1] && !stop;
+    tag_next.out_top = flags[0] && !stop;
+    tag_next.out_bottom = bottom && !stop;
   end
 
-  assign advance_next = advance_d;
   assign line_mod6_next = line_mod6_n;
-  assign opening_next = advance_d && kind_d == SLOT_BEAT && !frame_open_n;
   assign frame_opening = opening;
   assign frame_active_next = frame_open_n;
   assign pop = pop_q;
-
-  // pix_in_ready after the coming edge
-  assign accept_allowed = !bist_block && settings_valid && !input_closed_n;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_open <= 1'b0;
       draining <= 1'b0;
-      input_closed <= 1'b0;
       framing_error <= 1'b0;
       frame_rows <= 11'd1;
       line <= 12'd0;
@@ -472,8 +544,12 @@ module jsf_ctrl
       line_clock <= 19'd0;
       period <= 16'd8;
       virtual_start <= 19'd0;
-      accept_pair <= 10'd0;
-      accept_line <= 11'd0;
+      slot_last <= 1'b0;
+      pair_before_last <= 1'b0;
+      line_last_row <= 1'b1;
+      clock_ahead <= 19'd2;
+      virtual_after <= 19'd8;
+      accept <= '0;
       move_beat <= 1'b0;
       move_virtual <= 1'b0;
       move_tail <= 1'b0;
@@ -484,7 +560,6 @@ module jsf_ctrl
     end else begin
       frame_open <= frame_open_n;
       draining <= draining_n;
-      input_closed <= input_closed_n;
       framing_error <= framing_error_n;
       frame_rows <= frame_rows_n;
       line <= line_n;
@@ -495,19 +570,23 @@ module jsf_ctrl
       line_clock <= line_clock_n;
       period <= period_n;
       virtual_start <= virtual_start_n;
-      accept_pair <= accept_pair_n;
-      accept_line <= accept_line_n;
-      move_beat <= advance_d && kind_d == SLOT_BEAT;
-      move_virtual <= advance_d && kind_d == SLOT_VIRTUAL;
-      move_tail <= advance_d && kind_d == SLOT_TAIL;
-      pop_q <= drop_d || (advance_d && kind_d == SLOT_BEAT);
-      early <= early_d;
-      closing <= closing_d;
+      slot_last <= slot_last_n;
+      pair_before_last <= pair_before_last_n;
+      line_last_row <= line_last_row_n;
+      clock_ahead <= clock_ahead_n;
+      virtual_after <= virtual_after_n;
+      accept <= pix_in_valid ? accept_taken : accept_idle;
+      move_beat <= outcome_next.move_beat;
+      move_virtual <= outcome_next.move_virtual;
+      move_tail <= outcome_next.move_tail;
+      pop_q <= outcome_next.pop;
+      early <= outcome_next.early;
+      closing <= outcome_next.closing;
       tag <= tag_next;
     end
   end
 
-  // Settings of the frame about to open
+  // Settings of the frame about to open, loaded with the frame's rows above
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_pairs <= 10'd8;
@@ -516,7 +595,7 @@ module jsf_ctrl
       frame_enable <= 1'b0;
       frame_threshold <= 8'd0;
       frame_run_min <= 6'd0;
-    end else if (opening_next) begin
+    end else if (!frame_open_n) begin
       frame_pairs <= setting_pairs;
       frame_words <= 9'((setting_pairs + 10'd1) >> 1);
       frame_code_words <= 7'((setting_pairs + 10'd7) >> 3);
@@ -527,17 +606,28 @@ module jsf_ctrl
   end
 
   // Regional copies of the advance enable, each placed beside the registers it gates.
-  // They are kept apart, so that synthesis does not merge them into one register.
+  // They are kept apart, so that synthesis does not merge them into one register, and each
+  // has its own selection by the input ports.
   logic [ADVANCE_COPIES-1:0] advance_copy;
 
   for (genvar c = 0; c < ADVANCE_COPIES; c++) begin : g_advance
+    logic          copy_next;
     (* keep *) logic copy;
+
+    jsf_pick u_pick (
+      .valid          (pix_in_valid),
+      .select         (pix_in_sof),
+      .held           (outcome_held.advance),
+      .taken          (outcome_beat.advance),
+      .taken_selected (outcome_sof.advance),
+      .picked         (copy_next)
+    );
 
     (* keep *) always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         copy <= 1'b0;
       end else begin
-        copy <= advance_d;
+        copy <= copy_next;
       end
     end
 

@@ -45,10 +45,6 @@ module jsf_edge
   logic [3:0]             even_code;
   slot_tag_t              entering_tag_data;
 
-  // Rows y+3 (above) and y+4 (centre) at pairs P-1 and P, as luma [pair][lane]
-  logic [1:0][1:0][7:0]   above;
-  logic [1:0][1:0][7:0]   centre;
-
   // Valid bits run on the free clock, so that a clear needs no advance
   logic                   stage1_valid;
   logic                   stage2_valid;
@@ -73,39 +69,59 @@ module jsf_edge
     stage1_tag <= slot_tag;
   end
 
+  // Gradients of one lane from the memory rows at pairs P-1 and P, as luma [pair][lane]
+  typedef struct packed {
+    logic signed [10:0] x;
+    logic signed [10:0] y;
+  } gradient_t;
+
+  function automatic gradient_t gradients(input logic [1:0][1:0][7:0] above, input logic [1:0][1:0][7:0] centre,
+                                          input logic [9:0] sum, input logic [8:0] difference, input int lane);
+    gradient_t result;
+    logic [9:0] above_sum;
+    logic signed [10:0] above_difference;
+    logic signed [10:0] centre_difference;
+    if (lane == 0) begin
+      above_sum = 10'(above[0][0]) + {1'b0, above[0][1], 1'b0} + 10'(above[1][0]);
+      above_difference = 11'(above[1][0]) - 11'(above[0][0]);
+      centre_difference = 11'(centre[1][0]) - 11'(centre[0][0]);
+    end else begin
+      above_sum = 10'(above[0][1]) + {1'b0, above[1][0], 1'b0} + 10'(above[1][1]);
+      above_difference = 11'(above[1][1]) - 11'(above[0][1]);
+      centre_difference = 11'(centre[1][1]) - 11'(centre[0][1]);
+    end
+    result.x = above_difference + (centre_difference <<< 1) + 11'(signed'(difference));
+    result.y = 11'(sum) - 11'(above_sum);
+    return result;
+  endfunction
+
   // Memory rows: an odd pair finds P-1 and P in one word, an even pair P-1 in the word before.
   // A luma word holds {Y1, Y0} of its even pair in bits 15..0 and of its odd pair in 31..16.
-  always_comb begin
-    if (stage1_tag.pair[0]) begin
-      above[0] = row_above_word[15:0];
-      above[1] = row_above_word[31:16];
-      centre[0] = row_centre_word[15:0];
-      centre[1] = row_centre_word[31:16];
-    end else begin
-      above[0] = row_above_before;
-      above[1] = row_above_word[15:0];
-      centre[0] = row_centre_before;
-      centre[1] = row_centre_word[15:0];
-    end
-  end
+  // Both are worked out and the pair picks one at the end, since the words arrive late.
+  logic [1:0][1:0][7:0] above_odd;
+  logic [1:0][1:0][7:0] centre_odd;
+  logic [1:0][1:0][7:0] above_even;
+  logic [1:0][1:0][7:0] centre_even;
+
+  assign above_odd = row_above_word;
+  assign centre_odd = row_centre_word;
+  assign above_even = {row_above_word[15:0], row_above_before};
+  assign centre_even = {row_centre_word[15:0], row_centre_before};
 
   // Stage 2
   always_ff @(posedge gated_clk) begin
     for (int lane = 0; lane < 2; lane++) begin
-      logic [9:0] above_sum;
-      logic signed [10:0] above_difference;
-      logic signed [10:0] centre_difference;
-      if (lane == 0) begin
-        above_sum = 10'(above[0][0]) + {1'b0, above[0][1], 1'b0} + 10'(above[1][0]);
-        above_difference = 11'(above[1][0]) - 11'(above[0][0]);
-        centre_difference = 11'(centre[1][0]) - 11'(centre[0][0]);
+      gradient_t odd;
+      gradient_t even;
+      odd = gradients(above_odd, centre_odd, live_sum[lane], live_difference[lane], lane);
+      even = gradients(above_even, centre_even, live_sum[lane], live_difference[lane], lane);
+      if (stage1_tag.pair[0]) begin
+        gradient_x[lane] <= odd.x;
+        gradient_y[lane] <= odd.y;
       end else begin
-        above_sum = 10'(above[0][1]) + {1'b0, above[1][0], 1'b0} + 10'(above[1][1]);
-        above_difference = 11'(above[1][1]) - 11'(above[0][1]);
-        centre_difference = 11'(centre[1][1]) - 11'(centre[0][1]);
+        gradient_x[lane] <= even.x;
+        gradient_y[lane] <= even.y;
       end
-      gradient_x[lane] <= above_difference + (centre_difference <<< 1) + 11'(signed'(live_difference[lane]));
-      gradient_y[lane] <= 11'(live_sum[lane]) - 11'(above_sum);
     end
     stage2_tag <= stage1_tag;
   end

@@ -3,20 +3,21 @@
 // The capture registers at the macros reach the windows through this crossbar, one cycle
 // across the die. Pixel rows go by role, since the role of each macro turns with every row:
 // a transport register per role takes the word of its row when the schedule says so. Code
-// rows have a queue of three words each, filled in the cycle after the capture and emptied
-// one word at a time as the code window passes the word's last pair. Every enable here is a
-// register of this unit, loaded in the cycle before the edge that it acts on.
+// rows have a queue each, filled in the cycle after the capture and emptied one word at a
+// time as the code window passes the word's last pair. The enables come from the registered
+// advance and slot tags of the cycle in which they act.
 
 module jsf_lhc
   import jsf_video_pkg::*;
 (
   input  logic                                clk,
   input  logic                                rst_n,
+  input  logic                                stop,
   input  logic                                clear_next,
 
   // Pixel rows
   input  logic [PIXEL_MACROS-1:0][63:0]       pixel_capture,
-  input  logic                                take_next,
+  input  logic                                take,
   input  logic [2:0]                          base_next,
   output logic [2:0][63:0]                    window_rows,
   output logic [31:0]                         row_above_word,
@@ -28,9 +29,10 @@ module jsf_lhc
   input  logic [CODE_MACROS-1:0][63:0]        code_capture,
   input  logic [CODE_MACROS-1:0]              fetch_valid_next,
   input  logic [CODE_MACROS-1:0][2:0]         fetch_role_next,
-  input  logic                                advance_next,
-  input  slot_tag_t                           wide_tag_next,
-  input  slot_tag_t                           centre_tag_next,
+  input  logic                                advance,
+  input  logic [CODE_ROLES-1:0]               pop,
+  input  logic [2:0]                          wide_select_next,
+  input  logic [2:0]                          centre_select_next,
   output code_pair_t [CODE_ROLES-1:0]         role_feed
 );
 
@@ -38,10 +40,6 @@ module jsf_lhc
   localparam int ROLE_ABOVE = 4;
   localparam int ROLE_CENTRE = 5;
 
-  // Roles of the wide rows; the others are fed at the centre
-  localparam logic [CODE_ROLES-1:0] WIDE_ROLES = 8'b0011_1000;
-
-  logic                                take;
   logic                                clear;
 
   // Macro of each pixel role, one-hot: role j of line L reads macro (L + j) mod 6
@@ -61,11 +59,9 @@ module jsf_lhc
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      take <= 1'b0;
       clear <= 1'b0;
       role_select <= '0;
     end else begin
-      take <= take_next;
       clear <= clear_next;
       role_select <= role_select_next;
     end
@@ -104,60 +100,61 @@ module jsf_lhc
     end
   end
 
-  // Code fetch pipeline: the read is sampled, then captured, then queued
+  // Code fetch pipeline: the fetch is held with the macro's access registers until the advance
+  // edge at which the macro reads, and the word is then captured and queued
   logic [CODE_MACROS-1:0]      fetch_valid;
   logic [CODE_MACROS-1:0][2:0] fetch_role;
   logic [CODE_MACROS-1:0]      sampled_valid;
   logic [CODE_MACROS-1:0][2:0] sampled_role;
   logic [CODE_MACROS-1:0][CODE_ROLES-1:0] captured_push;
-  logic [CODE_ROLES-1:0]       pop;
   logic [2:0]                  wide_select;
   logic [2:0]                  centre_select;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fetch_valid <= '0;
+    end else if (stop) begin
+      fetch_valid <= '0;
+    end else if (advance) begin
+      fetch_valid <= fetch_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       sampled_valid <= '0;
       captured_push <= '0;
-      pop <= '0;
+    end else if (clear) begin
+      sampled_valid <= '0;
+      captured_push <= '0;
     end else begin
-      fetch_valid <= fetch_valid_next;
-      sampled_valid <= fetch_valid & ~{CODE_MACROS{clear}};
+      sampled_valid <= fetch_valid & {CODE_MACROS{advance}};
       for (int m = 0; m < CODE_MACROS; m++) begin
-        captured_push[m] <= (sampled_valid[m] && !clear) ? (CODE_ROLES'(1) << sampled_role[m]) : '0;
-      end
-      for (int role = 0; role < CODE_ROLES; role++) begin
-        if (WIDE_ROLES[role]) begin
-          pop[role] <= advance_next && wide_tag_next.valid
-                       && (wide_tag_next.last || wide_tag_next.pair[2:0] == 3'd7)
-                       && wide_tag_next.line_sat >= 4'(9 - role);
-        end else begin
-          pop[role] <= advance_next && centre_tag_next.valid
-                       && (centre_tag_next.last || centre_tag_next.pair[2:0] == 3'd7)
-                       && centre_tag_next.line_sat >= 4'(9 - role);
-        end
+        captured_push[m] <= sampled_valid[m] ? (CODE_ROLES'(1) << sampled_role[m]) : '0;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    fetch_role <= fetch_role_next;
+    if (advance) begin
+      fetch_role <= fetch_role_next;
+    end
     sampled_role <= fetch_role;
-    wide_select <= wide_tag_next.pair[2:0];
-    centre_select <= centre_tag_next.pair[2:0];
+    wide_select <= wide_select_next;
+    centre_select <= centre_select_next;
   end
 
   // Code queues, the head first. A count below zero stands for words popped before they
   // arrived; those words are dropped when they come, so the queue stays in step with the schedule.
-  logic [CODE_ROLES-1:0][CODE_DEPTH-1:0][63:0] queue;
-  logic signed [CODE_ROLES-1:0][2:0]           queue_count;
-  logic signed [CODE_ROLES-1:0][2:0]           queue_kept;
-  logic [CODE_ROLES-1:0]                       push;
-  logic [CODE_ROLES-1:0][63:0]                 push_word;
+  logic signed [CODE_ROLES-1:0][3:0] queue_count;
+  logic signed [CODE_ROLES-1:0][3:0] queue_kept;
+  logic [CODE_ROLES-1:0]             push;
+  logic [CODE_ROLES-1:0][63:0]       push_word;
+  logic [CODE_ROLES-1:0][63:0]       queue_head;
 
   always_comb begin
     for (int role = 0; role < CODE_ROLES; role++) begin
-      queue_kept[role] = queue_count[role] - 3'(pop[role]);
+      queue_kept[role] = queue_count[role] - 4'(pop[role]);
       push[role] = 1'b0;
       push_word[role] = code_capture[0];
       for (int m = 0; m < CODE_MACROS; m++) begin
@@ -176,30 +173,36 @@ module jsf_lhc
       queue_count <= '0;
     end else begin
       for (int role = 0; role < CODE_ROLES; role++) begin
-        queue_count[role] <= queue_kept[role] + 3'(push[role]);
+        queue_count[role] <= queue_kept[role] + 4'(push[role]);
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int role = 0; role < CODE_ROLES; role++) begin
+  for (genvar role = 0; role < CODE_ROLES; role++) begin : g_queue
+    localparam int DEPTH = CODE_DEEP_ROLES[role] ? CODE_DEPTH + 1 : CODE_DEPTH;
+
+    logic [DEPTH-1:0][63:0] queue;
+
+    always_ff @(posedge clk) begin
       if (pop[role]) begin
-        for (int entry = 0; entry < CODE_DEPTH - 1; entry++) begin
-          queue[role][entry] <= queue[role][entry + 1];
+        for (int entry = 0; entry < DEPTH - 1; entry++) begin
+          queue[entry] <= queue[entry + 1];
         end
       end
-      if (push[role] && !queue_kept[role][2]) begin
-        queue[role][queue_kept[role][1:0]] <= push_word[role];
+      if (push[role] && !queue_kept[role][3]) begin
+        queue[queue_kept[role][1:0]] <= push_word[role];
       end
     end
+
+    assign queue_head[role] = queue[0];
   end
 
   // Pair that each row feeds into the code window
   always_comb begin
     for (int role = 0; role < CODE_ROLES; role++) begin
       logic [2:0] select;
-      select = WIDE_ROLES[role] ? wide_select : centre_select;
-      role_feed[role] = queue[role][0][8 * select +: 8];
+      select = CODE_WIDE_ROLES[role] ? wide_select : centre_select;
+      role_feed[role] = queue_head[role][8 * select +: 8];
     end
   end
 

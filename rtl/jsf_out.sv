@@ -48,8 +48,10 @@ module jsf_out
   logic [FIT_STAGE:1]   stage_bottom;
   logic [21:0]          total;
   logic [1:0]           weighted;
+  logic [1:0]           weighted_q;
   logic [21:0]          total_next;
   logic                 final_beat;
+  logic                 final_beat_q;
   logic [3:0][33:0]     entry;
   logic                 move;
   logic [2:0]           kept;
@@ -95,24 +97,30 @@ module jsf_out
     end
   end
 
-  // Frame count: lanes with a weight at the fitter's output, while the filter is enabled
+  // Frame count: lanes with a weight at the fitter's output, while the filter is enabled. The
+  // lanes and the frame's last beat are registered before they are counted, since the weights
+  // come from the blender's slices across the die.
   assign weighted = {weight[1] != 6'd0, weight[0] != 6'd0} & {2{enable && advance && stage_valid[FIT_STAGE]}};
-  assign total_next = total + 22'(weighted[0]) + 22'(weighted[1]);
   assign final_beat = advance && stage_valid[FIT_STAGE] && stage_bottom[FIT_STAGE] && stage_eol[FIT_STAGE];
+  assign total_next = total + 22'(weighted_q[0]) + 22'(weighted_q[1]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      weighted_q <= 2'd0;
+      final_beat_q <= 1'b0;
       total <= 22'd0;
       frame_result <= '0;
       frame_result_load <= 1'b0;
     end else begin
+      weighted_q <= weighted;
+      final_beat_q <= final_beat;
       if (count_clear) begin
         total <= 22'd0;
       end else begin
         total <= total_next;
       end
-      frame_result_load <= final_beat;
-      if (final_beat) begin
+      frame_result_load <= final_beat_q;
+      if (final_beat_q) begin
         frame_result <= '{framing_error: framing_error, count: total_next};
       end
     end

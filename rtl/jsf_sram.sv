@@ -1,20 +1,23 @@
 // One memory macro with its access registers and its capture register
 //
-// The access registers load every cycle from the schedule and drive the macro pins. The
-// capture register takes the read data in the cycle after the read, or later if it still
-// holds a word that the transport has not taken, since DOUT holds until the next read.
-// In memory test mode the test port drives the macro's BIST pins and the capture register
-// loads every cycle.
+// The access registers load from the schedule at each advance edge and drive the macro pins,
+// and the macro makes the access at the next advance edge: its memory enable passes only in
+// a cycle whose edge advances. The capture register takes the read data in the cycle after
+// the read, or later if it still holds a word that the transport has not taken, since DOUT
+// holds until the next read. In memory test mode the test port drives the macro's BIST pins
+// and the capture register loads every cycle.
 
 module jsf_sram (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        advance,
+  input  logic        stop,
   input  logic        clear_next,
   input  logic        read_next,
   input  logic        write_next,
   input  logic [8:0]  address_next,
   input  logic [63:0] write_data,
-  input  logic        take_next,
+  input  logic        take,
   input  logic        bist_mode_next,
   input  logic        bist_enable_next,
   input  logic        bist_men,
@@ -26,11 +29,11 @@ module jsf_sram (
   output logic [63:0] capture
 );
 
+  logic        access;
   logic        memory_enable;
   logic        write_enable;
   logic        read_enable;
   logic [8:0]  address;
-  logic        take;
   logic        clear;
   logic        bist_mode;
   logic        bist_enable;
@@ -39,30 +42,43 @@ module jsf_sram (
   logic        held;
   logic        capture_load;
 
-  // Access registers at the pins
+  // Access registers at the pins: loaded at an advance edge, dropped when the frame stops
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      memory_enable <= 1'b0;
+      access <= 1'b0;
       write_enable <= 1'b0;
       read_enable <= 1'b0;
-      take <= 1'b0;
+    end else if (stop) begin
+      access <= 1'b0;
+      write_enable <= 1'b0;
+      read_enable <= 1'b0;
+    end else if (advance) begin
+      access <= read_next || write_next;
+      write_enable <= write_next;
+      read_enable <= read_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      address <= address_next;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       clear <= 1'b0;
       bist_mode <= 1'b0;
       bist_enable <= 1'b0;
     end else begin
-      memory_enable <= read_next || write_next;
-      write_enable <= write_next;
-      read_enable <= read_next;
-      take <= take_next;
       clear <= clear_next;
       bist_mode <= bist_mode_next;
       bist_enable <= bist_enable_next;
     end
   end
 
-  always_ff @(posedge clk) begin
-    address <= address_next;
-  end
+  // The held access reaches the macro in the next cycle that advances
+  assign memory_enable = access && advance;
 
   RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
     .A_CLK       (clk),

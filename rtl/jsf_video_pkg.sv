@@ -34,4 +34,10 @@ package jsf_video_pkg;
   localparam int CODE_ROLES = 8;
   localparam int CODE_DEPTH = 3;
 
+  // Code roles 0..7 are rows y-4..y+3. The wide rows y-1, y and y+1 are fed at the newest pair
+  // and the others at the centre. Rows y-4 and y-3 queue one word more, which the schedule
+  // needs at W = 18 and 20 with rows back to back.
+  localparam logic [CODE_ROLES-1:0] CODE_WIDE_ROLES = 8'b0011_1000;
+  localparam logic [CODE_ROLES-1:0] CODE_DEEP_ROLES = 8'b0000_0011;
+
 endpackage
