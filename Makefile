@@ -36,7 +36,7 @@ define key
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth floorplan gp place early check-floorplan ci xcheck signoff clean FORCE
+.PHONY: all synth floorplan gp place early check-floorplan check-slices ci xcheck reach signoff clean FORCE
 all: place
 
 # Synthesis
@@ -79,24 +79,25 @@ check-floorplan: $(PLACED)
 		openroad -exit -no_init -no_splash -threads $(NUM_CORES) scripts/check_floorplan.tcl
 
 # Four-state reset simulation in Icarus, on the kit's cell and SRAM models
-KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-XCHECK_BENCH := tb/jsf_xcheck_tb.sv
-XCHECK_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
-	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
-	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 xcheck:
-	@test -f $(XCHECK_BENCH) || { echo "xcheck: $(XCHECK_BENCH) is not written yet"; exit 1; }
-	mkdir -p build/xcheck
-	iverilog -g2012 -DFUNCTIONAL -o build/xcheck/jsf_xcheck $(XCHECK_MODELS) $(RTL) $(XCHECK_BENCH)
-	vvp -n build/xcheck/jsf_xcheck | tee build/xcheck/run.log
-	grep -q "XCHECK PASS" build/xcheck/run.log
+	tests/xcheck/run.sh
+
+# Workload latency at the other ends of the reach range
+reach:
+	tests/reach/run.sh
+
+# Slice registers on their planned sites, after routing
+ROUTED ?= $(RESULTS)/6_final.odb
+check-slices: $(ROUTED)
+	JSF_ROUTED=$(ROUTED) openroad -exit -no_init -no_splash scripts/check_slices.tcl
 
 ci:
-	signoff run signoff/jsf.toml --only lock,design,bench
-	$(MAKE) gp
-	$(MAKE) early PLACED=$(RESULTS)/3_3_place_gp.odb
-	$(MAKE) check-floorplan PLACED=$(RESULTS)/3_3_place_gp.odb
+	signoff run signoff/jsf.toml --only lock,design,bench,mutants -j $(NUM_CORES)
+	$(MAKE) place
+	$(MAKE) early
+	$(MAKE) check-floorplan
 	$(MAKE) xcheck
+	$(MAKE) reach
 
 signoff:
 	@echo "signoff: the flow does not reach a routed layout yet"; exit 1

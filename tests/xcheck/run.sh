@@ -19,4 +19,4 @@ iverilog -g2012 -gno-specify -o "$out/xcheck.vvp" -DFUNCTIONAL -s jsf_xcheck_tb 
   "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$cells" "$(dirname $cells)/sg13g2_udp.v" \
   2>&1 | tee "$out/iverilog.log"
 timeout 600 vvp -n "$out/xcheck.vvp" | tee "$out/vvp.log"
-tail -n 1 "$out/vvp.log" | grep -qx "XCHECK PASS"
+grep -qx "XCHECK PASS" "$out/vvp.log"

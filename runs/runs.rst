@@ -1,0 +1,63 @@
+Flow runs
+=========
+
+Each row is a run that decided something. Setup and hold are at the slow
+corner with ideal clocks and placement parasitics (5% derates, 0.25 ns setup
+and 0.05 ns hold uncertainty). Hold is not repaired before the clock tree, so
+its figure only shows the size of the later repair. Overflow and DRC are not
+reached until global and detailed routing run. Cell area is the standard-cell
+area without macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - stage reached
+     - setup WNS (ns)
+     - setup TNS (ns)
+     - hold WNS (ns)
+     - overflow
+     - DRC
+     - cell area (mm2)
+     - record
+   * - 1
+     - snapshot before commit 90aee60
+     - detailed placement
+     - -1.34
+     - not kept
+     - not kept
+     - not run
+     - not run
+     - 0.63 (synthesis)
+     - ``place-1-3.rst``
+   * - 2
+     - snapshot before commit 90aee60
+     - detailed placement
+     - -10.91
+     - -1,695
+     - not kept
+     - not run
+     - not run
+     - 0.583 (synthesis)
+     - ``place-1-3.rst``
+   * - 3
+     - 90aee60, reach 16, slices placed
+     - detailed placement
+     - -1.01
+     - -100.15
+     - -0.60
+     - not run
+     - not run
+     - 0.769
+     - ``place-1-3.rst``
+   * - 4
+     - 7d55c24, reach 24, slices placed
+     - detailed placement
+     - +0.17
+     - 0.00
+     - -0.79
+     - not run
+     - not run
+     - 0.868
+     - ``place-4.rst``
