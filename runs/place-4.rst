@@ -1,7 +1,7 @@
 Run 4: placement after the input-path fix, reach 24
 ===================================================
 
-Run 4 placed the RTL of commit 7d55c24 at the chosen reach of 24, with the
+Run 4 placed a snapshot of the RTL shortly before commit 7d55c24 at the chosen reach of 24, with the
 slice registers fixed from a site plan made for that netlist, on 4 threads::
 
    detailedplace__timing__setup__ws    0.174994

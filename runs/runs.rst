@@ -52,7 +52,7 @@ area without macros.
      - 0.769
      - ``place-1-3.rst``
    * - 4
-     - 7d55c24, reach 24, slices placed
+     - snapshot before commit 7d55c24, reach 24, slices placed
      - detailed placement
      - +0.17
      - 0.00
@@ -61,3 +61,13 @@ area without macros.
      - not run
      - 0.868
      - ``place-4.rst``
+   * - 5
+     - d534b9d (RTL of 7d55c24), reach 24, slices placed
+     - detailed placement
+     - +0.70
+     - 0.00
+     - -0.58
+     - not run
+     - not run
+     - 0.862
+     - ``place-5.rst``
