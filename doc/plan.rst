@@ -265,9 +265,13 @@ Code row ``n`` lives in slot ``n mod 8``. Every eight beats each macro reads
 its four slots one word ahead of the write, and one of them writes the new
 word into the oldest slot: at most five accesses in eight cycles. When
 ``W`` is not a multiple of 16 the last word of a row has fewer cycles, so the
-first words of the next row are read one group earlier into a holding
-register, and the last write may be queued into the next row. The schedule
-holds for every even width from 16 to 1920.
+first words of the next row are read earlier into a holding queue, and the
+last write may be queued into the next row. Each of the eight stored rows has
+a queue of three words, and rows ``y-4`` and ``y-3`` have four, because a
+slot model of an 18-pixel row with rows back to back showed that three words
+cannot cover them. Each macro reads for the row whose next word is needed
+first, and row ``y-4`` is read before the new row's write reaches its slot.
+The schedule holds for every even width from 16 to 1920.
 
 Capture and transport
 ~~~~~~~~~~~~~~~~~~~~~
@@ -276,7 +280,9 @@ Each macro's DOUT is captured at once by 64 flops placed at its pins. The next
 cycle carries the data through the read crossbar (pixel rows by role, since
 the roles rotate each row) to a transport register near the windows. A macro
 access is issued only in an advance cycle, and captured data is held while
-the pipeline stalls.
+the pipeline stalls. The access registers are loaded from registered state at
+one advance edge and drive the macro at the next, so no path from the input
+ports reaches a macro pin in one cycle.
 
 Rows above the frame's first row are never read as data: the window masks
 them, so the SRAM contents left from an earlier frame or from BIST are never
