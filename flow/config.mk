@@ -56,7 +56,7 @@ export POST_FLOORPLAN_TCL = flow/scan_replace.tcl
 # Macros, pins, rows and grid
 export MACRO_PLACEMENT_TCL = flow/macros.tcl
 export POST_MACRO_PLACE_TCL = flow/pins.tcl
-export JSF_CHANNEL = 80
+export JSF_CHANNEL = 165
 export JSF_PAIR_GAP = 20
 export JSF_HALO = 10
 export TAPCELL_TCL = flow/rows.tcl
@@ -97,6 +97,11 @@ export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN = 0.05
 
 # Routing
+# Global routing runs with TopMetal1 blocked as its top layer, so that it sees
+# Metal5 open over the SRAMs (flow/grt_open.tcl).
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose
+export PRE_GLOBAL_ROUTE_TCL = flow/grt_open.tcl
+export POST_GLOBAL_ROUTE_TCL = flow/grt_close.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -45,6 +45,7 @@ foreach inst [$block getInsts] {
 
 # Repair
 remove_fillers
+source flow/grt_open.tcl
 global_route -start_incremental
 repair_timing -setup -setup_margin 0.02 -hold_margin 0.02 -repair_tns 100
 repair_timing -hold -setup_margin 0.02 -hold_margin 0.02
@@ -73,6 +74,7 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 970 "ECO: $changed new or resized cells"
 global_route -end_incremental
+source flow/grt_close.tcl
 detailed_route -output_drc $::env(JSF_ECO_TO)/eco_drc.rpt -droute_end_iter 64 -verbose 0
 
 # Fill and supplies

@@ -1,4 +1,4 @@
-# Power grid: Metal1 rails and TopMetal1 straps over the core, Metal5 stripes over the SRAMs, pins on TopMetal1; nothing on TopMetal2
+# Power grid: Metal1 rails and TopMetal1 straps over the core, via stacks to the SRAMs, pins on TopMetal1; nothing on TopMetal2
 
 # Supplies
 # The SRAMs' VDD! and VDDARRAY! both take VDD.
@@ -17,12 +17,9 @@ add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # SRAM grid
-# Turned a quarter, an SRAM's Metal4 supply pins run across it, like Metal5:
-# each pin gets a Metal5 stripe of its own width laid along it (VDD pins from
-# 4.26 um, VSS 5.62 um further, every 11.24 um; the offset is to the stripe's
-# centre), and the TopMetal1 straps of the core grid cross those stripes.
+# Turned a quarter, an SRAM's Metal4 supply pins run across it, so the core
+# grid's TopMetal1 straps cross them: each crossing gets a via stack through
+# Metal5, and Metal5 stays free for signals over the SRAMs.
 set sram RM_IHPSG13_1P_512x64_c2_bm_bist
 define_pdn_grid -name sram -macro -cells $sram -grid_over_boundary
-add_pdn_stripe -grid sram -layer Metal5 -width 2.81 -pitch 11.24 -offset 5.665 -nets {VDD VSS}
-add_pdn_connect -grid sram -layers {Metal4 Metal5}
-add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
+add_pdn_connect -grid sram -layers {Metal4 TopMetal1}

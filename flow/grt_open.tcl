@@ -1,0 +1,11 @@
+# Global routing over the SRAMs on Metal5
+# The global router blocks its top layer over a macro whose obstructions reach
+# the layer below, so with Metal5 on top it closes Metal5 over every SRAM,
+# although the SRAMs leave Metal5 free. We route globally with TopMetal1 as the
+# top layer and a routing blockage over the whole die on TopMetal1, so that no
+# signal uses it; flow/grt_close.tcl takes both back after global routing.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set top [[ord::get_db_tech] findLayer TopMetal1]
+odb::dbObstruction_create $block $top [$die xMin] [$die yMin] [$die xMax] [$die yMax]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-TopMetal1
