@@ -2,8 +2,8 @@
 #
 # The tree builder balances each tap and each clock gate's net on its own, so a register on a tap
 # comes about a gate and a tree level earlier than one behind a gate. From each tap down, a subtree
-# whose latest sink is earlier than the whole tree's latest by more than the window gets delay cells
-# in front of its driver; otherwise its branches are judged one by one. The slow corner decides.
+# whose sinks lie close together moves whole, by delay cells in front of its driver; one spread
+# wider is judged branch by branch, down to single clock pins. The slow corner decides.
 global block arrivals balance_count
 set block [ord::get_db_block]
 
@@ -88,28 +88,43 @@ proc add_delay {iterm lag} {
   }
 }
 
-# Judge a net's subtree; delay it whole or descend
+proc earliest {iterms} {
+  set first 1e9
+  foreach iterm $iterms {
+    set first [expr {min($first, [arrival $iterm])}]
+  }
+  return $first
+}
+
+# Judge a net's subtree: delay it whole, or descend
+# A subtree whose sinks lie within the window of each other moves whole, to just
+# under the latest sink of the tree. One that is spread wider, such as a leaf
+# that feeds both registers and a clock gate, is judged branch by branch, down
+# to single register and macro clock pins.
 proc balance {net target window} {
   set sinks [sinks_below $net]
   if {![llength $sinks]} return
-  set lag [expr {$target - [latest $sinks]}]
+  set last [latest $sinks]
+  set first [earliest $sinks]
+  if {$target - $first <= $window} return
+  set margin [expr {0.25 * $window}]
   set driver ""
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver [$iterm getInst]
     }
   }
-  if {$lag > $window && $driver ne "" && [is_tree_cell $driver]} {
+  if {$last - $first <= $window && $driver ne "" && [is_tree_cell $driver]} {
     set input [$driver findITerm A]
     if {$input eq "NULL"} {
       set input [$driver findITerm CLK]
     }
-    add_delay $input [expr {$lag - 0.75 * $window}]
+    add_delay $input [expr {$target - $last - $margin}]
     return
   }
 
-  # Subtrees of a few registers are left as they are: a delay cell each would cost more than it gains.
-  # Macro clock pins are followed down to their own leaf.
+  # Below JSF_BALANCE_MIN_SINKS registers a subtree is left as it is; macro
+  # clock pins are always followed.
   set macro 0
   foreach iterm $sinks {
     if {[[[$iterm getInst] getMaster] isBlock]} {
@@ -125,8 +140,8 @@ proc balance {net target window} {
       if {$output ne "NULL"} {
         balance $output $target $window
       }
-    } elseif {[[$inst getMaster] isBlock] && $target - [arrival $iterm] > $window} {
-      add_delay $iterm [expr {$target - [arrival $iterm] - 0.75 * $window}]
+    } elseif {$target - [arrival $iterm] > $window} {
+      add_delay $iterm [expr {$target - [arrival $iterm] - $margin}]
     }
   }
 }
@@ -150,12 +165,9 @@ for {set pass 1} {$pass <= $::env(JSF_BALANCE_PASSES)} {incr pass} {
     dict set arrivals $iterm [get_property [sta_pin $iterm] arrival_max_rise]
   }
   set target [latest $all]
-  set earliest 1e9
-  foreach iterm $all {
-    set earliest [expr {min($earliest, [arrival $iterm])}]
-  }
-  utl::info FLW 950 [format "Clock balance pass %d: %d sinks from %.3f to %.3f ns" $pass [llength $all] $earliest $target]
-  if {$target - $earliest <= $window} break
+  set first [earliest $all]
+  utl::info FLW 950 [format "Clock balance pass %d: %d sinks from %.3f to %.3f ns" $pass [llength $all] $first $target]
+  if {$target - $first <= $window} break
   set before $balance_count
   foreach net $taps {
     balance $net $target $window

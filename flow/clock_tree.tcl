@@ -275,6 +275,40 @@ foreach iterm $sinks {
   $iterm connect [lindex $tap 0]
 }
 
+# Each clock gate at its loads' centroid, with a strong buffer beside it
+# sg13g2_slgcp_1 is weak, and the tree builder puts its first buffer at the
+# centroid of the loads: the gate moves there, and the buffer drives the gated
+# net, so that the gate drives no long wire.
+proc buffer_gate_output {net} {
+  set gate [[driver_of $net] getInst]
+  set loads {}
+  set sum_x 0
+  set sum_y 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+      lassign [pin_location $iterm] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+  }
+  set x [expr {$sum_x / [llength $loads]}]
+  set y [expr {$sum_y / [llength $loads]}]
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  set output [add_buffer "[$gate getName]_drive" $x $y $net]
+  foreach load $loads {
+    $load disconnect
+    $load connect $output
+  }
+  return $output
+}
+set ring [[$block findBTerm ring_clk] getNet]
+set gate_nets {}
+foreach net [concat $gated [gated_nets $ring]] {
+  lappend gate_nets [buffer_gate_output $net]
+}
+
 # Trunk and H-tree: wide and spaced on Metal4 and Metal5
 set tree_nets {}
 foreach inst [$block getInsts] {
@@ -293,12 +327,8 @@ set build_nets {}
 foreach tap $taps {
   lappend build_nets [[lindex $tap 0] getName]
 }
-foreach net $gated {
-  lappend build_nets [$net getName]
-}
-set ring [[$block findBTerm ring_clk] getNet]
 lappend build_nets [$ring getName]
-foreach net [gated_nets $ring] {
+foreach net $gate_nets {
   lappend build_nets [$net getName]
 }
 set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets $build_nets]]
@@ -313,4 +343,4 @@ foreach tap $taps {
     [expr {double($y) / $dbu}] [expr {[llength [$net getITerms]] - 1}]]
 }
 close $report
-utl::info FLW 942 "Clock tree plan: [llength $tree_nets] trunk and H-tree nets, [llength $taps] taps, $clones gate copies, [llength $build_nets] nets for the tree builder"
+utl::info FLW 942 "Clock tree plan: [llength $tree_nets] trunk and H-tree nets, [llength $taps] taps, $clones gate copies, [llength $gate_nets] gate buffers, [llength $build_nets] nets for the tree builder"

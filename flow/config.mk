@@ -89,9 +89,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/cts_post.tcl
 
 # Clock balance, in POST_CTS_TCL before repair: subtrees of clk more than the window
-# ahead of the latest sink get delay cells; subtrees of fewer registers are left alone.
+# ahead of the latest sink get delay cells, down to single registers.
 export JSF_BALANCE_WINDOW = 0.25
-export JSF_BALANCE_MIN_SINKS = 8
+export JSF_BALANCE_MIN_SINKS = 1
 export JSF_BALANCE_PASSES = 5
 export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN = 0.05

@@ -9,3 +9,7 @@ set die [$block getDieArea]
 set top [[ord::get_db_tech] findLayer TopMetal1]
 odb::dbObstruction_create $block $top [$die xMin] [$die yMin] [$die xMax] [$die yMax]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-TopMetal1
+
+# Metal5 keeps 90% of its tracks in global routing: at the placement's 85%,
+# 18 edges over the SRAMs stayed over capacity after 50 iterations.
+set_global_routing_layer_adjustment Metal5 0.10

@@ -18,6 +18,9 @@ yosys rename -wire t:*DFF*
 # Clock gates
 # Each set of at least eight flops that shares a clock and an enable gets one
 # sg13g2_slgcp_1. scan_en drives its test enable, so that it passes the clock in shift.
+# Flops behind one of the RTL's clock gates keep their enable as a mux: a second
+# gate in series made the latest branch of the clock tree.
+dffunmap -ce-only {t:$_*DFFE_*} w:clk {%co:+[C]} w:ring_clk {%co:+[C]} %u %d
 clockgate -pos sg13g2_slgcp_1 GATE:CLK:GCLK -tie_lo SCE -min_net_size 8
 set gates [tee -q -s result.string select -list t:sg13g2_slgcp_1]
 yosys cd $::env(DESIGN_NAME)
