@@ -105,8 +105,9 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_ste
 export PRE_GLOBAL_ROUTE_TCL = flow/grt_open.tcl
 export POST_GLOBAL_ROUTE_TCL = flow/grt_close.tcl
 
-# Antennas: one round of repair after global routing, the rest after detailed routing.
-# A second round after global routing added 474 diodes to the 915 of the
-# first, and the global router then stopped on congestion (GRT-0232).
-export MAX_REPAIR_ANTENNAS_ITER_GRT = 1
+# Antennas: repaired after detailed routing only
+# After global routing, one round of repair inserted 915 diodes, and the
+# global router's incremental pass then stopped on congestion (GRT-0232),
+# with one round as with five.
+export SKIP_ANTENNA_REPAIR = 1
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

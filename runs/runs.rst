@@ -81,3 +81,23 @@ area without macros.
      - not run
      - 0.98
      - ``cts-6.rst``
+   * - 7
+     - d3ed79a (RTL of 7d55c24), 165 um channels, Metal5 open to global routing
+     - global routing, failed
+     - -0.89 after the tree (on a ``scan_en`` path that sign-off holds at 0)
+     - -38.7
+     - +0.05
+     - 18 after 50 iterations
+     - not run
+     - not kept
+     - ``route-9.rst``
+   * - 8
+     - 9b42a1e (RTL of 7d55c24), gate buffers, balancing to single pins
+     - global routing, failed in antenna repair
+     - +0.019 at global routing
+     - 0.00
+     - +0.05
+     - 0; the second round of antenna repair then stopped on congestion
+     - not run
+     - 0.97
+     - ``route-9.rst``
