@@ -35,7 +35,7 @@ FLOORPLAN_INPUTS := $(KEYS)/synth flow/config.mk flow/slice_sites.tsv \
 	$(addprefix flow/,core_area.tcl tracks.tcl fastroute.tcl scan_replace.tcl macros.tcl pins.tcl rows.tcl pdn.tcl slices.tcl)
 PLACE_INPUTS := $(KEYS)/floorplan flow/scan_stitch.tcl
 CTS_INPUTS := $(KEYS)/place flow/clock_tree.tcl flow/clock_balance.tcl flow/cts_post.tcl
-ROUTE_INPUTS := $(KEYS)/cts flow/grt_open.tcl flow/grt_close.tcl
+ROUTE_INPUTS := $(KEYS)/cts flow/grt_open.tcl flow/grt_close.tcl flow/drt_pre.tcl
 
 # Key: a hash of the named files' content, rewritten only when it changes
 define key

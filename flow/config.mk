@@ -110,4 +110,5 @@ export POST_GLOBAL_ROUTE_TCL = flow/grt_close.tcl
 # global router's incremental pass then stopped on congestion (GRT-0232),
 # with one round as with five.
 export SKIP_ANTENNA_REPAIR = 1
+export PRE_DETAIL_ROUTE_TCL = flow/drt_pre.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
