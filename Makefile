@@ -97,6 +97,7 @@ ECO_RESULTS := $(WORK)/results/ihp-sg13g2/jsf/eco
 eco: $(RESULTS)/6_final.gds
 	mkdir -p $(ECO_RESULTS) $(WORK)/logs/ihp-sg13g2/jsf/eco $(WORK)/reports/ihp-sg13g2/jsf/eco
 	JSF_ECO_FROM=$(RESULTS)/6_final.odb JSF_ECO_SPEF=$(SPEF_DIR) JSF_ECO_TO=$(ECO_RESULTS) \
+		MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
 		JSF_SDC=constraints/func.sdc JSF_FILL_CELLS="$$($(ORFS) print-FILL_CELLS | sed 's/.*= *//')" \
 		openroad -exit -no_init -no_splash -threads $(NUM_CORES) flow/eco.tcl | tee $(WORK)/logs/ihp-sg13g2/jsf/eco/6_0_eco.log
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
