@@ -328,7 +328,7 @@ proc main {} {
   # Power grid
   set top2 0
   set rails 0
-  set stripes 0
+  set stacks {}
   foreach name {VDD VSS} {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
@@ -337,21 +337,24 @@ proc main {} {
     }
     foreach swire [$net getSWires] {
       foreach sbox [$swire getWires] {
-        if {[$sbox isVia]} continue
+        if {[$sbox isVia]} {
+          # Via stacks from the SRAMs' Metal4 pins to TopMetal1, counted by their Via4 part
+          set via [$sbox getBlockVia]
+          if {$via eq "NULL" || [[$via getBottomLayer] getName] ne "Metal4"} continue
+          foreach inst $macros {
+            set box [$inst getBBox]
+            if {[$sbox xMin] >= [$box xMin] && [$sbox xMax] <= [$box xMax] && [$sbox yMin] >= [$box yMin] && [$sbox yMax] <= [$box yMax]} {
+              dict incr stacks "[$inst getName] $name"
+            }
+          }
+          continue
+        }
         set layer [[$sbox getTechLayer] getName]
         if {$layer eq "TopMetal2"} {
           incr top2
         }
         if {$layer eq "Metal1"} {
           incr rails
-        }
-        if {$layer eq "Metal5"} {
-          foreach inst $macros {
-            set box [$inst getBBox]
-            if {[$sbox xMin] >= [$box xMin] && [$sbox xMax] <= [$box xMax] && [$sbox yMin] >= [$box yMin] && [$sbox yMax] <= [$box yMax]} {
-              incr stripes
-            }
-          }
         }
       }
     }
@@ -367,7 +370,18 @@ proc main {} {
   }
   check grid/no_topmetal2 [expr {$top2 == 0}] "$top2 supply shapes on TopMetal2"
   check grid/rails [expr {$rails > 0}] "$rails Metal1 rail shapes"
-  check grid/sram_stripes [expr {$stripes >= 8 * 2 * 60}] "$stripes Metal5 stripes over the SRAMs"
+  # Each SRAM has about 70 Metal4 pins a net, each crossed by two or three TopMetal1 straps.
+  set few {}
+  foreach inst $macros {
+    foreach name {VDD VSS} {
+      set count [expr {[dict exists $stacks "[$inst getName] $name"] ? [dict get $stacks "[$inst getName] $name"] : 0}]
+      if {$count < 100} {
+        lappend few "[$inst getName]:$name:$count"
+      }
+    }
+  }
+  check grid/sram_stacks [expr {[llength $macros] == 8 && ![llength $few]}] \
+    "[dict size $stacks] SRAM supply nets with at least one via stack; under 100 stacks: [lrange $few 0 3]"
   set unpowered 0
   foreach inst $macros {
     foreach pin {VDD! VDDARRAY! VSS!} net {VDD VDD VSS} {
