@@ -10,7 +10,8 @@ KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SRAM = RM_IHPSG13_1P_512x64_c2_bm_bist
 export TECH_LEF = $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
 export SC_LEF = $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-export GDS_FILES = $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+# The SRAM views join the cells stream when the GDS is merged.
+export GDS_FILES = $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(ADDITIONAL_GDS)
 export ADDITIONAL_LEFS = $(KIT)/sg13g2_sram/lef/$(SRAM).lef
 export ADDITIONAL_GDS = $(KIT)/sg13g2_sram/gds/$(SRAM).gds
 export CORNERS = slow fast
