@@ -384,20 +384,33 @@ an RTL change needs a reason from a report, a review or a failing test.
 
 * North strip: the eight macros, each turned a quarter turn so that its pin
   edge is upright (191.34 um wide, 784.48 um tall), in four mirrored pairs
-  whose pin edges face a shared 80 um channel. Four pairs take
-  8 x 191.34 + 4 x 80 = 1,851 um plus the gaps between pairs, about
-  1,910 x 785 um, centred against the north edge, with the code pair second
-  from the west. Capture registers, BIST wiring and write drivers sit in the
-  channels, and the BIST ports on the north edge above them.
+  whose pin edges face a shared 165 um channel, with 20 um between pairs.
+  Four pairs take 8 x 191.34 + 4 x 165 + 3 x 20 = 2,251 um of the core's
+  2,328 um, 785 um tall, centred against the north edge, with the code pair
+  second from the west. Capture registers, BIST wiring and write drivers sit
+  in the channels, and the BIST ports on the north edge above them.
+* Channel width: each channel's mouth carries every net between its two
+  macros and the south band, up to 366 nets at placement. The first plan's
+  80 um gave about 200 vertical routing tracks there (Metal2 at 35% and
+  Metal4 at 85% of their tracks), and global routing overflowed. At 165 um
+  the mouth has about 410.
 * South band, about 2,310 x 630 um, west to east: input stage and classifier,
   code window and tracer, fitter, pixel window and blender, output stage. The
   read crossbar and transport registers run along the strip's south edge.
 * The ring node, crossings and reset synchronizers sit near the south edge
   west of centre, by their ports.
-* Power: Metal1 rails, Metal5 straps and TopMetal1 straps and pins. Nothing is
-  drawn on TopMetal2. The macros' Metal4 supply pins join the grid through
-  Metal5 straps. Signals stay on Metal1 to Metal5. The static IR drop limit is
-  3% on each rail.
+* Power: Metal1 rails and TopMetal1 straps and pins. Nothing is drawn on
+  TopMetal2. The macros' Metal4 supply pins run across the turned macros, so
+  the TopMetal1 straps cross them and join them by via stacks through Metal5.
+  Metal5 stays free over the macros for signals. Signals stay on Metal1 to
+  Metal5. The static IR drop limit is 3% on each rail.
+* Global routing: the global router closes its top layer over a macro whose
+  obstructions reach the layer below. With Metal5 on top it left about a
+  fifth of Metal5 over the SRAMs, and the signals that cross the strip
+  overflowed. The flow therefore routes globally with TopMetal1 as the top
+  layer under a routing blockage over the whole die, removes both after
+  global routing, and fails the stage if a guide uses TopMetal1. Detailed
+  routing ends on Metal5.
 
 Clock tree
 ~~~~~~~~~~
@@ -422,18 +435,22 @@ The flow builds it in three steps, before the tree builder runs:
   channel at the height of the macros' clock pins.
 * Taps: every pin that ``clk`` drives moves to its nearest tap, a macro
   clock pin to its channel's tap. A clock gate with more than 100 loads is
-  copied once for each tap, each copy for the loads nearest that tap and
-  placed at their centroid, so that no gate drives a tree across the band.
-  The tree builder then builds below the taps, below every clock gate and
-  on ``ring_clk``.
+  copied once for each tap, each copy for the loads nearest that tap. Every
+  gate and gate copy then stands at the centroid of its loads, with a
+  sg13g2_buf_16 beside it that drives the gated net, so that the weak
+  sg13g2_slgcp_1 drives no long wire. The tree builder then builds below the
+  taps, below every gate's buffer and on ``ring_clk``.
 
-The tree builder balances each net it is given on its own, so a register on
-a tap comes about a gate and two tree levels earlier than one behind a gate.
-A balancing step after the tree puts delay cells in front of every subtree
-whose latest sink is more than 0.25 ns ahead of the tree's latest, judging
-subtrees of fewer than 8 registers only for macro clock pins, at the slow
-corner with placement parasitics. ``make check-clock`` measures insertion
-delay and skew at every corner and mode.
+Synthesis gates only flops that ``clk`` or ``ring_clk`` clocks directly, so no
+clock gate stands behind another. The tree builder balances each net it is
+given on its own, so a register on a tap comes about a gate and two tree
+levels earlier than one behind a gate. A balancing step after the tree, at
+the slow corner with placement parasitics, aligns every sink of ``clk`` to
+within 0.25 ns of the latest: a subtree whose sinks lie within that window
+of each other gets delay cells in front of its driver, and one spread wider
+is judged branch by branch, down to single register and macro clock pins.
+``make check-clock`` measures insertion delay and skew at every corner and
+mode.
 
 Timing budgets
 ~~~~~~~~~~~~~~

@@ -1,8 +1,8 @@
 Flow runs
 =========
 
-Each row is a run that decided something. Setup and hold are at the slow
-corner with ideal clocks and placement parasitics (5% derates, 0.25 ns setup
+Each row is a run that decided something. Up to run 6, setup and hold are
+at the slow corner with ideal clocks and placement parasitics (5% derates, 0.25 ns setup
 and 0.05 ns hold uncertainty). Hold is not repaired before the clock tree, so
 its figure only shows the size of the later repair. Overflow and DRC are not
 reached until global and detailed routing run. Cell area is the standard-cell
@@ -90,7 +90,7 @@ area without macros.
      - 18 after 50 iterations
      - not run
      - not kept
-     - ``route-9.rst``
+     - ``route-10.rst``
    * - 8
      - 9b42a1e (RTL of 7d55c24), gate buffers, balancing to single pins
      - global routing, failed in antenna repair
@@ -100,4 +100,15 @@ area without macros.
      - 0; the second round of antenna repair then stopped on congestion
      - not run
      - 0.97
-     - ``route-9.rst``
+     - ``route-10.rst``
+   * - 10
+     - netlist and tree of 9b42a1e (RTL of 7d55c24), routing settings of
+       7ef1b1c and later
+     - GDS and whole sign-off
+     - -0.455 extracted (func, slow)
+     - -6.04
+     - met at every corner
+     - 0
+     - 27 router shorts, 4 in sign-off
+     - 0.99
+     - ``route-10.rst``

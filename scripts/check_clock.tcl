@@ -2,7 +2,7 @@
 #
 #   JSF_DB=build/flow/results/ihp-sg13g2/jsf/base/6_final.odb openroad -exit -no_init -no_splash scripts/check_clock.tcl
 #
-# JSF_SPEF_DIR names a folder with slow.spef, typ.spef and fast.spef. Without it the parasitics are
+# JSF_SPEF_DIR names a folder with one SPEF a corner, such as sign-off's slow_1p08V_125C.spef. Without it the parasitics are
 # estimated from the database: from its global routes if it has them, else from placement.
 # JSF_INSERTION_MAX (2.7 ns) and JSF_SKEW_MAX (0.6 ns) are the limits, JSF_REPORT a copy of the output.
 #
@@ -201,7 +201,9 @@ namespace eval session {
 
     # Parasitics
     if {[info exists ::env(JSF_SPEF_DIR)] && $::env(JSF_SPEF_DIR) ne ""} {
-      set spef [file join $::env(JSF_SPEF_DIR) $corner.spef]
+      # Sign-off names each file after the kit's corner, such as slow_1p08V_125C.spef
+      set found [glob -nocomplain -directory $::env(JSF_SPEF_DIR) ${corner}_*.spef]
+      set spef [expr {[llength $found] == 1 ? [lindex $found 0] : [file join $::env(JSF_SPEF_DIR) $corner.spef]}]
       if {![file readable $spef]} {
         stop "parasitics: $spef cannot be read"
       }

@@ -47,3 +47,36 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps in scan flops after the floorplan and stitches the chains after global placement; scan_en also drives the clock gates' test enable from synthesis on"
+
+# Crossings between clk and ring_clk: two four-phase handshakes, each with a held word
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.count_acknowledge", "u_cdc.count_request", "u_cdc.settings_acknowledge", "u_cdc.settings_request"]
+reason = "the request and acknowledge of the settings and count handshakes, each through a two-flop jsf_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.settings_hold"]
+to = ["settings"]
+reason = "the settings word is held while its request is high and loads on the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.count_hold"]
+to = ["ring_result"]
+reason = "the frame count word is held while its request is high and loads on the synchronised request"
+
+# Resets, asserted asynchronously and released through jsf_rst_sync
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_rst_clk.first_stage", "u_rst_clk.second_stage"]
+modes = ["func"]
+reason = "rst_n is released through the two-flop reset synchroniser of the clk domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_rst_ring.first_stage", "u_rst_ring.second_stage"]
+modes = ["func"]
+reason = "ring_rst_n is released through the two-flop reset synchroniser of the ring_clk domain"
