@@ -91,9 +91,14 @@ rtl         18 of 8,582 registers' next states differ from the RTL
             partner in the netlist
 ==========  ===========================================================
 
-Clocks, parasitics, corners, constrained, exceptions, sdc, power, IR drop,
-antenna, equivalence with the synthesised netlist, structure, gate-level
-simulation, placement, macros and grid passed.
+The verdict was SIGNOFF FAIL with 23 checks passed, among them DRC (the
+kit's deck found nothing), clocks, parasitics, corners, constrained,
+exceptions, sdc, power (90.8 mW, of it 35.6 mW in the clock), IR drop
+(0.35%, 4.19 mV), antenna, equivalence with the synthesised netlist,
+structure, gate-level simulation, placement, macros, grid and goals. Hold
+slack was +0.072 ns at slow, +0.043 ns at typ and +0.002 ns at fast in both
+modes; setup +1.699 ns at typ and +2.784 ns at fast in func, and +5.755 ns
+at slow in shift. The figures are in ``runs/signoff.csv``.
 
 Own checks on the same database:
 
