@@ -34,8 +34,8 @@ SYNTH_INPUTS := $(RTL) design.json flow/config.mk flow/synth.tcl constraints/fun
 FLOORPLAN_INPUTS := $(KEYS)/synth flow/config.mk flow/slice_sites.tsv \
 	$(addprefix flow/,core_area.tcl tracks.tcl fastroute.tcl scan_replace.tcl macros.tcl pins.tcl rows.tcl pdn.tcl slices.tcl)
 PLACE_INPUTS := $(KEYS)/floorplan flow/scan_stitch.tcl
-CTS_INPUTS := $(KEYS)/place flow/clock_tree.tcl flow/clock_balance.tcl flow/cts_post.tcl
-ROUTE_INPUTS := $(KEYS)/cts flow/grt_open.tcl flow/grt_close.tcl flow/drt_pre.tcl
+CTS_INPUTS := $(KEYS)/place flow/layout.mk flow/clock_tree.tcl flow/clock_fanout.tcl flow/clock_balance.tcl flow/cts_post.tcl
+ROUTE_INPUTS := $(KEYS)/cts flow/grt_open.tcl flow/grt_close.tcl flow/drt_pre.tcl flow/drt_post.tcl
 
 # Key: a hash of the named files' content, rewritten only when it changes
 define key

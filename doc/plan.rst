@@ -422,7 +422,7 @@ builder finishes from the taps. The macros' clock pins and their capture
 registers hang on the same taps. Insertion delay must be at most 2.7 ns and
 skew at most 0.6 ns at every corner, over every register and macro clock pin.
 
-The flow builds it in three steps, before the tree builder runs:
+The flow builds it in four steps, before the tree builder runs:
 
 * Trunk: a buffer by the ``clk`` port, one at the corner of an L running north
   and then east, and the H-tree's root at the centroid of all register and
@@ -436,15 +436,25 @@ The flow builds it in three steps, before the tree builder runs:
 * Taps: every pin that ``clk`` drives moves to its nearest tap, a macro
   clock pin to its channel's tap. A clock gate with more than 100 loads is
   copied once for each tap, each copy for the loads nearest that tap. Every
-  gate and gate copy then stands at the centroid of its loads, with a
-  sg13g2_buf_16 beside it that drives the gated net, so that the weak
-  sg13g2_slgcp_1 drives no long wire. The tree builder then builds below the
-  taps, below every gate's buffer and on ``ring_clk``.
+  gate and gate copy then stands at the centroid of its loads, where the tree
+  builder puts its first buffer, so that the weak sg13g2_slgcp_1 drives only
+  a short wire.
+* Gate feeds: the gates of each tap leave the tap's net for feed buffers
+  beside the tap, driven by the column buffer, up to eight gates a feed.
+  Under the tap's own tree a gate sat three tree levels below the tap, and
+  the registers behind it set the insertion delay.
+
+The tree builder then builds below the taps, below every gate and on
+``ring_clk``, with clusters of up to eight sinks and a buffer every 100 um.
+At 250 um its root buffers under the larger taps drove up to 32 buffers, over
+the kit's fanout limit of 8. A step after the tree splits any clock net that
+still drives more than eight loads into groups of up to eight, each behind a
+sg13g2_buf_16 at its centroid.
 
 Synthesis gates only flops that ``clk`` or ``ring_clk`` clocks directly, so no
 clock gate stands behind another. The tree builder balances each net it is
-given on its own, so a register on a tap comes about a gate and two tree
-levels earlier than one behind a gate. A balancing step after the tree, at
+given on its own, so a register on a tap comes about a gate and its feed
+earlier than one behind a gate. A balancing step after the tree, at
 the slow corner with placement parasitics, aligns every sink of ``clk`` to
 within 0.25 ns of the latest: a subtree whose sinks lie within that window
 of each other gets delay cells in front of its driver, and one spread wider

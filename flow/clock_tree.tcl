@@ -275,38 +275,62 @@ foreach iterm $sinks {
   $iterm connect [lindex $tap 0]
 }
 
-# Each clock gate at its loads' centroid, with a strong buffer beside it
-# sg13g2_slgcp_1 is weak, and the tree builder puts its first buffer at the
-# centroid of the loads: the gate moves there, and the buffer drives the gated
-# net, so that the gate drives no long wire.
-proc buffer_gate_output {net} {
+# Each clock gate at its loads' centroid
+# sg13g2_slgcp_1 is weak. The tree builder puts its first buffer at the centroid
+# of the loads, so the gate moves there and drives only a short wire to it.
+proc place_gate {net} {
   set gate [[driver_of $net] getInst]
-  set loads {}
   set sum_x 0
   set sum_y 0
+  set count 0
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
-      lappend loads $iterm
       lassign [pin_location $iterm] x y
       set sum_x [expr {$sum_x + $x}]
       set sum_y [expr {$sum_y + $y}]
+      incr count
     }
   }
-  set x [expr {$sum_x / [llength $loads]}]
-  set y [expr {$sum_y / [llength $loads]}]
-  $gate setLocation $x $y
+  $gate setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
   $gate setPlacementStatus PLACED
-  set output [add_buffer "[$gate getName]_drive" $x $y $net]
-  foreach load $loads {
-    $load disconnect
-    $load connect $output
-  }
-  return $output
+  return $net
 }
 set ring [[$block findBTerm ring_clk] getNet]
 set gate_nets {}
 foreach net [concat $gated [gated_nets $ring]] {
-  lappend gate_nets [buffer_gate_output $net]
+  lappend gate_nets [place_gate $net]
+}
+
+# Clock gates of clk off the H-tree, beside their taps
+# A gate under a tap's tree sat three levels below the tap, and its own tree
+# adds three more, so the gated registers set the insertion delay. Each tap's
+# gates get buffers of their own beside the tap, driven from the tap's input,
+# up to eight gates a buffer; the tree builder leaves these nets alone.
+set gate_buffers 0
+foreach tap $taps {
+  lassign $tap net tap_x tap_y
+  set gates {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [is_clock_gate [$iterm getInst]]} {
+      lassign [pin_location $iterm] x y
+      lappend gates [list $x $iterm]
+    }
+  }
+  if {![llength $gates]} continue
+  set tap_inst [[driver_of $net] getInst]
+  set input [[$tap_inst findITerm A] getNet]
+  set gates [lsort -integer -index 0 $gates]
+  set groups [expr {int(ceil([llength $gates] / 8.0))}]
+  set size [expr {int(ceil(double([llength $gates]) / $groups))}]
+  for {set group 0} {$group < $groups} {incr group} {
+    set output [add_buffer "[$tap_inst getName]_gates_$group" $tap_x [expr {$tap_y + $row_height}] $input]
+    foreach entry [lrange $gates [expr {$group * $size}] [expr {($group + 1) * $size - 1}]] {
+      set iterm [lindex $entry 1]
+      $iterm disconnect
+      $iterm connect $output
+    }
+    incr gate_buffers
+  }
 }
 
 # Trunk and H-tree: wide and spaced on Metal4 and Metal5
@@ -343,4 +367,4 @@ foreach tap $taps {
     [expr {double($y) / $dbu}] [expr {[llength [$net getITerms]] - 1}]]
 }
 close $report
-utl::info FLW 942 "Clock tree plan: [llength $tree_nets] trunk and H-tree nets, [llength $taps] taps, $clones gate copies, [llength $gate_nets] gate buffers, [llength $build_nets] nets for the tree builder"
+utl::info FLW 942 "Clock tree plan: [llength $tree_nets] trunk and H-tree nets, [llength $taps] taps, $clones gate copies, [llength $gate_nets] gated nets, $gate_buffers gate feeds, [llength $build_nets] nets for the tree builder"

@@ -1,5 +1,6 @@
-# After the tree: clk balanced, port budgets read again against it, then timing repair
+# After the tree: clock fanout split, clk balanced, port budgets read again against it, then timing repair
 # ORFS leaves SDC_FILE unset by now; JSF_SDC names the same file.
+source flow/clock_fanout.tcl
 estimate_parasitics -placement
 source flow/clock_balance.tcl
 detailed_placement

@@ -109,20 +109,41 @@ proc feeds_one_flop {inst} {
   return [expr {[[$load getMTerm] getName] eq "D" && [string match sg13g2_sdf* [[[$load getInst] getMaster] getName]]}]
 }
 
-# The net inside an input port, past the buffer that buffer_ports put there
+# A port buffer at the port's pin, as buffer_ports would place it
+proc port_buffer {bterm} {
+  set block [ord::get_db_block]
+  set name "[string map {[ _ ] {}} [$bterm getName]]_buffer"
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] $name]
+  lassign [[lindex [$bterm getBPins] 0] getBBox] box
+  $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# The net inside an input port, past its port buffer
+# buffer_ports leaves a port without loads unbuffered: the stitch adds one there.
 proc inside_net {name} {
-  set net [[[ord::get_db_block] findBTerm $name] getNet]
+  set bterm [[ord::get_db_block] findBTerm $name]
+  set net [$bterm getNet]
   set loads [$net getITerms]
   if {[llength $loads] == 1} {
     set load [lindex $loads 0]
     if {[string match sg13g2_buf_* [[[$load getInst] getMaster] getName]]} {
-      set net [[[$load getInst] findITerm X] getNet]
+      return [[[$load getInst] findITerm X] getNet]
     }
+  }
+  if {[llength $loads] == 0} {
+    set buffer [port_buffer $bterm]
+    [$buffer findITerm A] connect $net
+    set inside [odb::dbNet_create [ord::get_db_block] "[$buffer getName]_inside"]
+    [$buffer findITerm X] connect $inside
+    return $inside
   }
   return $net
 }
 
-# Drive an output port from a net, through its port buffer if it has one
+# Drive an output port from a net, through its port buffer
+# buffer_ports leaves an output with a constant driver unbuffered: the stitch adds one there.
 proc drive_port {name net} {
   set bterm [[ord::get_db_block] findBTerm $name]
   set driver ""
@@ -136,8 +157,12 @@ proc drive_port {name net} {
     $input disconnect
     $input connect $net
   } else {
+    set buffer [port_buffer $bterm]
     $bterm disconnect
-    $bterm connect $net
+    set outside [odb::dbNet_create [ord::get_db_block] "[$buffer getName]_outside"]
+    $bterm connect $outside
+    [$buffer findITerm X] connect $outside
+    [$buffer findITerm A] connect $net
   }
 }
 

@@ -1,0 +1,40 @@
+# jsf layout settings from the clock tree on, included by flow/config.mk
+
+# Clock tree
+# flow/clock_tree.tcl builds the trunk, the H-tree and the taps, copies the wide clock
+# gates to the taps and adds -clk_nets to CTS_ARGS, which replaces CTS_CLUSTER_SIZE
+# and the rest, so those are repeated there. IHP's fanout limit of 8 binds the tree too.
+# Port budgets follow the tree, so the SDC is read again before timing repair, in POST_CTS_TCL.
+export PRE_CTS_TCL = flow/clock_tree.tcl
+export JSF_CLOCK_BUFFER = sg13g2_buf_16
+export JSF_CLOCK_REPEAT = 2000
+export JSF_CLONE_FANOUT = 100
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 100
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 100 \
+                  -sink_clustering_size 8 -sink_clustering_max_diameter 60
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = flow/cts_post.tcl
+
+# Clock balance, in POST_CTS_TCL before repair: subtrees of clk more than the window
+# ahead of the latest sink get delay cells, down to single registers.
+export JSF_BALANCE_WINDOW = 0.25
+export JSF_BALANCE_MIN_SINKS = 1
+export JSF_BALANCE_PASSES = 5
+
+# Routing
+# Global routing runs with TopMetal1 blocked as its top layer, so that it sees
+# Metal5 open over the SRAMs (flow/grt_open.tcl).
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose
+export PRE_GLOBAL_ROUTE_TCL = flow/grt_open.tcl
+export POST_GLOBAL_ROUTE_TCL = flow/grt_close.tcl
+
+# Antennas: repaired after detailed routing only
+# After global routing, one round of repair inserted 915 diodes, and the
+# global router's incremental pass then stopped on congestion (GRT-0232),
+# with one round as with five.
+export SKIP_ANTENNA_REPAIR = 1
+export PRE_DETAIL_ROUTE_TCL = flow/drt_pre.tcl
+export POST_DETAIL_ROUTE_TCL = flow/drt_post.tcl
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
