@@ -6,7 +6,7 @@
 #   make check-floorplan                   the placed design against the floorplan and scan targets
 #   make check-clock | check-slices        insertion delay and skew, slice sites, on the routed design
 #   make scan-flush                        a pattern through every scan chain of the final netlist
-#   make eco                               timing repair and incremental routing on the routed design
+#   make eco                               electrical and timing repair on the routed design, to GDS
 #   make signoff                           the flow to GDS, the sign-off command and our own checks
 #   make ci                                what .ci/run runs
 #
@@ -92,11 +92,20 @@ $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
 	$(ORFS) do-finish do-gds
 final: $(RESULTS)/6_final.gds
 
-# ECO on the routed database, from sign-off's parasitics, as the variant eco
+# ECO on the routed database, as the variant eco: electrical and timing repair on its extracted
+# parasitics, with the nets that the detailed router left shorted routed again, then the final
+# report and GDS. ECO_SPEF (sign-off's parasitics folder) and ECO_VIOLATIONS (sign-off's
+# routing/violations.txt) serve a round on a signed-off layout.
 ECO_RESULTS := $(WORK)/results/ihp-sg13g2/jsf/eco
-eco: $(RESULTS)/6_final.gds
+ECO_SPEF ?=
+ECO_VIOLATIONS ?= $(REPORTS)/5_route_drc.rpt
+$(KEYS)/eco: $(KEYS)/route flow/eco.tcl FORCE
+	$(key)
+$(ECO_RESULTS)/6_final.gds: $(KEYS)/eco $(RESULTS)/6_final.gds
 	mkdir -p $(ECO_RESULTS) $(WORK)/logs/ihp-sg13g2/jsf/eco $(WORK)/reports/ihp-sg13g2/jsf/eco
-	JSF_ECO_FROM=$(RESULTS)/6_final.odb JSF_ECO_SPEF=$(SPEF_DIR) JSF_ECO_TO=$(ECO_RESULTS) \
+	JSF_ECO_FROM=$(RESULTS)/6_final.odb JSF_ECO_TO=$(ECO_RESULTS) \
+		JSF_ECO_SPEF=$(ECO_SPEF) JSF_ECO_VIOLATIONS=$(ECO_VIOLATIONS) \
+		RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
 		MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
 		JSF_SDC=constraints/func.sdc JSF_FILL_CELLS="$$($(ORFS) print-FILL_CELLS | sed 's/.*= *//')" \
 		openroad -exit -no_init -no_splash -threads $(NUM_CORES) flow/eco.tcl | tee $(WORK)/logs/ihp-sg13g2/jsf/eco/6_0_eco.log
@@ -104,6 +113,7 @@ eco: $(RESULTS)/6_final.gds
 	cp $(RESULTS)/clock_period.txt $(ECO_RESULTS)/
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
 		WORK_HOME=$(WORK) FLOW_VARIANT=eco NUM_CORES=$(NUM_CORES) do-6_report do-gds
+eco: $(ECO_RESULTS)/6_final.gds
 
 # Checks on the placed design
 PLACED ?= $(RESULTS)/3_place.odb
@@ -127,7 +137,7 @@ reach:
 	tests/reach/run.sh
 
 # Slice registers on their planned sites, after routing
-ROUTED ?= $(RESULTS)/6_final.odb
+ROUTED ?= $(ECO_RESULTS)/6_final.odb
 check-slices: $(ROUTED)
 	JSF_ROUTED=$(ROUTED) openroad -exit -no_init -no_splash scripts/check_slices.tcl
 
@@ -141,7 +151,7 @@ ci:
 
 # Scan shift (flush) of a gate netlist in Icarus on the kit's models, then the bench's
 # self-test: a copy with chain 3 one flop short must fail on chain 3 alone (tests/scan)
-NETLIST ?= $(RESULTS)/6_final.v
+NETLIST ?= $(ECO_RESULTS)/6_final.v
 CHAINS ?= $(REPORTS)/scan_chains.txt
 scan-flush: $(NETLIST)
 	tests/scan/flush.sh $(NETLIST) $(CHAINS)
@@ -155,9 +165,9 @@ check-clock: $(ROUTED)
 	JSF_DB=$(ROUTED) JSF_SPEF_DIR=$(SPEF_DIR) JSF_REPORT=$(CLOCK_REPORT) FLOW_HOME=$(FLOW_HOME) \
 		openroad -exit -no_init -no_splash scripts/check_clock.tcl
 
-# Sign-off: the flow to GDS, the sign-off command with every check, then our own checks.
+# Sign-off: the flow to GDS and its ECO, the sign-off command with every check, then our own checks.
 # Every step runs; the target fails when any of them failed.
-signoff: final
+signoff: eco
 	status=0; \
 	signoff run signoff/jsf.toml --record -j $(NUM_CORES) || status=1; \
 	$(MAKE) check-clock || status=1; \

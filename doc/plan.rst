@@ -488,6 +488,25 @@ The SRAM read path is the tightest. Its capture registers sit at the macro
 pins and may take their clock later than the macro (useful skew) if the tree
 needs it.
 
+Routing and ECO
+~~~~~~~~~~~~~~~
+
+Detailed routing ends on Metal5, and antennas are repaired after it. The
+layout that sign-off judges is the output of a scripted ECO stage on the
+routed database (``make eco``, variant ``eco``):
+
+#. The routed database is extracted with the platform's OpenRCX rules, or
+   sign-off's parasitics are read when a folder of them is given.
+#. Electrical repair (slew, capacitance, fanout) with 10% margin, then setup
+   and hold repair with 0.02 ns margin. Fixed cells of the slice plan are
+   dont_touch during the electrical and setup repair. Every unchanged cell is
+   LOCKED while the new and resized cells are legalised.
+#. The nets of new and resized cells, and the nets that the detailed router
+   reported shorted, lose their wires and get new guides. Antenna diodes are
+   added on those guides and legalised the same way.
+#. Detailed routing, then up to two more rounds for nets still shorted, then
+   fill.
+
 Bit slices
 ----------
 

@@ -1,8 +1,10 @@
-# ECO on the routed database: timing repair on sign-off's parasitics, then incremental routing
+# ECO on the routed database: electrical and timing repair on its parasitics, then incremental routing
 #
-#   JSF_ECO_FROM=<routed .odb> JSF_ECO_SPEF=<folder with slow.spef and fast.spef> JSF_ECO_TO=<results folder> \
+#   JSF_ECO_FROM=<routed .odb> JSF_ECO_TO=<results folder> \
+#   JSF_ECO_SPEF=<sign-off's parasitics folder, optional> JSF_ECO_VIOLATIONS=<sign-off's routing/violations.txt, optional> \
 #     openroad -exit -no_init -no_splash -threads N flow/eco.tcl
 #
+# Without JSF_ECO_SPEF the routed database is extracted here, with the platform's OpenRCX rules.
 # Writes 6_1_fill.odb and 6_1_fill.sdc into JSF_ECO_TO, from where the flow's final report
 # and GDS steps take them (make eco). Only new and resized cells move: the others are held
 # LOCKED around legalisation.
@@ -19,11 +21,20 @@ read_db $::env(JSF_ECO_FROM)
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 source flow/fastroute.tcl
 
-# Constraints against the built tree, and sign-off's parasitics
+# Constraints against the built tree, and parasitics of the routed database
 set ::clock_tree_built 1
 read_sdc $::env(JSF_SDC)
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(JSF_ECO_SPEF)/$corner.spef
+if {[info exists ::env(JSF_ECO_SPEF)] && $::env(JSF_ECO_SPEF) ne ""} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner [lindex [glob $::env(JSF_ECO_SPEF)/${corner}_*.spef] 0]
+  }
+} else {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(JSF_ECO_TO)/6_0_eco_start.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(JSF_ECO_TO)/6_0_eco_start.spef
+  }
 }
 set_propagated_clock [all_clocks]
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
@@ -31,13 +42,28 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Unchanged cells hold their places
-set block [ord::get_db_block]
-set held {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    lappend held $inst
+# Cells are looked up again each time, since repair may remove buffers.
+proc hold_unchanged {} {
+  global before locked
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+        && [dict get $before $name] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
 }
+
+proc release_unchanged {} {
+  global locked
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+set block [ord::get_db_block]
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
@@ -45,19 +71,43 @@ foreach inst [$block getInsts] {
 
 # Repair
 remove_fillers
-source flow/grt_open.tcl
-global_route -start_incremental
-repair_timing -setup -setup_margin 0.02 -hold_margin 0.02 -repair_tns 100
-repair_timing -hold -setup_margin 0.02 -hold_margin 0.02
-foreach inst $held {
-  $inst setPlacementStatus LOCKED
-}
-detailed_placement
-foreach inst $held {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
+
+# Fixed cells (the slice plan) are dont_touch during electrical and setup repair: an
+# upsized capture register ran past the end of its row, where legalisation may not move it.
+set fixed {}
+foreach inst [$block getInsts] {
+  if {[$inst isFixed] && ![[$inst getMaster] isBlock] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend fixed $inst
   }
 }
+source flow/grt_open.tcl
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.02 -hold_margin 0.02 -repair_tns 100
+# Hold repair stops on a dont_touch driver (RSZ-3009), so the flag goes first.
+foreach inst $fixed {
+  $inst setDoNotTouch 0
+}
+repair_timing -hold -setup_margin 0.02 -hold_margin 0.02
+
+# New cells keep one site free on each side
+# They should take no access point from a neighbour's pin: an ECO of run 10
+# without this stopped on a scan flop's SCD pin (DRT-1231).
+proc pad_new_cells {} {
+  global before
+  set added {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+      lappend added [$inst getName]
+    }
+  }
+  set_placement_padding -instances [get_cells $added] -left 1 -right 1
+}
+pad_new_cells
+hold_unchanged
+detailed_placement
+release_unchanged
 
 # Nets of new and resized cells lose their wires and are routed again
 set changed 0
@@ -73,9 +123,121 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 970 "ECO: $changed new or resized cells"
+
+# Shorted nets lose their wires, to be routed again from new guides
+# A report is the detailed router's or sign-off's list of routing violations.
+proc shorted_nets {report} {
+  set found {}
+  set file [open $report]
+  set type ""
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^violation type: (\S+)} $line -> type]} continue
+    if {$type eq "Short" && [regexp {^\s*srcs: net:(\S+) net:(\S+)} $line -> first second]} {
+      lappend found $first $second
+    }
+    if {[regexp {^Short/\S+: (\S+) and (\S+) at} $line -> first second]} {
+      lappend found $first $second
+    }
+  }
+  close $file
+  return [lsort -unique $found]
+}
+
+proc unroute {names} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach name $names {
+    # Names come with and without the backslashes before brackets that the database keeps
+    foreach form [list $name [string map {\\ ""} $name] [string map {[ \\[ ] \\]} [string map {\\ ""} $name]]] {
+      set net [$block findNet $form]
+      if {$net ne "NULL"} break
+    }
+    if {$net eq "NULL"} {
+      utl::error FLW 971 "ECO: shorted net $name is not in the database"
+    }
+    if {[$net isSpecial]} continue
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr count
+  }
+  return $count
+}
+
+if {[info exists ::env(JSF_ECO_VIOLATIONS)] && $::env(JSF_ECO_VIOLATIONS) ne ""} {
+  utl::info FLW 972 "ECO: [unroute [shorted_nets $::env(JSF_ECO_VIOLATIONS)]] shorted nets routed again"
+}
 global_route -end_incremental
+
+# Antennas, from the detailed wires and the new guides
+# Diodes are added before detailed routing: after it, the router stopped on a
+# new diode that it could not find (DRT-0297). Layer jumpers left wires that
+# the router could not read (DRT-1010). The diodes are legalised like the
+# other new cells, with a site free on each side.
+hold_unchanged
+repair_antennas
+pad_new_cells
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+release_unchanged
+check_placement -verbose
 source flow/grt_close.tcl
-detailed_route -output_drc $::env(JSF_ECO_TO)/eco_drc.rpt -droute_end_iter 64 -verbose 0
+
+# Detailed routing
+# The router can stop on a pin without an access point (DRT-1231), on a net that
+# the ECO did not touch, or on wires that it cannot read (DRT-1010), on nets to
+# SRAM and port pins whose guides the global router rebuilt from their wires.
+# Those nets, or the nets of that instance, lose their wires too, up to three times.
+proc route_with_retry {report} {
+  for {set attempt 1} {$attempt <= 3} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $report -droute_end_iter 64 -verbose 0} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    set nets {}
+    foreach {match name} [regexp -all -inline {DRT-1010\] Unsupported non-orthogonal wire [^\n]* on net (\S+)} $output] {
+      lappend nets $name
+    }
+    if {[regexp {Pin (\S+)/\S+ does not have access point} $output -> name]} {
+      set inst [[ord::get_db_block] findInst $name]
+      if {$inst ne "NULL"} {
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && ![$net isSpecial]} {
+            lappend nets [$net getName]
+          }
+        }
+      }
+    }
+    if {![llength $nets]} {
+      error $message
+    }
+    utl::warn FLW 974 "ECO: detailed routing stopped ($message), [unroute [lsort -unique $nets]] nets routed again"
+    source flow/grt_open.tcl
+    global_route -start_incremental
+    global_route -end_incremental
+    source flow/grt_close.tcl
+  }
+  utl::error FLW 975 "ECO: detailed routing stopped three times"
+}
+set drc $::env(JSF_ECO_TO)/eco_drc.rpt
+route_with_retry $drc
+
+# Shorts that the router leaves are routed again, up to two rounds
+for {set round 1} {$round <= 2} {incr round} {
+  set names [shorted_nets $drc]
+  if {![llength $names]} break
+  utl::info FLW 973 "ECO: round $round, [unroute $names] shorted nets routed again"
+  source flow/grt_open.tcl
+  global_route -start_incremental
+  global_route -end_incremental
+  source flow/grt_close.tcl
+  route_with_retry $drc
+}
+check_antennas -report_file $::env(JSF_ECO_TO)/eco_antennas.rpt
 
 # Fill and supplies
 filler_placement $::env(JSF_FILL_CELLS)

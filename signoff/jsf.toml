@@ -2,10 +2,14 @@
 include = "signoff/jsf.limits.toml"
 design = "design.json"
 
+# The layout is the ECO stage's output (make eco); -D layout=base judges the flow's own
+[vars]
+layout = "eco"
+
 [files]
 synth = "build/flow/results/ihp-sg13g2/jsf/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/jsf/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/jsf/base/6_final.gds"
+odb = "build/flow/results/ihp-sg13g2/jsf/$layout/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/jsf/$layout/6_final.gds"
 
 [[mode]]
 name = "func"
