@@ -171,24 +171,27 @@ global_route -end_incremental
 
 # Antennas, from the detailed wires and the new guides
 # Diodes are added before detailed routing: after it, the router stopped on a
-# new diode that it could not find (DRT-0297). Layer jumpers left wires that
-# the router could not read (DRT-1010). The diodes are legalised like the
-# other new cells, with a site free on each side.
-hold_unchanged
-repair_antennas
-pad_new_cells
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental
-release_unchanged
-check_placement -verbose
+# new diode that it could not find (DRT-0297). They are legalised like the
+# other new cells, with a site free on each side. Nets routed again below get
+# no diodes: run 11's ECO ended with 71 antenna violations on them.
+proc add_diodes {} {
+  hold_unchanged
+  repair_antennas
+  pad_new_cells
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental
+  release_unchanged
+  check_placement -verbose
+}
+add_diodes
 source flow/grt_close.tcl
 
 # Detailed routing
 # The router can stop on a pin without an access point (DRT-1231), on a net that
-# the ECO did not touch, or on wires that it cannot read (DRT-1010), on nets to
-# SRAM and port pins whose guides the global router rebuilt from their wires.
-# Those nets, or the nets of that instance, lose their wires too, up to three times.
+# the ECO did not touch, or on wires that it cannot read (DRT-1010), seen on nets
+# to SRAM and port pins that kept their wires. Those nets, or the nets of that
+# instance, lose their wires too, up to three times.
 proc route_with_retry {report} {
   for {set attempt 1} {$attempt <= 3} {incr attempt} {
     utl::teeStringBegin

@@ -112,3 +112,13 @@ area without macros.
      - 27 router shorts, 4 in sign-off
      - 0.99
      - ``route-10.rst``
+   * - 11
+     - 238a4b2 (RTL of 7d55c24), gate feeds, fanout split, setup margin 0.2 ns
+     - GDS and sign-off of the flow's layout; then the ECO stage
+     - -0.422 extracted (func, slow), flow's layout
+     - -5.12
+     - -0.114 (typ), flow's layout
+     - 0
+     - 6 router shorts, none in sign-off
+     - 1.00
+     - ``route-11.rst``

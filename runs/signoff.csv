@@ -1,16 +1,16 @@
 name,figure,value
 jsf,bench_cycles_per_line,960
 jsf,bench_latency_cycles,30
-jsf,cell_area_um2,992058
+jsf,cell_area_um2,998463
 jsf,core_area_um2,3.39814e+06
 jsf,die_area_um2,3.48083e+06
 jsf,excepted_endpoints,1750
 jsf,exceptions,16
-jsf,hold_slack_ns,0.002082
+jsf,hold_slack_ns,-0.11372
 jsf,max_delays_ns,8.333
 jsf,period_ns,8.333
-jsf,power_mw,90.7631
-jsf,setup_slack_ns,-0.455398
+jsf,power_mw,92.8978
+jsf,setup_slack_ns,-0.421926
 jsf,synth_cells,37564
 jsf,timed_endpoints,39313
-jsf,wire_length_um,4.02214e+06
+jsf,wire_length_um,4.03262e+06
