@@ -503,9 +503,12 @@ routed database (``make eco``, variant ``eco``):
    LOCKED while the new and resized cells are legalised.
 #. The nets of new and resized cells, and the nets that the detailed router
    reported shorted, lose their wires and get new guides. Antenna diodes are
-   added on those guides and legalised the same way.
+   added on those guides and legalised the same way, each new cell with a
+   site free on each side.
 #. Detailed routing, then up to two more rounds for nets still shorted, then
-   fill.
+   fill. Where the router stops on a pin without an access point or on
+   wires it cannot read, those nets are routed again. Nets routed again in
+   this step get no diodes.
 
 Bit slices
 ----------

@@ -90,3 +90,45 @@ Own checks on the same database:
   orientation as planned, and fixed. Passed.
 * ``make scan-flush`` on the final netlist: all eight chains passed, and
   the self-test copy with chain 3 one flop short failed on chain 3 alone.
+
+ECO on run 11
+-------------
+
+``make eco`` (flow/eco.tcl of commit 329867d, 6 threads) on run 11's final
+database, extracted in the session with the platform's OpenRCX rules. It
+found 48 slew, 20 fanout and 12 capacitance misses and inserted 72 buffers,
+resized 2 cells for setup (+0.110 ns at its own parasitics) and inserted
+211 hold buffers (+0.020 ns). With the 11 nets that the router had
+reported shorted, 285 new or resized cells had their nets routed again.
+Detailed routing first stopped on wires it could not read (DRT-1010) on 44
+nets to SRAM and port pins, which were routed again; two more rounds for
+16 and 17 shorted nets followed, and 11 Metal5 shorts stayed in the
+router's report. The stage took about 90 minutes.
+
+``signoff run signoff/jsf.toml --out build/signoff-eco -j 7`` on its
+result: SIGNOFF FAIL with 26 checks passed; antenna failed, slack and
+electrical open, and record differed from the recorded run (the flow's
+layout).
+
+==========  ============================================================
+check       result on the ECO's layout
+==========  ============================================================
+hold        met at every corner and mode: +0.173 ns slow, +0.084 ns
+            typ, +0.020 ns fast
+setup       -1.766 ns in func at slow, 47 endpoints; every listed worst
+            path starts at a ``bist_bm`` port: ``bist_bm[19]`` reaches
+            six SRAMs through a new sg13g2_buf_1 (``wire27092``) that
+            drives 395.7 fF with a 2.48 ns slew; +1.098 ns typ, +2.480 ns
+            fast, shift +5.235 ns
+electrical  70 slew misses at slow (worst ``A_BIST_BM[19]`` at 3.32 ns),
+            17 capacitance misses
+antenna     71 nets over the ratio, all among the nets routed again after
+            the diodes were placed, worst 402.8 against 200 on Metal4
+routing,    passed: the router's 11 shorts are not in sign-off's trace
+lvs, drc
+==========  ============================================================
+
+The ECO mended hold but made the BIST paths worse, since its electrical
+repair chose a weak buffer for a net whose routed length it did not yet
+know, and the nets routed again after the diode step got no antenna
+repair. The recorded sign-off therefore stays that of the flow's layout.

@@ -122,3 +122,13 @@ area without macros.
      - 6 router shorts, none in sign-off
      - 1.00
      - ``route-11.rst``
+   * - 11 ECO
+     - 329867d on run 11's layout
+     - ECO stage and sign-off of its layout
+     - -1.766 extracted (func, slow), on ``bist_bm`` paths
+     - -23.0
+     - +0.020 (fast)
+     - not run
+     - 11 router shorts, none in sign-off; 71 antenna nets
+     - 1.00
+     - ``route-11.rst``
