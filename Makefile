@@ -32,7 +32,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow
 RTL := $(or $(VERILOG_FILES),$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 SYNTH_INPUTS := $(RTL) design.json flow/config.mk flow/synth.tcl constraints/func.sdc
 FLOORPLAN_INPUTS := $(KEYS)/synth flow/config.mk flow/slice_sites.tsv \
-	$(addprefix flow/,core_area.tcl tracks.tcl fastroute.tcl scan_replace.tcl macros.tcl pins.tcl rows.tcl pdn.tcl slices.tcl)
+	$(addprefix flow/,layer_rc.tcl core_area.tcl tracks.tcl fastroute.tcl scan_replace.tcl macros.tcl pins.tcl rows.tcl pdn.tcl slices.tcl)
 PLACE_INPUTS := $(KEYS)/floorplan flow/scan_stitch.tcl
 CTS_INPUTS := $(KEYS)/place flow/layout.mk flow/clock_tree.tcl flow/clock_fanout.tcl flow/clock_balance.tcl flow/cts_post.tcl
 ROUTE_INPUTS := $(KEYS)/cts flow/grt_open.tcl flow/grt_close.tcl flow/drt_pre.tcl flow/drt_post.tcl
@@ -93,22 +93,25 @@ $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
 final: $(RESULTS)/6_final.gds
 
 # ECO on the routed database, as the variant eco: electrical and timing repair on its extracted
-# parasitics, with the nets that the detailed router left shorted routed again, then the final
-# report and GDS. ECO_SPEF (sign-off's parasitics folder) and ECO_VIOLATIONS (sign-off's
-# routing/violations.txt) serve a round on a signed-off layout.
+# parasitics, incremental routing, then antenna repair and fill in a session of their own, and
+# the final report and GDS. ECO_SPEF (sign-off's parasitics folder) and ECO_VIOLATIONS (sign-off's
+# routing/violations.txt, or the router's report) serve a round on a signed-off layout.
 ECO_RESULTS := $(WORK)/results/ihp-sg13g2/jsf/eco
+ECO_LOGS := $(WORK)/logs/ihp-sg13g2/jsf/eco
 ECO_SPEF ?=
-ECO_VIOLATIONS ?= $(REPORTS)/5_route_drc.rpt
-$(KEYS)/eco: $(KEYS)/route flow/eco.tcl FORCE
+ECO_VIOLATIONS ?=
+$(KEYS)/eco: $(KEYS)/route flow/eco.tcl flow/eco_antenna.tcl FORCE
 	$(key)
 $(ECO_RESULTS)/6_final.gds: $(KEYS)/eco $(RESULTS)/6_final.gds
-	mkdir -p $(ECO_RESULTS) $(WORK)/logs/ihp-sg13g2/jsf/eco $(WORK)/reports/ihp-sg13g2/jsf/eco
+	mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(WORK)/reports/ihp-sg13g2/jsf/eco
 	JSF_ECO_FROM=$(RESULTS)/6_final.odb JSF_ECO_TO=$(ECO_RESULTS) \
 		JSF_ECO_SPEF=$(ECO_SPEF) JSF_ECO_VIOLATIONS=$(ECO_VIOLATIONS) \
 		RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
-		MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
-		JSF_SDC=constraints/func.sdc JSF_FILL_CELLS="$$($(ORFS) print-FILL_CELLS | sed 's/.*= *//')" \
-		openroad -exit -no_init -no_splash -threads $(NUM_CORES) flow/eco.tcl | tee $(WORK)/logs/ihp-sg13g2/jsf/eco/6_0_eco.log
+		MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 JSF_SDC=constraints/func.sdc \
+		openroad -exit -no_init -no_splash -threads $(NUM_CORES) flow/eco.tcl | tee $(ECO_LOGS)/6_0_eco.log
+	JSF_ECO_TO=$(ECO_RESULTS) MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
+		JSF_FILL_CELLS="$$($(ORFS) print-FILL_CELLS | sed 's/.*= *//')" \
+		openroad -exit -no_init -no_splash -threads $(NUM_CORES) flow/eco_antenna.tcl | tee $(ECO_LOGS)/6_0_eco_antenna.log
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	cp $(RESULTS)/clock_period.txt $(ECO_RESULTS)/
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \

@@ -96,3 +96,12 @@ set_max_delay -ignore_clock_latency 8.333 -from [get_clocks clk] -to [get_clocks
 set_max_delay -ignore_clock_latency 8.333 -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+
+# Hold margin at the SRAMs in the flow
+# Where the flow sets JSF_SRAM_HOLD_MARGIN, hold into the SRAMs is repaired to that
+# much more than elsewhere: on run 11, sign-off found those checks 0.10 ns short at
+# every corner, where the flow's estimate had met them with its margin of 0.05 ns.
+if {[info exists ::env(JSF_SRAM_HOLD_MARGIN)]} {
+  set sram_cells [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_1P_512x64_c2_bm_bist"]
+  set_clock_uncertainty -hold [expr {0.05 + $::env(JSF_SRAM_HOLD_MARGIN)}] [get_pins -of_objects $sram_cells -filter "name == A_CLK"]
+}

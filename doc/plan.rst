@@ -488,6 +488,31 @@ The SRAM read path is the tightest. Its capture registers sit at the macro
 pins and may take their clock later than the macro (useful skew) if the tree
 needs it.
 
+Estimates and margins
+~~~~~~~~~~~~~~~~~~~~~
+
+The flow repairs timing and electrical limits on its own estimates of the
+wires, and sign-off judges them on its own extraction. On run 11 the
+platform's layer values put the wire capacitance of nets over 80 fF at a
+median of 1.46 times too low, most of it on Metal5
+(``scripts/rc_correlation.tcl`` on run 11's global-route and final
+databases). The flow therefore raises the capacitance of Metal4 by 1.3 and
+of Metal5 by 2.0 times the platform's values (``flow/layer_rc.tcl``), which
+brings that median to 1.00. On top of this it repairs with these margins:
+
+==============================  ================================================
+limit                           margin in the flow
+==============================  ================================================
+setup                           0.2 ns
+hold                            0.05 ns, and 0.2 ns into the SRAMs
+slew, capacitance               20% inside the limit
+==============================  ================================================
+
+The SRAMs' hold margin is a clock uncertainty at their clock pins that
+``constraints/func.sdc`` sets only in the flow. On run 11, sign-off found
+the hold checks into the SRAMs 0.10 ns short at every corner where the flow
+had met them.
+
 Routing and ECO
 ~~~~~~~~~~~~~~~
 
@@ -498,17 +523,21 @@ routed database (``make eco``, variant ``eco``):
 #. The routed database is extracted with the platform's OpenRCX rules, or
    sign-off's parasitics are read when a folder of them is given.
 #. Electrical repair (slew, capacitance, fanout) with 10% margin, then setup
-   and hold repair with 0.02 ns margin. Fixed cells of the slice plan are
-   dont_touch during the electrical and setup repair. Every unchanged cell is
-   LOCKED while the new and resized cells are legalised.
-#. The nets of new and resized cells, and the nets that the detailed router
-   reported shorted, lose their wires and get new guides. Antenna diodes are
-   added on those guides and legalised the same way, each new cell with a
-   site free on each side.
-#. Detailed routing, then up to two more rounds for nets still shorted, then
-   fill. Where the router stops on a pin without an access point or on
-   wires it cannot read, those nets are routed again. Nets routed again in
-   this step get no diodes.
+   repair with 0.02 ns margin, both with no buffer weaker than
+   sg13g2_buf_4: the resizer sees the nets that it creates here without
+   wires. Then hold repair with 0.02 ns margin. Fixed cells of the slice
+   plan are dont_touch during the electrical and setup repair. Every
+   unchanged cell is LOCKED while the new and resized cells are legalised.
+#. The nets of new and resized cells lose their wires and get new guides,
+   as do shorted nets where a list of routing violations is given. Antenna
+   diodes are added on those guides and legalised the same way, each new
+   cell with a site free on each side.
+#. Detailed routing. Where the router stops on a pin without an access
+   point or on wires it cannot read, those nets are routed again. With a
+   list of violations, up to two more rounds follow for nets still shorted.
+#. In a second session (``flow/eco_antenna.tcl``), up to three rounds of
+   antenna repair and detailed routing, as the flow does after its own
+   detailed routing, then fill.
 
 Bit slices
 ----------

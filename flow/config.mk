@@ -23,6 +23,9 @@ export TYP_LIB_FILES = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.li
                        $(KIT)/sg13g2_sram/lib/$(SRAM)_typ_1p20V_25C.lib
 export ADDITIONAL_LIBS = $(KIT)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib
 
+# Wire parasitics for estimates, with Metal4 and Metal5 matched to sign-off's extraction
+export LAYER_PARASITICS_FILE = flow/layer_rc.tcl
+
 # Constraints
 # The flow times functional mode with scan_en and scan_mode out of case
 # analysis, so that the shift paths get hold repair and both get a buffer tree;
@@ -74,9 +77,15 @@ export JSF_CLK_CHAINS = 7
 
 # Repair margins
 # Run 10 met setup by 0.02 ns at global route and missed it by 0.455 ns at sign-off, so the
-# flow repairs setup to a wider margin.
+# flow repairs setup to a wider margin. Run 11 met slew and capacitance at global route
+# but missed them at sign-off by up to 55% and 40% of the limit; with the corrected layer
+# capacitance, slew and capacitance are repaired to 20% inside their limits. The SRAMs'
+# hold checks get a margin of their own in constraints/func.sdc.
 export SETUP_SLACK_MARGIN = 0.2
 export HOLD_SLACK_MARGIN = 0.05
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+export JSF_SRAM_HOLD_MARGIN = 0.15
 
 # Routing layers
 export MIN_ROUTING_LAYER = Metal2

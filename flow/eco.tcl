@@ -5,9 +5,9 @@
 #     openroad -exit -no_init -no_splash -threads N flow/eco.tcl
 #
 # Without JSF_ECO_SPEF the routed database is extracted here, with the platform's OpenRCX rules.
-# Writes 6_1_fill.odb and 6_1_fill.sdc into JSF_ECO_TO, from where the flow's final report
-# and GDS steps take them (make eco). Only new and resized cells move: the others are held
-# LOCKED around legalisation.
+# Writes 6_0_eco_route.odb and 6_1_fill.sdc into JSF_ECO_TO; flow/eco_antenna.tcl then repairs
+# antennas and fills, and the flow's final report and GDS steps follow (make eco). Only new and
+# resized cells move: the others are held LOCKED around legalisation.
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set sram RM_IHPSG13_1P_512x64_c2_bm_bist
 
@@ -83,8 +83,16 @@ foreach inst [$block getInsts] {
 }
 source flow/grt_open.tcl
 global_route -start_incremental
+
+# Electrical and setup repair use no buffer weaker than sg13g2_buf_4.
+# The resizer sees a net that it creates here without wires: in run 11's ECO it
+# put an sg13g2_buf_1 on a BIST net across the SRAM strip (395.7 fF, 2.48 ns slew).
+set weak {sg13g2_buf_1 sg13g2_buf_2}
+set_dont_use $weak
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.02 -hold_margin 0.02 -repair_tns 100
+unset_dont_use $weak
+
 # Hold repair stops on a dont_touch driver (RSZ-3009), so the flag goes first.
 foreach inst $fixed {
   $inst setDoNotTouch 0
@@ -170,10 +178,8 @@ if {[info exists ::env(JSF_ECO_VIOLATIONS)] && $::env(JSF_ECO_VIOLATIONS) ne ""}
 global_route -end_incremental
 
 # Antennas, from the detailed wires and the new guides
-# Diodes are added before detailed routing: after it, the router stopped on a
-# new diode that it could not find (DRT-0297). They are legalised like the
-# other new cells, with a site free on each side. Nets routed again below get
-# no diodes: run 11's ECO ended with 71 antenna violations on them.
+# Diodes are legalised like the other new cells, with a site free on each side.
+# Nets routed again below get theirs in flow/eco_antenna.tcl.
 proc add_diodes {} {
   hold_unchanged
   repair_antennas
@@ -229,8 +235,14 @@ proc route_with_retry {report} {
 set drc $::env(JSF_ECO_TO)/eco_drc.rpt
 route_with_retry $drc
 
-# Shorts that the router leaves are routed again, up to two rounds
-for {set round 1} {$round <= 2} {incr round} {
+# Shorts in the given report are routed again, up to two rounds
+# Without a report none are: sign-off's trace saw none of the six Metal5 shorts
+# in the router's report on run 11, and each round took 25 to 55 minutes.
+set rounds 0
+if {[info exists ::env(JSF_ECO_VIOLATIONS)] && $::env(JSF_ECO_VIOLATIONS) ne ""} {
+  set rounds 2
+}
+for {set round 1} {$round <= $rounds} {incr round} {
   set names [shorted_nets $drc]
   if {![llength $names]} break
   utl::info FLW 973 "ECO: round $round, [unroute $names] shorted nets routed again"
@@ -240,12 +252,7 @@ for {set round 1} {$round <= 2} {incr round} {
   source flow/grt_close.tcl
   route_with_retry $drc
 }
-check_antennas -report_file $::env(JSF_ECO_TO)/eco_antennas.rpt
-
-# Fill and supplies
-filler_placement $::env(JSF_FILL_CELLS)
-global_connect
 report_worst_slack -max
 report_worst_slack -min
-write_db $::env(JSF_ECO_TO)/6_1_fill.odb
+write_db $::env(JSF_ECO_TO)/6_0_eco_route.odb
 write_sdc -no_timestamp $::env(JSF_ECO_TO)/6_1_fill.sdc
