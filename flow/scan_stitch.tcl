@@ -315,3 +315,6 @@ while {$removed} {
     set removed 1
   }
 }
+
+# Tie cells beside their loads
+source flow/ties.tcl
