@@ -72,31 +72,22 @@ foreach inst [$block getInsts] {
 # Repair
 remove_fillers
 
-# Fixed cells (the slice plan) are dont_touch during electrical and setup repair: an
-# upsized capture register ran past the end of its row, where legalisation may not move it.
-set fixed {}
-foreach inst [$block getInsts] {
-  if {[$inst isFixed] && ![[$inst getMaster] isBlock] && ![$inst isDoNotTouch]} {
-    $inst setDoNotTouch 1
-    lappend fixed $inst
-  }
-}
 source flow/grt_open.tcl
 global_route -start_incremental
 
 # Electrical and setup repair use no buffer weaker than sg13g2_buf_4.
 # The resizer sees a net that it creates here without wires: in run 11's ECO it
 # put an sg13g2_buf_1 on a BIST net across the SRAM strip (395.7 fF, 2.48 ns slew).
-set weak {sg13g2_buf_1 sg13g2_buf_2}
-set_dont_use $weak
+# Nor may they upsize a register: the fixed registers of the slice plan stay as
+# they are, since an upsized capture register ran past the end of its row, where
+# legalisation may not move it. Making them dont_touch instead stopped run 12's
+# ECO, which could not buffer a net before a dont_touch load (RSZ-3006).
+set kept {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dfrbpq_2 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_2}
+set_dont_use $kept
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.02 -hold_margin 0.02 -repair_tns 100
-unset_dont_use $weak
+unset_dont_use $kept
 
-# Hold repair stops on a dont_touch driver (RSZ-3009), so the flag goes first.
-foreach inst $fixed {
-  $inst setDoNotTouch 0
-}
 repair_timing -hold -setup_margin 0.02 -hold_margin 0.02
 
 # New cells keep one site free on each side
