@@ -92,6 +92,13 @@ $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
 	$(ORFS) do-finish do-gds
 final: $(RESULTS)/6_final.gds
 
+# Sign-off's routing check on the flow's layout: the shorts that it finds are routed again in the ECO.
+# The check's verdict does not stop the build; a missing list does.
+ROUTING_CHECK := build/signoff-routing
+$(ROUTING_CHECK)/routing/violations.txt: $(RESULTS)/6_final.gds
+	signoff run signoff/jsf.toml -D layout=base --only routing --out $(ROUTING_CHECK) -j $(NUM_CORES) || true
+	test -f $@
+
 # ECO on the routed database, as the variant eco: electrical and timing repair on its extracted
 # parasitics, incremental routing, then antenna repair and fill in a session of their own, and
 # the final report and GDS. ECO_SPEF (sign-off's parasitics folder) and ECO_VIOLATIONS (sign-off's
@@ -99,10 +106,10 @@ final: $(RESULTS)/6_final.gds
 ECO_RESULTS := $(WORK)/results/ihp-sg13g2/jsf/eco
 ECO_LOGS := $(WORK)/logs/ihp-sg13g2/jsf/eco
 ECO_SPEF ?=
-ECO_VIOLATIONS ?=
+ECO_VIOLATIONS ?= $(ROUTING_CHECK)/routing/violations.txt
 $(KEYS)/eco: $(KEYS)/route flow/eco.tcl flow/eco_antenna.tcl FORCE
 	$(key)
-$(ECO_RESULTS)/6_final.gds: $(KEYS)/eco $(RESULTS)/6_final.gds
+$(ECO_RESULTS)/6_final.gds: $(KEYS)/eco $(RESULTS)/6_final.gds $(ECO_VIOLATIONS)
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(WORK)/reports/ihp-sg13g2/jsf/eco
 	JSF_ECO_FROM=$(RESULTS)/6_final.odb JSF_ECO_TO=$(ECO_RESULTS) \
 		JSF_ECO_SPEF=$(ECO_SPEF) JSF_ECO_VIOLATIONS=$(ECO_VIOLATIONS) \

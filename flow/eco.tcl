@@ -226,23 +226,6 @@ proc route_with_retry {report} {
 set drc $::env(JSF_ECO_TO)/eco_drc.rpt
 route_with_retry $drc
 
-# Shorts in the given report are routed again, up to two rounds
-# Without a report none are: sign-off's trace saw none of the six Metal5 shorts
-# in the router's report on run 11, and each round took 25 to 55 minutes.
-set rounds 0
-if {[info exists ::env(JSF_ECO_VIOLATIONS)] && $::env(JSF_ECO_VIOLATIONS) ne ""} {
-  set rounds 2
-}
-for {set round 1} {$round <= $rounds} {incr round} {
-  set names [shorted_nets $drc]
-  if {![llength $names]} break
-  utl::info FLW 973 "ECO: round $round, [unroute $names] shorted nets routed again"
-  source flow/grt_open.tcl
-  global_route -start_incremental
-  global_route -end_incremental
-  source flow/grt_close.tcl
-  route_with_retry $drc
-}
 report_worst_slack -max
 report_worst_slack -min
 write_db $::env(JSF_ECO_TO)/6_0_eco_route.odb
