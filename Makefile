@@ -92,37 +92,47 @@ $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
 	$(ORFS) do-finish do-gds
 final: $(RESULTS)/6_final.gds
 
-# Sign-off's routing check on the flow's layout: the shorts that it finds are routed again in the ECO.
-# The check's verdict does not stop the build; a missing list does.
-ROUTING_CHECK := build/signoff-routing
-$(ROUTING_CHECK)/routing/violations.txt: $(RESULTS)/6_final.gds
-	signoff run signoff/jsf.toml -D layout=base --only routing --out $(ROUTING_CHECK) -j $(NUM_CORES) || true
-	test -f $@
-
-# ECO on the routed database, as the variant eco: electrical and timing repair on its extracted
-# parasitics, incremental routing, then antenna repair and fill in a session of their own, and
-# the final report and GDS. ECO_SPEF (sign-off's parasitics folder) and ECO_VIOLATIONS (sign-off's
-# routing/violations.txt, or the router's report) serve a round on a signed-off layout.
-ECO_RESULTS := $(WORK)/results/ihp-sg13g2/jsf/eco
-ECO_LOGS := $(WORK)/logs/ihp-sg13g2/jsf/eco
+# ECO on a routed database, in two rounds, each a variant of its own: electrical and timing
+# repair on its extracted parasitics, incremental routing of the new cells' nets and of the nets
+# that sign-off's routing check finds at fault on its input, then antenna repair and fill in a
+# session of their own, and the final report and GDS. Round eco starts from the flow's layout,
+# round eco2 from eco's; sign-off judges eco2. ECO_SPEF (sign-off's parasitics folder) makes
+# both rounds time on sign-off's extraction.
 ECO_SPEF ?=
-ECO_VIOLATIONS ?= $(ROUTING_CHECK)/routing/violations.txt
-$(KEYS)/eco: $(KEYS)/route flow/eco.tcl flow/eco_antenna.tcl FORCE
-	$(key)
-$(ECO_RESULTS)/6_final.gds: $(KEYS)/eco $(RESULTS)/6_final.gds $(ECO_VIOLATIONS)
-	mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(WORK)/reports/ihp-sg13g2/jsf/eco
-	JSF_ECO_FROM=$(RESULTS)/6_final.odb JSF_ECO_TO=$(ECO_RESULTS) \
-		JSF_ECO_SPEF=$(ECO_SPEF) JSF_ECO_VIOLATIONS=$(ECO_VIOLATIONS) \
+ECO_RESULTS := $(WORK)/results/ihp-sg13g2/jsf/eco2
+
+# Sign-off's routing check on a layout: its list of violations, which does not stop the build
+# (1: variant, 2: its GDS)
+define routing_check
+build/signoff-routing-$(1)/routing/violations.txt: $(2)
+	signoff run signoff/jsf.toml -D layout=$(1) --only routing --out build/signoff-routing-$(1) -j $$(NUM_CORES) || true
+	test -f $$@
+endef
+
+# One round (1: variant, 2: the variant it starts from)
+define eco_round
+$(KEYS)/$(1): $(KEYS)/$(if $(filter base,$(2)),route,$(2)) flow/eco.tcl flow/eco_antenna.tcl FORCE
+	$$(key)
+$(WORK)/results/ihp-sg13g2/jsf/$(1)/6_final.gds: $(KEYS)/$(1) build/signoff-routing-$(2)/routing/violations.txt
+	mkdir -p $(WORK)/results/ihp-sg13g2/jsf/$(1) $(WORK)/logs/ihp-sg13g2/jsf/$(1) $(WORK)/reports/ihp-sg13g2/jsf/$(1)
+	JSF_ECO_FROM=$(WORK)/results/ihp-sg13g2/jsf/$(2)/6_final.odb JSF_ECO_TO=$(WORK)/results/ihp-sg13g2/jsf/$(1) \
+		JSF_ECO_SPEF=$$(ECO_SPEF) JSF_ECO_VIOLATIONS=build/signoff-routing-$(2)/routing/violations.txt \
 		RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
 		MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 JSF_SDC=constraints/func.sdc \
-		openroad -exit -no_init -no_splash -threads $(NUM_CORES) flow/eco.tcl | tee $(ECO_LOGS)/6_0_eco.log
-	JSF_ECO_TO=$(ECO_RESULTS) MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
-		JSF_FILL_CELLS="$$($(ORFS) print-FILL_CELLS | sed 's/.*= *//')" \
-		openroad -exit -no_init -no_splash -threads $(NUM_CORES) flow/eco_antenna.tcl | tee $(ECO_LOGS)/6_0_eco_antenna.log
-	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
-	cp $(RESULTS)/clock_period.txt $(ECO_RESULTS)/
-	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
-		WORK_HOME=$(WORK) FLOW_VARIANT=eco NUM_CORES=$(NUM_CORES) do-6_report do-gds
+		openroad -exit -no_init -no_splash -threads $$(NUM_CORES) flow/eco.tcl | tee $(WORK)/logs/ihp-sg13g2/jsf/$(1)/6_0_eco.log
+	JSF_ECO_TO=$(WORK)/results/ihp-sg13g2/jsf/$(1) MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
+		JSF_FILL_CELLS="$$$$($$(ORFS) print-FILL_CELLS | sed 's/.*= *//')" \
+		openroad -exit -no_init -no_splash -threads $$(NUM_CORES) flow/eco_antenna.tcl | tee $(WORK)/logs/ihp-sg13g2/jsf/$(1)/6_0_eco_antenna.log
+	cp $(WORK)/results/ihp-sg13g2/jsf/$(1)/6_1_fill.sdc $(WORK)/results/ihp-sg13g2/jsf/$(1)/6_final.sdc
+	cp $(RESULTS)/clock_period.txt $(WORK)/results/ihp-sg13g2/jsf/$(1)/
+	$$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+		WORK_HOME=$(WORK) FLOW_VARIANT=$(1) NUM_CORES=$$(NUM_CORES) do-6_report do-gds
+endef
+
+$(eval $(call routing_check,base,$(RESULTS)/6_final.gds))
+$(eval $(call eco_round,eco,base))
+$(eval $(call routing_check,eco,$(WORK)/results/ihp-sg13g2/jsf/eco/6_final.gds))
+$(eval $(call eco_round,eco2,eco))
 eco: $(ECO_RESULTS)/6_final.gds
 
 # Checks on the placed design

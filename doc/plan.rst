@@ -518,7 +518,10 @@ Routing and ECO
 
 Detailed routing ends on Metal5, and antennas are repaired after it. The
 layout that sign-off judges is the output of a scripted ECO stage on the
-routed database (``make eco``, variant ``eco``):
+routed database (``make eco``), run in two rounds: variant ``eco`` starts
+from the flow's layout and variant ``eco2`` from that of ``eco``. Each round
+takes the list of routing violations that sign-off's routing check
+(``signoff run --only routing``) finds on its input. A round is:
 
 #. The routed database is extracted with the platform's OpenRCX rules, or
    sign-off's parasitics are read when a folder of them is given.
@@ -529,15 +532,22 @@ routed database (``make eco``, variant ``eco``):
    plan are dont_touch during the electrical and setup repair. Every
    unchanged cell is LOCKED while the new and resized cells are legalised.
 #. The nets of new and resized cells lose their wires and get new guides,
-   as do shorted nets where a list of routing violations is given. Antenna
-   diodes are added on those guides and legalised the same way, each new
-   cell with a site free on each side.
+   as do the nets named in sign-off's list of violations. Antenna diodes
+   are added on those guides and legalised the same way, each new cell with
+   a site free on each side.
 #. Detailed routing. Where the router stops on a pin without an access
-   point or on wires it cannot read, those nets are routed again. With a
-   list of violations, up to two more rounds follow for nets still shorted.
+   point or on wires it cannot read, those nets are routed again. Shorts
+   in the router's own report are left: sign-off's check found none of
+   run 11's six and one of run 12's 31, and a round of rerouting took 25
+   to 55 minutes.
 #. In a second session (``flow/eco_antenna.tcl``), up to three rounds of
    antenna repair and detailed routing, as the flow does after its own
    detailed routing, then fill.
+
+On run 12 the first round routed again the two nets of the one short that
+sign-off found on the flow's layout, and its routing left the H-tree net
+``clock_h2_2_net`` open at one pin, which sign-off lists as a minimum-area
+violation on that net; the second round routes that net again.
 
 Bit slices
 ----------

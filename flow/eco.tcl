@@ -123,8 +123,9 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 970 "ECO: $changed new or resized cells"
 
-# Shorted nets lose their wires, to be routed again from new guides
-# A report is the detailed router's or sign-off's list of routing violations.
+# Nets at fault lose their wires, to be routed again from new guides
+# A report is the detailed router's list of violations, whose shorts count, or
+# sign-off's routing/violations.txt, where every net named counts.
 proc shorted_nets {report} {
   set found {}
   set file [open $report]
@@ -134,8 +135,8 @@ proc shorted_nets {report} {
     if {$type eq "Short" && [regexp {^\s*srcs: net:(\S+) net:(\S+)} $line -> first second]} {
       lappend found $first $second
     }
-    if {[regexp {^Short/\S+: (\S+) and (\S+) at} $line -> first second]} {
-      lappend found $first $second
+    if {[regexp {^[^:]+: (.+) at [-0-9.]+ [-0-9.]+ um$} $line -> names]} {
+      lappend found {*}[string map {" and " " "} $names]
     }
   }
   close $file
@@ -152,7 +153,7 @@ proc unroute {names} {
       if {$net ne "NULL"} break
     }
     if {$net eq "NULL"} {
-      utl::error FLW 971 "ECO: shorted net $name is not in the database"
+      utl::error FLW 971 "ECO: net $name at fault is not in the database"
     }
     if {[$net isSpecial]} continue
     if {[$net getWire] ne "NULL"} {
@@ -164,7 +165,7 @@ proc unroute {names} {
 }
 
 if {[info exists ::env(JSF_ECO_VIOLATIONS)] && $::env(JSF_ECO_VIOLATIONS) ne ""} {
-  utl::info FLW 972 "ECO: [unroute [shorted_nets $::env(JSF_ECO_VIOLATIONS)]] shorted nets routed again"
+  utl::info FLW 972 "ECO: [unroute [shorted_nets $::env(JSF_ECO_VIOLATIONS)]] nets at fault routed again"
 }
 global_route -end_incremental
 
