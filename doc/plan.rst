@@ -547,7 +547,8 @@ takes the list of routing violations that sign-off's routing check
 On run 12 the first round routed again the two nets of the one short that
 sign-off found on the flow's layout, and its routing left the H-tree net
 ``clock_h2_2_net`` open at one pin, which sign-off lists as a minimum-area
-violation on that net; the second round routes that net again.
+violation on that net. The second round routed that net again and left
+it open again (``runs/route-12.rst``).
 
 Bit slices
 ----------

@@ -94,3 +94,74 @@ drc, antenna   passed
 
 IR drop 0.22% (2.64 mV on VDD), power 93.0 mW, wire length 3,654 mm as
 sign-off measures it.
+
+ECO, first round
+----------------
+
+``make eco`` (flow/eco.tcl of commit a29d256, 8 threads) on the flow's
+layout, with sign-off's list of routing violations from ``signoff run
+signoff/jsf.toml -D layout=base --only routing``. Extracted in the session
+with the platform's OpenRCX rules, it found setup at +0.52 ns and hold at
+0.00 ns, inserted 20 buffers on 14 nets over fanout 8 and 2 hold buffers,
+and routed again the two nets of the short. Detailed routing stopped once
+on wires it could not read (DRT-1010) on 42 nets to SRAM and port pins,
+which were routed again. The antenna session then repaired 46 nets in two
+rounds. The stage took about 70 minutes.
+
+``signoff run signoff/jsf.toml --record -j 15`` on its result (variant
+``eco``, which sign-off then judged): slack, electrical, antenna and the
+Metal5 short were clear, but routing, lvs and parasitics failed on one
+open: the H-tree net ``clock_h2_2_net`` in two pieces, with a minimum-area
+violation on Metal4 at (1468.80, 975.66) um. Setup was +0.044 ns in func at
+slow, on a path through ``fanout27382``, an sg13g2_dlygate4sd3_1 that the
+electrical repair had inserted as a fanout buffer (1.88 ns into 217 fF);
+hold +0.038 ns at fast.
+
+The first round ran with flow/eco.tcl of commit a29d256. Commit 8d55248
+changed only how the list of violations is read (every net named, not only
+shorts), which gives the same two nets for this list, so the round was not
+run again under it.
+
+ECO, second round
+-----------------
+
+``make eco`` (flow/eco.tcl of commit 8d55248, 8 threads) on the first
+round's layout, with the list from sign-off's routing check on it
+(``clock_h2_2_net``). It found 1 slew and 11 fanout misses, inserted 13
+buffers and 1 hold buffer, routed ``clock_h2_2_net`` again, and stopped once
+more on DRT-1010 (41 nets routed again); the antenna session repaired 15
+nets in one round.
+
+``signoff run signoff/jsf.toml --record -j 15`` on its result (variant
+``eco2``), which wrote ``runs/signoff.csv``: SIGNOFF FAIL.
+
+=============  ==========================================================
+check          result
+=============  ==========================================================
+slack          setup -0.115 ns in func at slow, 8 of 18,798 endpoints,
+               ``u_lhc.role_select[2]`` to ``u_lhc.window_rows[91]``
+               through the delay cell of the first round; +1.941 typ,
+               +2.930 fast, shift +5.620 at slow; hold +0.202 slow,
+               +0.113 typ, +0.054 fast in both modes
+electrical     2 capacitance misses at slow on the ECO's fanout buffers,
+               ``fanout27379`` at 308.2 fF and ``fanout27396`` at
+               305.5 fF (300 fF)
+routing, lvs,  ``clock_h2_2_net`` still open at ``clock_balance_111/A``,
+parasitics     now with 3 Metal4 minimum-area violations on it
+antenna, ir,   passed
+power
+=============  ==========================================================
+
+Own checks on this layout: ``make check-clock`` with its sign-off
+parasitics passed (clk 2.557 / 0.497 ns at slow, 1.637 / 0.296 ns at typ,
+1.129 / 0.205 ns at fast; ``ring_clk`` at most 1.111 / 0.163 ns), although
+those parasitics are partial on ``clock_h2_2_net``, which the script does
+not check. ``make check-slices`` and ``make scan-flush`` passed (the
+self-test copy with chain 3 one flop short failed on chain 3).
+``make check-floorplan`` on the placed design passed.
+
+Both ECO rounds made the layout worse than the flow's own, which missed
+only one Metal5 short: the routing of ``clock_h2_2_net``, a net with the
+double-width rule, ended open twice, and the fanout repair that counts
+antenna diodes put delay cells on long nets. The picture is the second
+round's GDS (``scripts/gds_picture.py``).

@@ -132,3 +132,24 @@ area without macros.
      - 11 router shorts, none in sign-off; 71 antenna nets
      - 1.00
      - ``route-11.rst``
+   * - 12
+     - fc19daa (RTL of 7d55c24), layer capacitance matched to sign-off,
+       repair margins, tie cells at their loads
+     - GDS and sign-off of the flow's layout
+     - +0.319 extracted (func, slow), flow's layout
+     - 0.00
+     - +0.027 (fast), flow's layout
+     - 0
+     - 31 router shorts, 1 in sign-off
+     - 1.005
+     - ``route-12.rst``
+   * - 12 ECO
+     - 8d55248, two rounds on run 12's layout
+     - ECO stage and sign-off of its layout
+     - -0.115 extracted (func, slow), through an ECO delay cell
+     - -0.70
+     - +0.054 (fast)
+     - not run
+     - ``clock_h2_2_net`` open in sign-off
+     - 1.006
+     - ``route-12.rst``
