@@ -133,7 +133,9 @@ more on DRT-1010 (41 nets routed again); the antenna session repaired 15
 nets in one round.
 
 ``signoff run signoff/jsf.toml --record -j 15`` on its result (variant
-``eco2``), which wrote ``runs/signoff.csv``: SIGNOFF FAIL.
+``eco2``), which wrote ``runs/signoff.csv``: SIGNOFF FAIL with 23 checks
+passed. ``signoff/pending`` was empty for this run; its misses were listed
+there afterwards, and sign-off has not been run again with them.
 
 =============  ==========================================================
 check          result
@@ -148,6 +150,8 @@ electrical     2 capacitance misses at slow on the ECO's fanout buffers,
                305.5 fF (300 fF)
 routing, lvs,  ``clock_h2_2_net`` still open at ``clock_balance_111/A``,
 parasitics     now with 3 Metal4 minimum-area violations on it
+drc            3 Metal4 minimum-area violations (M4.d) on
+               ``clock_h2_2_net``
 antenna, ir,   passed
 power
 =============  ==========================================================
