@@ -2,7 +2,8 @@
 #
 #   JSF_DB=build/flow/results/ihp-sg13g2/jsf/base/6_final.odb openroad -exit -no_init -no_splash scripts/check_clock.tcl
 #
-# JSF_SPEF_DIR names a folder with one SPEF a corner, such as sign-off's slow_1p08V_125C.spef. Without it the parasitics are
+# JSF_SPEF_DIR names a folder with one SPEF a corner, such as sign-off's slow_1p08V_125C.spef. A driver whose net the SPEF
+# covers only in part (an open net), or a driver with loads and no parasitics, then fails. Without it the parasitics are
 # estimated from the database: from its global routes if it has them, else from placement.
 # JSF_INSERTION_MAX (2.7 ns) and JSF_SKEW_MAX (0.6 ns) are the limits, JSF_REPORT a copy of the output.
 #
@@ -209,6 +210,35 @@ namespace eval session {
       }
       read_spef $spef
       say INFO "parasitics from $spef"
+
+      # Open nets
+      # A net that routing left open has parasitics on one piece only, and its other
+      # loads would be timed without their wire: run 12's second ECO left an H-tree
+      # net so. A driver without parasitics passes only when its net has no load.
+      sta::with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+      set section ""
+      set driver ""
+      foreach line [split $annotation "\n"] {
+        if {[regexp {^Found \d+ (unannotated|partially unannotated) drivers} $line -> section]} continue
+        if {[regexp {^ (\S+)$} $line -> driver]} {
+          if {$section eq "unannotated"} {
+            set loads [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins $driver]] -filter "direction == input"]
+            if {[llength $loads]} {
+              fail "parasitics: $driver drives [llength $loads] loads and has no parasitics"
+            }
+          } else {
+            fail "parasitics: $driver has parasitics on part of its net only"
+          }
+          continue
+        }
+        if {[regexp {^  (\S+)$} $line -> load]} {
+          say INFO "parasitics: $driver does not reach $load"
+          continue
+        }
+        if {[string trim $line] ne ""} {
+          stop "parasitics: annotation report line not understood: $line"
+        }
+      }
     } else {
       set platform [file join [setting FLOW_HOME /opt/orfs/flow] platforms ihp-sg13g2 setRC.tcl]
       if {![file readable $platform]} {
