@@ -93,11 +93,12 @@ $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
 final: $(RESULTS)/6_final.gds
 
 # ECO on a routed database, in two rounds, each a variant of its own: electrical and timing
-# repair on its extracted parasitics, incremental routing of the new cells' nets and of the nets
-# that sign-off's routing check finds at fault on its input, then antenna repair and fill in a
-# session of their own, and the final report and GDS. Round eco starts from the flow's layout,
-# round eco2 from eco's; sign-off judges eco2. ECO_SPEF (sign-off's parasitics folder) makes
-# both rounds time on sign-off's extraction.
+# repair on its extracted parasitics where it shows a miss, incremental routing of the new cells'
+# nets, of the nets that sign-off's routing check finds at fault on its input and of the clock
+# nets with a non-default rule, then antenna repair and fill in a session of their own, and the
+# final report and GDS. Round eco starts from the flow's layout and round eco2 from eco's.
+# Sign-off judges eco2. ECO_SPEF (sign-off's parasitics folder) makes both rounds time on
+# sign-off's extraction.
 ECO_SPEF ?=
 ECO_RESULTS := $(WORK)/results/ihp-sg13g2/jsf/eco2
 
@@ -105,16 +106,28 @@ ECO_RESULTS := $(WORK)/results/ihp-sg13g2/jsf/eco2
 # (1: variant, 2: its GDS)
 define routing_check
 build/signoff-routing-$(1)/routing/violations.txt: $(2)
+	rm -rf build/signoff-routing-$(1)
 	signoff run signoff/jsf.toml -D layout=$(1) --only routing --out build/signoff-routing-$(1) -j $$(NUM_CORES) || true
 	test -f $$@
 endef
 
-# One round (1: variant, 2: the variant it starts from)
+# One round (1: variant, 2: the variant it starts from). A round after the first runs only
+# when the routing check names a fault on its input, and otherwise passes its input on.
 define eco_round
-$(KEYS)/$(1): $(KEYS)/$(if $(filter base,$(2)),route,$(2)) flow/eco.tcl flow/eco_antenna.tcl FORCE
+$(KEYS)/$(1): $(KEYS)/$(if $(filter base,$(2)),route,$(2)) flow/eco.tcl flow/eco_antenna.tcl flow/eco_unroute.tcl FORCE
 	$$(key)
 $(WORK)/results/ihp-sg13g2/jsf/$(1)/6_final.gds: $(KEYS)/$(1) build/signoff-routing-$(2)/routing/violations.txt
 	mkdir -p $(WORK)/results/ihp-sg13g2/jsf/$(1) $(WORK)/logs/ihp-sg13g2/jsf/$(1) $(WORK)/reports/ihp-sg13g2/jsf/$(1)
+	if [ $(2) = base ] || [ -s build/signoff-routing-$(2)/routing/violations.txt ]; then \
+		$$(MAKE) --no-print-directory eco-round-$(1); \
+	else \
+		echo "ECO round $(1): the routing check finds no fault on $(2), whose layout passes on"; \
+		rm -f $(WORK)/results/ihp-sg13g2/jsf/$(1)/* $(WORK)/logs/ihp-sg13g2/jsf/$(1)/* $(WORK)/reports/ihp-sg13g2/jsf/$(1)/*; \
+		cp $(WORK)/results/ihp-sg13g2/jsf/$(2)/6_final.* $(WORK)/results/ihp-sg13g2/jsf/$(2)/clock_period.txt \
+			$(WORK)/results/ihp-sg13g2/jsf/$(1)/; \
+	fi
+.PHONY: eco-round-$(1)
+eco-round-$(1):
 	JSF_ECO_FROM=$(WORK)/results/ihp-sg13g2/jsf/$(2)/6_final.odb JSF_ECO_TO=$(WORK)/results/ihp-sg13g2/jsf/$(1) \
 		JSF_ECO_SPEF=$$(ECO_SPEF) JSF_ECO_VIOLATIONS=build/signoff-routing-$(2)/routing/violations.txt \
 		RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \

@@ -20,6 +20,7 @@ read_liberty -corner fast $kit/sg13g2_sram/lib/${sram}_fast_1p32V_m55C.lib
 read_db $::env(JSF_ECO_FROM)
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 source flow/fastroute.tcl
+source flow/eco_unroute.tcl
 
 # Constraints against the built tree, and parasitics of the routed database
 set ::clock_tree_built 1
@@ -75,20 +76,39 @@ remove_fillers
 source flow/grt_open.tcl
 global_route -start_incremental
 
-# Electrical and setup repair use no buffer weaker than sg13g2_buf_4.
+# Repair runs only where this session's timing shows a miss
+# A flow layout that meets its limits then keeps every cell, and only the nets at
+# fault below are routed again. Fanout is not judged: the resizer counts antenna
+# diodes as loads, and in run 12's first ECO it buffered 14 nets for that alone.
+set slew_misses [sta::max_slew_violation_count]
+set cap_misses [sta::max_capacitance_violation_count]
+set setup_slack [sta::worst_slack -max]
+set hold_slack [sta::worst_slack -min]
+utl::info FLW 977 "ECO: $slew_misses slew and $cap_misses capacitance misses, setup slack $setup_slack, hold slack $hold_slack"
+
+# Electrical and setup repair use no buffer weaker than sg13g2_buf_4, and no delay cell.
 # The resizer sees a net that it creates here without wires: in run 11's ECO it
-# put an sg13g2_buf_1 on a BIST net across the SRAM strip (395.7 fF, 2.48 ns slew).
-# Nor may they upsize a register: the fixed registers of the slice plan stay as
-# they are, since an upsized capture register ran past the end of its row, where
-# legalisation may not move it. Making them dont_touch instead stopped run 12's
-# ECO, which could not buffer a net before a dont_touch load (RSZ-3006).
-set kept {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dfrbpq_2 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_2}
+# put an sg13g2_buf_1 on a BIST net across the SRAM strip (395.7 fF, 2.48 ns slew),
+# and in run 12's it used sg13g2_dlygate4sd3_1 as a fanout buffer, which then
+# missed setup by 0.115 ns. Nor may they upsize a register: the fixed registers
+# of the slice plan stay as they are, since an upsized capture register ran past
+# the end of its row, where legalisation may not move it. Making them dont_touch
+# instead stopped run 12's ECO, which could not buffer a net before a dont_touch
+# load (RSZ-3006).
+set kept {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_2}
 set_dont_use $kept
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.02 -hold_margin 0.02 -repair_tns 100
+if {$slew_misses > 0 || $cap_misses > 0} {
+  repair_design -slew_margin 10 -cap_margin 10
+}
+if {$setup_slack < 0} {
+  repair_timing -setup -setup_margin 0.02 -hold_margin 0.02 -repair_tns 100
+}
 unset_dont_use $kept
 
-repair_timing -hold -setup_margin 0.02 -hold_margin 0.02
+if {$hold_slack < 0} {
+  repair_timing -hold -setup_margin 0.02 -hold_margin 0.02
+}
 
 # New cells keep one site free on each side
 # They should take no access point from a neighbour's pin: an ECO of run 10
@@ -100,6 +120,9 @@ proc pad_new_cells {} {
     if {![dict exists $before [$inst getName]]} {
       lappend added [$inst getName]
     }
+  }
+  if {![llength $added]} {
+    return
   }
   set_placement_padding -instances [get_cells $added] -left 1 -right 1
 }
@@ -143,30 +166,10 @@ proc shorted_nets {report} {
   return [lsort -unique $found]
 }
 
-proc unroute {names} {
-  set block [ord::get_db_block]
-  set count 0
-  foreach name $names {
-    # Names come with and without the backslashes before brackets that the database keeps
-    foreach form [list $name [string map {\\ ""} $name] [string map {[ \\[ ] \\]} [string map {\\ ""} $name]]] {
-      set net [$block findNet $form]
-      if {$net ne "NULL"} break
-    }
-    if {$net eq "NULL"} {
-      utl::error FLW 971 "ECO: net $name at fault is not in the database"
-    }
-    if {[$net isSpecial]} continue
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    incr count
-  }
-  return $count
-}
-
 if {[info exists ::env(JSF_ECO_VIOLATIONS)] && $::env(JSF_ECO_VIOLATIONS) ne ""} {
   utl::info FLW 972 "ECO: [unroute [shorted_nets $::env(JSF_ECO_VIOLATIONS)]] nets at fault routed again"
 }
+
 global_route -end_incremental
 
 # Antennas, from the detailed wires and the new guides
@@ -189,9 +192,12 @@ source flow/grt_close.tcl
 # The router can stop on a pin without an access point (DRT-1231), on a net that
 # the ECO did not touch, or on wires that it cannot read (DRT-1010), seen on nets
 # to SRAM and port pins that kept their wires. Those nets, or the nets of that
-# instance, lose their wires too, up to three times.
+# instance, lose their wires too, up to three times. Their diodes come in
+# flow/eco_antenna.tcl: added here, with the clock nets unrouted, global routing
+# stopped on congestion (GRT-0232).
 proc route_with_retry {report} {
   for {set attempt 1} {$attempt <= 3} {incr attempt} {
+    unroute_ndr_nets
     utl::teeStringBegin
     set failed [catch {detailed_route -output_drc $report -droute_end_iter 64 -verbose 0} message]
     set output [utl::teeStringEnd]

@@ -1,0 +1,37 @@
+# ECO: removal of the detailed wires of named nets and of the clock nets with a non-default rule
+
+proc unroute {names} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach name $names {
+    # Names come with and without the backslashes before brackets that the database keeps
+    foreach form [list $name [string map {\\ ""} $name] [string map {[ \\[ ] \\]} [string map {\\ ""} $name]]] {
+      set net [$block findNet $form]
+      if {$net ne "NULL"} break
+    }
+    if {$net eq "NULL"} {
+      utl::error FLW 971 "ECO: net $name at fault is not in the database"
+    }
+    if {[$net isSpecial]} continue
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr count
+  }
+  return $count
+}
+
+# Clock nets with a non-default rule lose their wires before each detailed routing
+# The router reads their tapered pin wires back from the database at the full rule
+# width, sees some 370 spacing violations on Metal1, routes parts of those nets
+# again, and has left an H-tree net open so (run 12's ECO). Routed whole by each
+# call, the 300 nets came out connected and the spacing violations were gone.
+proc unroute_ndr_nets {} {
+  set names {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL" && ![$net isSpecial]} {
+      lappend names [$net getName]
+    }
+  }
+  utl::info FLW 978 "ECO: [unroute $names] clock nets with a non-default rule routed again"
+}
