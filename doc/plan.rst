@@ -521,34 +521,43 @@ layout that sign-off judges is the output of a scripted ECO stage on the
 routed database (``make eco``), run in two rounds: variant ``eco`` starts
 from the flow's layout and variant ``eco2`` from that of ``eco``. Each round
 takes the list of routing violations that sign-off's routing check
-(``signoff run --only routing``) finds on its input. A round is:
+(``signoff run --only routing``) finds on its input. The second round runs
+only when that list is not empty, and otherwise passes its input on. A round
+is:
 
 #. The routed database is extracted with the platform's OpenRCX rules, or
    sign-off's parasitics are read when a folder of them is given.
-#. Electrical repair (slew, capacitance, fanout) with 10% margin, then setup
-   repair with 0.02 ns margin, both with no buffer weaker than
-   sg13g2_buf_4: the resizer sees the nets that it creates here without
-   wires. Then hold repair with 0.02 ns margin. Fixed cells of the slice
-   plan are dont_touch during the electrical and setup repair. Every
+#. Repair runs only where this timing shows a miss: electrical repair
+   (slew, capacitance) with 10% margin, then setup repair with 0.02 ns
+   margin, both with no buffer weaker than sg13g2_buf_4 and no delay cell,
+   since the resizer sees the nets that it creates here without wires. Then
+   hold repair with 0.02 ns margin. Registers keep their size. Every
    unchanged cell is LOCKED while the new and resized cells are legalised.
+   Fanout is not judged, since the resizer counts antenna diodes as loads.
 #. The nets of new and resized cells lose their wires and get new guides,
    as do the nets named in sign-off's list of violations. Antenna diodes
    are added on those guides and legalised the same way, each new cell with
    a site free on each side.
-#. Detailed routing. Where the router stops on a pin without an access
-   point or on wires it cannot read, those nets are routed again. Shorts
-   in the router's own report are left: sign-off's check found none of
-   run 11's six and one of run 12's 31, and a round of rerouting took 25
-   to 55 minutes.
+#. Detailed routing. Before each call, the 300 clock nets with a
+   non-default rule lose their wires, so that the router routes them whole.
+   Where the router stops on a pin without an access point or on wires it
+   cannot read, those nets are routed again. Shorts in the router's own
+   report are left: sign-off's check found none of run 11's six and one of
+   run 12's 31.
 #. In a second session (``flow/eco_antenna.tcl``), up to three rounds of
    antenna repair and detailed routing, as the flow does after its own
-   detailed routing, then fill.
+   detailed routing, each with the clock nets routed whole, then fill.
 
-On run 12 the first round routed again the two nets of the one short that
-sign-off found on the flow's layout, and its routing left the H-tree net
-``clock_h2_2_net`` open at one pin, which sign-off lists as a minimum-area
-violation on that net. The second round routed that net again and left
-it open again (``runs/route-12.rst``).
+Started on a routed database, the router reports some 370 spacing
+violations on Metal1 that are gone when the nets with a non-default rule
+have no wires, which we take to mean that it reads their tapered pin wires
+back at the rule's full width. It then routes parts of those nets again,
+and left an H-tree net open at one pin in both ECO rounds of run 12
+(``runs/route-12.rst``). In scratch runs on the first of those databases,
+routing those nets whole left no violation and no broken wire. Antenna repair routes each net that gets a diode globally
+again, so the second session sets up global routing as the flow does, with
+Metal5 open over the SRAMs. Run 13's ECO layout passed every sign-off check
+(``runs/route-13.rst``).
 
 Bit slices
 ----------

@@ -22,10 +22,11 @@ proc unroute {names} {
 }
 
 # Clock nets with a non-default rule lose their wires before each detailed routing
-# The router reads their tapered pin wires back from the database at the full rule
-# width, sees some 370 spacing violations on Metal1, routes parts of those nets
-# again, and has left an H-tree net open so (run 12's ECO). Routed whole by each
-# call, the 300 nets came out connected and the spacing violations were gone.
+# Started on a routed database, the router saw some 370 spacing violations on
+# Metal1 that were gone with those wires removed: it seems to read their tapered
+# pin wires back at the full rule width. It then routed parts of those nets again
+# and left an H-tree net open (run 12's ECO). Routed whole by each call, the 300
+# nets came out connected.
 proc unroute_ndr_nets {} {
   set names {}
   foreach net [[ord::get_db_block] getNets] {

@@ -153,3 +153,13 @@ area without macros.
      - ``clock_h2_2_net`` open in sign-off
      - 1.006
      - ``route-12.rst``
+   * - 13
+     - f72d759, ECO on run 12's layout, clock nets routed whole
+     - ECO stage and sign-off of its layout
+     - +0.219 extracted (func, slow)
+     - 0.00
+     - +0.013 (fast)
+     - not run
+     - 13 router shorts after the first session, none after the last; none in sign-off
+     - 1.006
+     - ``route-13.rst``
