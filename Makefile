@@ -7,6 +7,7 @@
 #   make check-clock | check-slices        insertion delay and skew, slice sites, on the routed design
 #   make scan-flush                        a pattern through every scan chain of the final netlist
 #   make eco                               electrical and timing repair on the routed design, to GDS
+#   make views                             hand-off views of the signed-off layout, checked
 #   make signoff                           the flow to GDS, the sign-off command and our own checks
 #   make ci                                what .ci/run runs
 #
@@ -44,7 +45,7 @@ define key
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth floorplan gp place cts route final early check-floorplan check-slices check-clock scan-flush ci xcheck reach signoff eco clean FORCE
+.PHONY: all synth floorplan gp place cts route final early check-floorplan check-slices check-clock scan-flush ci xcheck reach signoff eco views clean FORCE
 all: place
 
 # Synthesis
@@ -148,6 +149,69 @@ $(eval $(call routing_check,eco,$(WORK)/results/ihp-sg13g2/jsf/eco/6_final.gds))
 $(eval $(call eco_round,eco2,eco))
 eco: $(ECO_RESULTS)/6_final.gds
 
+# Hand-off views of the layout that sign-off judges: GDS, LEF, netlist, scan chains, SPEF at each
+# corner, and for each mode the SDC and a Liberty timing model at each corner, each model in a
+# session of its own
+VIEWS := build/views
+VIEW_FROM := $(ECO_RESULTS)
+VIEW_MODES := func shift
+VIEW_CORNERS := slow typ fast
+KIT_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAM := RM_IHPSG13_1P_512x64_c2_bm_bist
+LIBS_slow := $(KIT_LIB)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(KIT_LIB)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib
+LIBS_typ := $(KIT_LIB)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(KIT_LIB)/sg13g2_sram/lib/$(SRAM)_typ_1p20V_25C.lib
+LIBS_fast := $(KIT_LIB)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(KIT_LIB)/sg13g2_sram/lib/$(SRAM)_fast_1p32V_m55C.lib
+
+# The kit has one extraction rule set. The slow and fast SPEFs scale its capacitance by 1.12 and
+# 0.88, as sign-off's parasitics for those corners do.
+C_UNIT_slow := 1.12
+C_UNIT_typ := 1
+C_UNIT_fast := 0.88
+
+$(VIEWS)/jsf.gds: $(VIEW_FROM)/6_final.gds
+	mkdir -p $(VIEWS)
+	cp $< $@
+$(VIEWS)/jsf.v: $(VIEW_FROM)/6_final.gds
+	mkdir -p $(VIEWS)
+	cp $(VIEW_FROM)/6_final.v $@
+$(VIEWS)/jsf_scan_chains.txt: $(VIEW_FROM)/6_final.gds
+	mkdir -p $(VIEWS)
+	cp $(REPORTS)/scan_chains.txt $@
+$(VIEWS)/jsf.lef: $(VIEW_FROM)/6_final.gds flow/view_lef.tcl
+	mkdir -p $(VIEWS)
+	JSF_DB=$(VIEW_FROM)/6_final.odb JSF_OUT=$@ openroad -exit -no_init -no_splash flow/view_lef.tcl
+$(VIEWS)/jsf_%.spef: $(VIEW_FROM)/6_final.gds
+	mkdir -p $(VIEWS)
+	sed '/^\*C_UNIT /s/.*/*C_UNIT $(C_UNIT_$*) PF/' $(VIEW_FROM)/6_final.spef > $@
+	grep -q '^\*C_UNIT $(C_UNIT_$*) PF$$' $@
+
+# SDC of a mode, and the copy without drivers that its models are written from
+define view_mode
+$(VIEWS)/jsf_$(1).sdc: constraints/$(1).sdc flow/view_sdc.tcl $(VIEWS)/jsf_typ.spef
+	JSF_DB=$(VIEW_FROM)/6_final.odb JSF_SPEF=$(VIEWS)/jsf_typ.spef JSF_LIBS="$(LIBS_typ)" JSF_MODE=$(1) JSF_OUT=$$@ \
+		openroad -exit -no_init -no_splash flow/view_sdc.tcl
+$(VIEWS)/model_$(1).sdc: $(VIEWS)/jsf_$(1).sdc
+	grep -v '^set_driving_cell' $$< > $$@
+endef
+
+# Liberty model of a mode at a corner
+define view_model
+$(VIEWS)/jsf_$(1)_$(2).lib: $(VIEWS)/model_$(1).sdc $(VIEWS)/jsf_$(2).spef flow/view_model.tcl flow/view_liberty.py
+	JSF_DB=$(VIEW_FROM)/6_final.odb JSF_SPEF=$(VIEWS)/jsf_$(2).spef JSF_LIBS="$(LIBS_$(2))" JSF_SDC=$(VIEWS)/model_$(1).sdc \
+		JSF_LIBRARY=jsf_$(1)_$(2) JSF_OUT=$$@ openroad -exit -no_init -no_splash flow/view_model.tcl
+	$(PYTHON) flow/view_liberty.py $$@
+endef
+
+$(foreach mode,$(VIEW_MODES),$(eval $(call view_mode,$(mode))))
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_model,$(mode),$(corner)))))
+
+VIEW_FILES := $(VIEWS)/jsf.gds $(VIEWS)/jsf.lef $(VIEWS)/jsf.v $(VIEWS)/jsf_scan_chains.txt \
+	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/jsf_$(corner).spef) \
+	$(foreach mode,$(VIEW_MODES),$(VIEWS)/jsf_$(mode).sdc) \
+	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/jsf_$(mode)_$(corner).lib))
+views: $(VIEW_FILES)
+	$(PYTHON) scripts/check_views.py $(VIEWS)
+
 # Checks on the placed design
 PLACED ?= $(RESULTS)/3_place.odb
 early: $(PLACED)
@@ -198,7 +262,8 @@ check-clock: $(ROUTED)
 	JSF_DB=$(ROUTED) JSF_SPEF_DIR=$(SPEF_DIR) JSF_REPORT=$(CLOCK_REPORT) FLOW_HOME=$(FLOW_HOME) \
 		openroad -exit -no_init -no_splash scripts/check_clock.tcl
 
-# Sign-off: the flow to GDS and its ECO, the sign-off command with every check, then our own checks.
+# Sign-off: the flow to GDS and its ECO, the sign-off command with every check, then our own checks
+# and the hand-off views.
 # Every step runs; the target fails when any of them failed.
 signoff: eco
 	status=0; \
@@ -208,6 +273,7 @@ signoff: eco
 	$(MAKE) scan-flush || status=1; \
 	$(MAKE) xcheck || status=1; \
 	$(MAKE) check-floorplan PLACED=$(RESULTS)/3_place.odb || status=1; \
+	$(MAKE) views || status=1; \
 	exit $$status
 
 clean:

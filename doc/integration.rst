@@ -1,0 +1,166 @@
+Revelstoke-JSF integration notes
+================================
+
+``jsf`` is delivered as one hard macro of 2,349.12 x 1,481.76 um on IHP
+SG13G2, with eight SRAMs inside. This document tells the chip team what the
+hand-off views contain, how the macro is supplied, clocked and reached, and
+what the top must add. The function and the port protocols are in the
+specification (``doc/plan.rst``) and the interface (``doc/interface.rst``).
+
+Views
+-----
+
+``make views`` writes the views of the layout that sign-off judges (the
+second ECO round, variant ``eco2``) into ``build/views`` and checks them
+with ``scripts/check_views.py``. Each timing model is written in an
+openroad session that holds one corner's Liberty files only, so that no
+corner's delays leak into another's model.
+
+====================  ========================================================
+file                  content
+====================  ========================================================
+jsf.gds               the layout, with the SRAMs' and cells' own layouts
+jsf.lef               abstract: outline, signal pins on Metal2 and Metal3,
+                      supply pins on TopMetal1, Metal1 to TopMetal1 blocked
+jsf.v                 gate netlist of the final layout, without supplies
+jsf_scan_chains.txt   each scan flop with its chain, in shift order
+jsf_CORNER.spef       parasitics of the final layout at slow, typ and fast
+jsf_MODE.sdc          the block's constraints in ``func`` and ``shift``,
+                      resolved against the layout (port budgets name their
+                      reference register)
+jsf_MODE_CORNER.lib   Liberty timing model of the block, for each mode at
+                      slow, typ and fast
+====================  ========================================================
+
+The corners are those of the kit's Liberty files: slow (1.08 V, 125 C), typ
+(1.20 V, 25 C) and fast (1.32 V, -40 C, with the SRAMs at -55 C). The kit
+has one extraction rule set, so the typical SPEF is OpenRCX's extraction
+with it. The slow and fast SPEFs scale its capacitance by 1.12 and 0.88, as
+sign-off's parasitics for those corners do.
+
+The models are written by OpenROAD's ``write_timing_model`` from the mode's
+resolved SDC without its ``set_driving_cell`` lines, since the model would
+count a port's driving cell into each arc of that port. The model tool sets
+the port delays, port loads and derates aside, so the models contain no
+on-chip variation derate, no clock uncertainty and no port budget. The top
+applies its own. Each model has setup and hold arcs from the inputs to
+their clock, clock-to-output arcs, and the clock tree's shortest and longest
+insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path``. The
+supply pins are left out of the models, as the kit's Liberty files leave
+them out. The LEF carries them.
+
+The check fails when a view is missing or empty, when the LEF, the models
+and the netlist disagree on the ports, when a scan flop is not in the
+netlist, when the LEF outline is not the GDS
+outline, when a SPEF or SDC is not of its corner or mode, when OpenSTA
+warns on a model, and when any clock-to-output or insertion delay arc is not
+slower at slow than at typ and at typ than at fast. A fast model written
+with the slow corner's Liberty files fails the last test
+(``runs/views-13.rst``).
+
+Physical
+--------
+
+The signal pins sit on the die edge, each 0.2 x 1.0 um on a routing
+track:
+
+====================================  =======  =========  ==================
+ports                                 edge     layer      pitch
+====================================  =======  =========  ==================
+``pix_in_*``                          west     Metal3     5.04 um
+``pix_out_*``                         east     Metal3     5.04 um
+``clk``                               south    Metal2     20 um from the
+                                                          core's west edge
+resets, ``ring_*``, ``scan_*``        south    Metal2     4.8 um
+``bist_*``                            north    Metal2     0.96 um, over the
+                                                          four SRAM channels
+====================================  =======  =========  ==================
+
+``VDD`` and ``VSS`` are vertical TopMetal1 straps over the whole core. The
+top joins them from TopMetal2 with TopVia2 and draws nothing else on
+TopMetal1 over the macro. The block draws nothing on TopMetal2, so the top
+may route and strap over it there. The block's own static drop is 0.22% of
+VDD and 0.16% on VSS at 92.98 mW of workload power, fed at the TopMetal1
+pins (run 13, sign-off). The top's drop comes on top of that.
+
+The LEF has no antenna figures, so the top's antenna check does not see the
+gates inside the block that its wires charge. Each of the 209 signal inputs
+leads to one or two cell inputs inside the block (a buffer or a hold delay
+cell), and 15 of them also have an antenna diode there from the block's own
+repair. Put an antenna diode (sg13g2_antennanp) beside each input pin of the
+macro at the top, or keep the top's wire to it below the kit's ratio for one
+gate.
+
+Clocks and timing
+-----------------
+
+``clk`` runs at 8.333 ns (120 MHz) and ``ring_clk`` at 37.037 ns (27 MHz) in
+``func``, and both at 20 ns in ``shift``. The two are asynchronous. Each has
+its own tree inside the block, and the top must treat each clock pin as a
+sink with the insertion delay of the models, so that its own registers on
+the block's ports are clocked at the block's registers' mean arrival.
+Setup and hold arcs of the models count from the clock pin.
+
+Insertion delay of the models (``func``, ``make views`` on run 13's layout):
+
+=========  ==================  ==================
+corner     ``clk``             ``ring_clk``
+=========  ==================  ==================
+slow       1.890 to 2.428 ns   0.658 to 0.859 ns
+typ        1.248 to 1.606 ns   0.428 to 0.560 ns
+fast       0.872 to 1.132 ns   0.293 to 0.388 ns
+=========  ==================  ==================
+
+These figures carry no derate. With the sign-off's 5% derates the longest
+is 2.584 ns at slow (``make check-clock``, run 13).
+
+Since the inputs reach their first register early and its clock late, most
+input setup arcs are negative and hold arcs are large. At the slow corner
+the models give:
+
+======================  ===================  ===================  =================
+ports                   setup               hold                 clock to output
+======================  ===================  ===================  =================
+``pix_in_*``            -1.420 to 0.618 ns   1.060 to 1.597 ns
+``pix_in_ready``                                                  3.003 to 3.021 ns
+``pix_out_ready``       0.895 to 0.900 ns    1.320 to 1.383 ns
+``pix_out_*``                                                     2.547 to 3.296 ns
+``ring_in_*``           0.400 to 2.099 ns    -0.105 to 0.235 ns
+``ring_out_*``                                                    1.283 to 1.497 ns
+``bist_*``              -1.607 to 1.909 ns   0.343 to 1.790 ns    2.550 to 3.802 ns
+``scan_in``             -1.459 to -0.267 ns  0.375 to 1.637 ns
+``scan_out``                                                      1.636 to 4.021 ns
+======================  ===================  ===================  =================
+
+The port budgets that the block was closed to are those of
+``constraints/func.sdc``: 3.3 ns before the clock on the pixel inputs, 4.2 ns
+after it on the pixel outputs, 45% of ``ring_clk`` on the ring and scan
+ports and 40% of ``clk`` on the BIST ports, all counted from the mean clock
+arrival at the block's registers. Hold into the block assumes data that
+changes no earlier than that arrival at the fast corner.
+
+Resets are asynchronous and released inside the block through two-flop
+synchronizers. Their paths are bounded to one ``clk`` period, so the top
+needs no timing between its reset source and ``clk``.
+
+Test
+----
+
+Every flop of the block is a scan flop, in seven chains on ``clk`` and one
+on ``ring_clk``. ``scan_en`` selects shift and also enables the block's clock
+gates, and ``scan_mode`` holds BIST off and lets the reset ports reach the
+registers directly. ``jsf_scan_chains.txt`` lists each chain's flops in
+shift order, and the check finds every one of them in the netlist. The SRAMs are tested through the
+``bist_*`` port, which reaches each macro's own BIST inputs.
+
+Limits of the views
+-------------------
+
+* No top level was built with these views, so the LEF's pin access through
+  the blocked layers, the antenna note above and the models' figures
+  against flat timing of a top are untested.
+* The models are written from the layout of run 13. They contain its
+  internal hold margin, which is 0.013 ns at the fast corner, and the top's
+  own clock uncertainty applies on the ports alone.
+* The slow and fast SPEFs are scaled, not extracted with rules of their
+  own.
