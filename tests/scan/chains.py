@@ -7,6 +7,8 @@
       that every instance named there is a scan flop of the netlist; without it they
       come from tracing each chain in the netlist from scan_in[i] to scan_out[i].
       Either way the trace is compared with the report and the differences go to stderr.
+      With REPORT, a line "SCAN chain N order: PASS" or "FAIL" on stderr says whether the
+      traced flops are the report's, in the report's order, reaching scan_out[N] uninverted.
 
   chains.py break NETLIST REPORT OUT CHAIN MODE
       Writes to OUT a copy of NETLIST with one fault in chain CHAIN, at the flop in
@@ -131,6 +133,13 @@ def lengths(netlist, report=None):
         print(f"chains.py: chain {chain}: traced {len(flops)} flops to {end}"
               f"{', inverted' if inv else ''}{'' if same or not report else ', differs from the report'}",
               file=sys.stderr)
+        if report and same:
+            print(f"SCAN chain {chain} order: PASS ({len(flops)} flops as the report lists them)", file=sys.stderr)
+        elif report:
+            listed = chains[chain]
+            first = next((k for k in range(min(len(flops), len(listed))) if flops[k] != listed[k]), min(len(flops), len(listed)))
+            print(f"SCAN chain {chain} order: FAIL, traced {len(flops)} flops to {end}{', inverted' if inv else ''}, "
+                  f"the report lists {len(listed)}, first difference at flop {first + 1}", file=sys.stderr)
         print(chain, len(chains[chain]))
 
 

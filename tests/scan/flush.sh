@@ -1,6 +1,7 @@
 #!/bin/bash
 # make scan-flush: the flush bench on NETLIST must pass, and on a copy of NETLIST with
-# chain 3 one flop short (run.sh --break) it must fail on chain 3 and pass the others.
+# chain 3 one flop short (run.sh --break) it must fail on chain 3 and pass the others, in
+# length and, with a chain report, in order.
 # The two simulations run side by side; their logs are build/scan/good.log and break.log.
 #
 #   tests/scan/flush.sh NETLIST [CHAINS_REPORT]
@@ -22,7 +23,7 @@ broken_rc=$?
 echo "== netlist as given"
 grep -v '^chains.py: chain [0-9]*: traced [0-9]* flops to scan_out\[[0-9]*\]$' "$logs/good.log"
 echo "== chain 3 broken (self-test)"
-grep -v '^chains.py: chain [0-9]*: traced\|^SCAN chain [0-9]* length [0-9]*: PASS' "$logs/break.log"
+grep -v '^chains.py: chain [0-9]*: traced\|^SCAN chain [0-9]* length [0-9]*: PASS\|^SCAN chain [0-9]* order: PASS' "$logs/break.log"
 
 fail=0
 if [ $good_rc -ne 0 ]; then
@@ -30,7 +31,9 @@ if [ $good_rc -ne 0 ]; then
   fail=1
 fi
 if [ $broken_rc -ne 1 ] || ! grep -q '^SCAN chain 3 length [0-9]*: FAIL' "$logs/break.log" \
-    || [ "$(grep -c '^SCAN chain [0-9]* length [0-9]*: PASS' "$logs/break.log")" -ne 7 ]; then
+    || [ "$(grep -c '^SCAN chain [0-9]* length [0-9]*: PASS' "$logs/break.log")" -ne 7 ] \
+    || { [ $# -ge 2 ] && { ! grep -q '^SCAN chain 3 order: FAIL' "$logs/break.log" \
+      || [ "$(grep -c '^SCAN chain [0-9]* order: PASS' "$logs/break.log")" -ne 7 ]; }; }; then
   echo "scan-flush: the self-test did not fail on chain 3 alone (status $broken_rc)"
   fail=1
 fi

@@ -5,7 +5,8 @@
 #
 # NETLIST is a gate-level Verilog netlist (6_final.v) or an OpenROAD database (.odb).
 # Chain lengths come from CHAINS_REPORT (lines "CHAIN INSTANCE", from flow/scan_stitch.tcl),
-# or without it from tracing the netlist. Exit 0 when every chain passes.
+# or without it from tracing the netlist. With the report, each chain traced in the netlist
+# must also hold the report's flops in its order. Exit 0 when every chain passes.
 # --break first copies NETLIST with one fault in chain 3 (tests/scan/chains.py break), so the
 # run must fail on chain 3 alone: that is the bench's self-test (make scan-flush runs both).
 # Work files go to $SCAN_OUT (build/scan, or build/scan/break-MODE with --break).
@@ -59,7 +60,9 @@ if [ -n "$mode" ]; then
   python3 "$root/tests/scan/chains.py" break "$netlist" "${report:--}" "$out/netlist_broken.v" 3 "$mode"
   netlist=$out/netlist_broken.v
 fi
-python3 "$root/tests/scan/chains.py" lengths "$netlist" ${report:+"$report"} > "$out/lengths.txt"
+python3 "$root/tests/scan/chains.py" lengths "$netlist" ${report:+"$report"} > "$out/lengths.txt" 2> "$out/chains.log" \
+  || { cat "$out/chains.log" >&2; exit 2; }
+cat "$out/chains.log"
 plusargs=$(awk '{printf " +len%d=%d", $1, $2}' "$out/lengths.txt")
 [ "$(wc -l < "$out/lengths.txt")" -eq 8 ] || { echo "scan: expected 8 chains, got $(wc -l < "$out/lengths.txt")" >&2; exit 2; }
 
@@ -84,4 +87,4 @@ timeout 600 vvp -n "$out/scan.vvp" $plusargs > "$out/vvp.log" 2>&1 || true
 end=$(date +%s)
 grep '^SCAN' "$out/vvp.log" || { tail -20 "$out/vvp.log" >&2; echo "SCAN FAIL: the simulation printed no result" >&2; exit 1; }
 echo "SCAN time: build $((built - start)) s, simulation $((end - built)) s"
-grep -qx "SCAN PASS" "$out/vvp.log"
+grep -qx "SCAN PASS" "$out/vvp.log" && ! grep -q '^SCAN chain [0-9]* order: FAIL' "$out/chains.log"
