@@ -378,9 +378,18 @@ of the core. With 0.60 mm2 of cells that is 1.80 mm2 / 0.54 = 3.33 mm2, or
 about 2,310 x 1,440 um. The outline is fixed at RTL freeze.
 
 The RTL is frozen at its state in commit 7d55c24, which later commits have not
-changed. The outline at freeze is a die of 2,348.64 x 1,477.98 um and a core
+changed. The outline at freeze was a die of 2,348.64 x 1,477.98 um and a core
 of 2,328.48 x 1,455.30 um (1.60:1). From freeze on, coverage runs in CI, and
 an RTL change needs a reason from a report, a review or a failing test.
+
+Commit 9b42a1e changed synthesis after freeze: the flops behind one of the
+RTL's clock gates keep their enable as a mux instead of a second gate. The
+synthesized cell area rose to 629,798 um2, and the flow sizes the core from
+it, so the signed-off layout (runs 12 and 13) has a die of 2,349.12 x
+1,481.76 um and a core of 2,328.96 x 1,459.08 um. The slice site plan was
+written for the freeze core. Its sites are absolute coordinates from the
+core's south-west corner, which did not move, so every site is still inside
+the core, and the flow only warns (FLW-0959).
 
 * North strip: the eight macros, each turned a quarter turn so that its pin
   edge is upright (191.34 um wide, 784.48 um tall), in four mirrored pairs
