@@ -29,6 +29,20 @@ proc clock_port {net} {
   return ""
 }
 
+# Items west to east. Items at one x go in the order of their first instance's name: the text
+# of an odb handle follows memory addresses, so sorting on it changed the chains from run to run.
+proc west_to_east {items} {
+  set keyed {}
+  foreach item $items {
+    lappend keyed [list [lindex $item 0] [[lindex $item 2 0] getName] $item]
+  }
+  set sorted {}
+  foreach entry [lsort -integer -index 0 [lsort -dictionary -index 1 $keyed]] {
+    lappend sorted [lindex $entry 2]
+  }
+  return $sorted
+}
+
 # Serpentine through bands 10 um high: west to east, then east to west, going north (or south).
 # An item is {x y instances}: one flop, or a whole slice in plan order, which is reversed going west.
 proc serpentine {items north} {
@@ -45,7 +59,7 @@ proc serpentine {items north} {
   }
   set east 1
   foreach key $keys {
-    set row [lsort -integer -index 0 [lsort -dictionary -index 2 [dict get $bands $key]]]
+    set row [west_to_east [dict get $bands $key]]
     if {!$east} {
       set row [lreverse $row]
     }
@@ -234,7 +248,7 @@ proc split_items {items parts} {
   return $result
 }
 set count $::env(JSF_CLK_CHAINS)
-set items [lsort -integer -index 0 [lsort -dictionary -index 2 [dict get $domains clk]]]
+set items [west_to_east [dict get $domains clk]]
 set chains {}
 foreach column [split_items $items $count] {
   lassign [split_items $column 2] west east
