@@ -134,9 +134,9 @@ ports                   setup               hold                 clock to output
 
 The port budgets that the block was closed to are those of
 ``constraints/func.sdc``: 3.3 ns before the clock on the pixel inputs, 4.2 ns
-after it on the pixel outputs, 45% of ``ring_clk`` on the ring and scan
-ports and 40% of ``clk`` on the BIST ports, all counted from the mean clock
-arrival at the block's registers. Hold into the block assumes data that
+after it on the pixel outputs, 45% of the port's clock period on the ring
+and scan ports and 40% of ``clk`` on the BIST ports, all counted from the
+mean clock arrival at the block's registers. Hold into the block assumes data that
 changes no earlier than that arrival at the fast corner.
 
 Resets are asynchronous and released inside the block through two-flop
