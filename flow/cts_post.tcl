@@ -7,6 +7,7 @@ detailed_placement
 set ::clock_tree_built 1
 read_sdc $::env(JSF_SDC)
 estimate_parasitics -placement
+set_dont_use $::env(JSF_KEEP_SIZE_CELLS)
 repair_timing_helper
 detailed_placement
 check_placement -verbose

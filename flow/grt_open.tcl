@@ -13,3 +13,6 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-TopMetal1
 # Metal5 keeps 90% of its tracks in global routing: at the placement's 85%,
 # 18 edges over the SRAMs stayed over capacity after 50 iterations.
 set_global_routing_layer_adjustment Metal5 0.10
+
+# Registers keep their size in this stage's repair (flow/layout.mk)
+set_dont_use $::env(JSF_KEEP_SIZE_CELLS)

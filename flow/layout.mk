@@ -17,6 +17,14 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_b
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/cts_post.tcl
 
+# Register sizes from the clock tree on
+# Timing repair resizes a register in place, and a fixed register of the slice plan
+# cannot be legalised afterwards. In two clean rebuilds, repair after global routing
+# turned a capture register at the east end of its row into sg13g2_sdfrbpq_2, which ran
+# 0.48 um past the row (DPL-0033 in the fill step). The tree and global-route stages
+# therefore keep every register at its size.
+export JSF_KEEP_SIZE_CELLS = sg13g2_dfrbp_2 sg13g2_dfrbpq_2 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_2
+
 # Clock balance, in POST_CTS_TCL before repair: subtrees of clk more than the window
 # ahead of the latest sink get delay cells, down to single registers.
 export JSF_BALANCE_WINDOW = 0.25
