@@ -131,11 +131,13 @@ $(WORK)/results/ihp-sg13g2/jsf/$(1)/6_final.gds: $(KEYS)/$(1) build/signoff-rout
 eco-round-$(1):
 	JSF_ECO_FROM=$(WORK)/results/ihp-sg13g2/jsf/$(2)/6_final.odb JSF_ECO_TO=$(WORK)/results/ihp-sg13g2/jsf/$(1) \
 		JSF_ECO_SPEF=$$(ECO_SPEF) JSF_ECO_VIOLATIONS=build/signoff-routing-$(2)/routing/violations.txt \
+		JSF_KEEP_SIZE_CELLS="$$$$($$(ORFS) print-JSF_KEEP_SIZE_CELLS | sed 's/^[^:=]*[:=] *//')" \
 		RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
 		MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 JSF_SDC=constraints/func.sdc \
 		openroad -exit -no_init -no_splash -threads $$(NUM_CORES) flow/eco.tcl | tee $(WORK)/logs/ihp-sg13g2/jsf/$(1)/6_0_eco.log
 	JSF_ECO_TO=$(WORK)/results/ihp-sg13g2/jsf/$(1) MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
-		JSF_FILL_CELLS="$$$$($$(ORFS) print-FILL_CELLS | sed 's/.*= *//')" \
+		JSF_FILL_CELLS="$$$$($$(ORFS) print-FILL_CELLS | sed 's/^[^:=]*[:=] *//')" \
+		JSF_KEEP_SIZE_CELLS="$$$$($$(ORFS) print-JSF_KEEP_SIZE_CELLS | sed 's/^[^:=]*[:=] *//')" \
 		openroad -exit -no_init -no_splash -threads $$(NUM_CORES) flow/eco_antenna.tcl | tee $(WORK)/logs/ihp-sg13g2/jsf/$(1)/6_0_eco_antenna.log
 	cp $(WORK)/results/ihp-sg13g2/jsf/$(1)/6_1_fill.sdc $(WORK)/results/ihp-sg13g2/jsf/$(1)/6_final.sdc
 	cp $(RESULTS)/clock_period.txt $(WORK)/results/ihp-sg13g2/jsf/$(1)/
