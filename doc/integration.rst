@@ -79,15 +79,15 @@ resets, ``ring_*``, ``scan_*``        south    Metal2     4.8 um
 ``VDD`` and ``VSS`` are vertical TopMetal1 straps over the whole core. The
 top joins them from TopMetal2 with TopVia2 and draws nothing else on
 TopMetal1 over the macro. The block draws nothing on TopMetal2, so the top
-may route and strap over it there. The block's own static drop is 0.22% of
-VDD and 0.16% on VSS at 92.98 mW of workload power, fed at the TopMetal1
-pins (run 13, sign-off). The top's drop comes on top of that.
+may route and strap over it there. The block's own static drop is 0.21% of
+VDD and 0.15% on VSS at 93.07 mW of workload power, fed at the TopMetal1
+pins (run 15, sign-off). The top's drop comes on top of that.
 
 The LEF has no antenna figures, so the top's antenna check does not see the
 gates inside the block that its wires charge. Each of the 209 signal inputs
 leads to one or two cell inputs inside the block (a buffer or a hold delay
-cell), and 15 of them also have an antenna diode there from the block's own
-repair. Put an antenna diode (sg13g2_antennanp) beside each input pin of the
+cell), and 16 of them also have an antenna diode there from the block's own
+repair (run 15). Put an antenna diode (sg13g2_antennanp) beside each input pin of the
 macro at the top, or keep the top's wire to it below the kit's ratio for one
 gate.
 
@@ -101,18 +101,18 @@ sink with the insertion delay of the models, so that its own registers on
 the block's ports are clocked at the block's registers' mean arrival.
 Setup and hold arcs of the models count from the clock pin.
 
-Insertion delay of the models (``func``, ``make views`` on run 13's layout):
+Insertion delay of the models (``func``, ``make views`` on run 15's layout):
 
 =========  ==================  ==================
 corner     ``clk``             ``ring_clk``
 =========  ==================  ==================
-slow       1.890 to 2.428 ns   0.658 to 0.859 ns
-typ        1.248 to 1.606 ns   0.428 to 0.560 ns
-fast       0.872 to 1.132 ns   0.293 to 0.388 ns
+slow       1.839 to 2.388 ns   0.662 to 0.862 ns
+typ        1.210 to 1.565 ns   0.431 to 0.564 ns
+fast       0.844 to 1.108 ns   0.296 to 0.392 ns
 =========  ==================  ==================
 
 These figures carry no derate. With the sign-off's 5% derates the longest
-is 2.584 ns at slow (``make check-clock``, run 13).
+is 2.566 ns at slow (``make check-clock``, run 15).
 
 Since the inputs reach their first register early and its clock late, most
 input setup arcs are negative and hold arcs are large. At the slow corner
@@ -121,15 +121,15 @@ the models give:
 ======================  ===================  ===================  =================
 ports                   setup               hold                 clock to output
 ======================  ===================  ===================  =================
-``pix_in_*``            -1.420 to 0.618 ns   1.060 to 1.597 ns
-``pix_in_ready``                                                  3.003 to 3.021 ns
-``pix_out_ready``       0.895 to 0.900 ns    1.320 to 1.383 ns
-``pix_out_*``                                                     2.547 to 3.296 ns
-``ring_in_*``           0.400 to 2.099 ns    -0.105 to 0.235 ns
-``ring_out_*``                                                    1.283 to 1.497 ns
-``bist_*``              -1.607 to 1.909 ns   0.343 to 1.790 ns    2.550 to 3.802 ns
-``scan_in``             -1.459 to -0.267 ns  0.375 to 1.637 ns
-``scan_out``                                                      1.636 to 4.021 ns
+``pix_in_*``            -1.356 to 0.873 ns   0.976 to 1.531 ns
+``pix_in_ready``                                                  2.931 to 2.953 ns
+``pix_out_ready``       0.898 to 1.000 ns    1.302 to 1.339 ns
+``pix_out_*``                                                     2.526 to 3.278 ns
+``ring_in_*``           0.397 to 2.011 ns    -0.115 to 0.235 ns
+``ring_out_*``                                                    1.286 to 1.442 ns
+``bist_*``              -1.599 to 2.045 ns   0.442 to 1.783 ns    2.489 to 3.761 ns
+``scan_in``             -1.377 to -0.276 ns  0.384 to 1.552 ns
+``scan_out``                                                      1.643 to 3.665 ns
 ======================  ===================  ===================  =================
 
 The port budgets that the block was closed to are those of
@@ -159,8 +159,9 @@ Limits of the views
 * No top level was built with these views, so the LEF's pin access through
   the blocked layers, the antenna note above and the models' figures
   against flat timing of a top are untested.
-* The models are written from the layout of run 13. They contain its
-  internal hold margin, which is 0.013 ns at the fast corner, and the top's
+* The figures above are from the layout of run 15, which still has one
+  net over the antenna limit. Its models contain its internal hold margin,
+  which is 0.036 ns at the fast corner, and the top's
   own clock uncertainty applies on the ports alone.
 * The slow and fast SPEFs are scaled, not extracted with rules of their
   own.

@@ -566,7 +566,9 @@ and left an H-tree net open at one pin in both ECO rounds of run 12
 routing those nets whole left no violation and no broken wire. Antenna repair routes each net that gets a diode globally
 again, so the second session sets up global routing as the flow does, with
 Metal5 open over the SRAMs. Run 13's ECO layout passed every sign-off check
-(``runs/route-13.rst``).
+(``runs/route-13.rst``). In run 15, ``make signoff`` on a clean checkout,
+the antenna session's three rounds left one net over the limit, which
+sign-off then failed (``runs/route-15.rst``).
 
 Bit slices
 ----------

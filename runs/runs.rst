@@ -163,3 +163,25 @@ area without macros.
      - 13 router shorts after the first session, none after the last; none in sign-off
      - 1.006
      - ``route-13.rst``
+   * - 14
+     - 28a6db5 and 506a4af, ``make signoff`` on clean checkouts
+     - detailed routing; stopped in the fill step (DPL-0033, an upsized
+       fixed register past its row end)
+     - not reached
+     - not reached
+     - not reached
+     - 0 (506a4af)
+     - 7 router violations (506a4af)
+     - not reached
+     - ``route-14.rst``
+   * - 15
+     - a663e94 and 48b8d8c, ``make signoff`` on a clean checkout
+     - GDS, ECO and whole sign-off: SIGNOFF FAIL on one antenna net
+     - +0.113 extracted (func, slow); +0.492 on the flow's layout
+     - 0.00
+     - +0.036 (fast); +0.020 on the flow's layout
+     - 0
+     - 0 in sign-off (DRC, LVS, routing); 1 antenna net
+     - 1.006
+     - ``route-15.rst``
+
