@@ -76,3 +76,8 @@ max = 960
 [[goal]]
 figure = "bench_latency_cycles"
 max = 30
+
+# Outline at RTL freeze: die 2,348.64 x 1,477.98 um (1.59:1) at 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 3471300
