@@ -5,6 +5,7 @@
 #   make early                             signoff --early on the placed design, both modes
 #   make check-floorplan                   the placed design against the floorplan and scan targets
 #   make check-clock | check-slices        insertion delay and skew, slice sites, on the routed design
+#   make slice-plan                        the slice site plan made again from the floorplan, against the committed one
 #   make scan-flush                        a pattern through every scan chain of the final netlist
 #   make eco                               electrical and timing repair on the routed design, to GDS
 #   make views                             hand-off views of the signed-off layout, checked
@@ -33,7 +34,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow
 RTL := $(or $(VERILOG_FILES),$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 SYNTH_INPUTS := $(RTL) design.json flow/config.mk flow/synth.tcl constraints/func.sdc
 FLOORPLAN_INPUTS := $(KEYS)/synth flow/config.mk flow/slice_sites.tsv \
-	$(addprefix flow/,layer_rc.tcl core_area.tcl tracks.tcl fastroute.tcl scan_replace.tcl macros.tcl pins.tcl rows.tcl pdn.tcl slices.tcl)
+	$(addprefix flow/,layer_rc.tcl tracks.tcl fastroute.tcl scan_replace.tcl macros.tcl pins.tcl rows.tcl pdn.tcl slices.tcl)
 PLACE_INPUTS := $(KEYS)/floorplan flow/scan_stitch.tcl flow/ties.tcl
 CTS_INPUTS := $(KEYS)/place flow/layout.mk flow/clock_tree.tcl flow/clock_fanout.tcl flow/clock_balance.tcl flow/cts_post.tcl
 ROUTE_INPUTS := $(KEYS)/cts flow/grt_open.tcl flow/grt_close.tcl flow/drt_pre.tcl flow/drt_post.tcl
@@ -45,7 +46,7 @@ define key
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth floorplan gp place cts route final early check-floorplan check-slices check-clock scan-flush ci xcheck reach signoff eco views clean FORCE
+.PHONY: all synth floorplan gp place cts route final early check-floorplan check-slices slice-plan check-clock scan-flush ci xcheck reach signoff eco views clean FORCE
 all: place
 
 # Synthesis
@@ -220,7 +221,7 @@ early: $(PLACED)
 	signoff run signoff/jsf.toml --early $(PLACED)
 
 CHECK_SETTINGS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER CORNERS CTS_CLUSTER_SIZE FILL_CELLS \
-	JSF_UTILIZATION JSF_ASPECT JSF_CHANNEL JSF_PAIR_GAP JSF_HALO JSF_CLK_CHAINS
+	DIE_AREA CORE_AREA JSF_UTILIZATION JSF_CHANNEL JSF_PAIR_GAP JSF_HALO JSF_CLK_CHAINS
 check-floorplan: $(PLACED)
 	mkdir -p $(WORK)/check
 	$(ORFS) $(addprefix print-,$(CHECK_SETTINGS)) > $(WORK)/check/settings-$(VARIANT).txt
@@ -239,6 +240,21 @@ reach:
 ROUTED ?= $(ECO_RESULTS)/6_final.odb
 check-slices: $(ROUTED)
 	JSF_ROUTED=$(ROUTED) openroad -exit -no_init -no_splash scripts/check_slices.tcl
+
+# Slice site plan, written again from the floorplan and compared with the committed plan.
+# The plan is written from the tapcell database, since the grid step places the slices
+# (POST_PDN_TCL) and fixes them in 2_4, where the script cannot move them. 'make floorplan'
+# writes that database also when the slice step stops the floorplan.
+SLICE_DB ?= $(RESULTS)/2_3_floorplan_tapcell.odb
+SLICE_PLAN ?= $(WORK)/check/slice_sites-$(VARIANT).tsv
+slice-plan: $(SLICE_DB)
+	mkdir -p $(dir $(SLICE_PLAN))
+	rm -f $(SLICE_PLAN) $(SLICE_PLAN).diff
+	JSF_SLICES=plan JSF_SLICE_DB=$(SLICE_DB) JSF_SLICE_SITES=$(SLICE_PLAN) \
+		openroad -exit -no_init -no_splash flow/slices.tcl
+	diff flow/slice_sites.tsv $(SLICE_PLAN) > $(SLICE_PLAN).diff || \
+		{ head -n 12 $(SLICE_PLAN).diff; echo "FAIL  slice plan: $(SLICE_PLAN) differs from flow/slice_sites.tsv, in full in $(SLICE_PLAN).diff"; exit 1; }
+	echo "PASS  slice plan: $(SLICE_PLAN) equals flow/slice_sites.tsv"
 
 ci:
 	signoff run signoff/jsf.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES)

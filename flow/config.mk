@@ -46,12 +46,13 @@ export ABC_CLOCK_PERIOD_IN_PS = 8333
 export SYNTH_REPEATABLE_BUILD = 1
 
 # Floorplan
-# The core is sized from the synthesized area; ABC's buffers are left out of
-# that area and removed.
+# The outline is fixed at RTL freeze (doc/plan.rst): a core of 4,851 sites by 385 rows,
+# and a die 21 sites and 3 rows wider on each side for the pins' buffers. At freeze the
+# synthesized cells and the macros filled JSF_UTILIZATION of that core, which
+# check-floorplan reports again. ABC's buffers are removed after synthesis.
+export DIE_AREA = 0 0 2348.64 1477.98
+export CORE_AREA = 10.08 11.34 2338.56 1466.64
 export JSF_UTILIZATION = 0.54
-export JSF_ASPECT = 1.6
-export JSF_DIE_MARGIN = 10
-export PRE_FLOORPLAN_TCL = flow/core_area.tcl
 export MAKE_TRACKS = flow/tracks.tcl
 export FASTROUTE_TCL = flow/fastroute.tcl
 export REMOVE_ABC_BUFFERS = 1

@@ -107,7 +107,20 @@ proc main {} {
   check tree_fanout [expr {$::env(CTS_CLUSTER_SIZE) <= 8}] "CTS_CLUSTER_SIZE = $::env(CTS_CLUSTER_SIZE)"
   check fill_cells [expr {![string match *decap* $::env(FILL_CELLS)]}] "FILL_CELLS = $::env(FILL_CELLS)"
 
-  # Core size from the synthesized area
+  # Outline fixed at RTL freeze
+  set dbu [$block getDbUnitsPerMicron]
+  set die_want [lmap value $::env(DIE_AREA) {expr {round($value * $dbu)}}]
+  set core_want [lmap value $::env(CORE_AREA) {expr {round($value * $dbu)}}]
+  set die_have [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+  set core_have [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+  set width [um [$core dx]]
+  set height [um [$core dy]]
+  check die_outline [expr {$die_have eq $die_want}] \
+    [format "die %.2f x %.2f um, DIE_AREA = %s" [um [$die dx]] [um [$die dy]] $::env(DIE_AREA)]
+  check core_outline [expr {$core_have eq $core_want}] \
+    [format "core %.2f x %.2f um, CORE_AREA = %s" $width $height $::env(CORE_AREA)]
+
+  # Starting utilization: synthesized cells without ABC's buffers, and macros
   set synth [odb::dbDatabase_create]
   odb::read_db $synth [file join [file dirname $::env(JSF_PLACED)] 1_synth.odb]
   set cell_area 0.0
@@ -121,14 +134,39 @@ proc main {} {
       set cell_area [expr {$cell_area + $area}]
     }
   }
-  set width [um [$core dx]]
-  set height [um [$core dy]]
-  set target [expr {($cell_area + $macro_area) / $::env(JSF_UTILIZATION)}]
-  check core_area [expr {abs($width * $height / $target - 1) < 0.01}] \
-    [format "core %.2f x %.2f um = %.0f um2; (cells %.0f + macros %.0f) / %.2f = %.0f um2" \
-      $width $height [expr {$width * $height}] $cell_area $macro_area $::env(JSF_UTILIZATION) $target]
-  check core_aspect [expr {abs($width / $height / $::env(JSF_ASPECT) - 1) < 0.03}] \
-    [format "%.3f : 1, plan %.1f : 1" [expr {$width / $height}] $::env(JSF_ASPECT)]
+  set start [expr {($cell_area + $macro_area) / ($width * $height)}]
+  check start_utilization [expr {abs($start - $::env(JSF_UTILIZATION)) <= 0.01}] \
+    [format "(cells %.0f + macros %.0f um2) / core %.0f um2 = %.1f%%, plan %.0f%%" \
+      $cell_area $macro_area [expr {$width * $height}] [expr {100 * $start}] [expr {100 * $::env(JSF_UTILIZATION)}]]
+
+  # Slice sites inside the core
+  set plan [expr {[info exists ::env(JSF_SLICE_SITES)] ? $::env(JSF_SLICE_SITES) : "flow/slice_sites.tsv"}]
+  set file [open $plan]
+  set sites 0
+  set outside {}
+  set plan_core ""
+  foreach line [split [read $file] \n] {
+    if {[regexp {^# core: ([\d.]+) x ([\d.]+) um} $line -> plan_width plan_height]} {
+      set plan_core [format "%.3f x %.3f" $plan_width $plan_height]
+    }
+    if {[string match "#*" $line] || [string match "instance\t*" $line] || $line eq ""} continue
+    lassign [split $line \t] name group slice row column x y orient
+    incr sites
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      lappend outside "$name:missing"
+      continue
+    }
+    set master [$inst getMaster]
+    if {$x < 0 || $y < 0 || $x + [um [$master getWidth]] > $width + 1e-6 || $y + [um [$master getHeight]] > $height + 1e-6} {
+      lappend outside "$name:$x,$y"
+    }
+  }
+  close $file
+  check slice_plan_core [expr {$plan_core eq [format "%.3f x %.3f" $width $height]}] \
+    "plan written for a core of $plan_core um"
+  check slice_sites [expr {$sites > 0 && ![llength $outside]}] \
+    "$sites sites, [llength $outside] outside the core or without their register [lrange $outside 0 3]"
 
   # Utilization as placed
   set placed_area 0.0
@@ -328,6 +366,7 @@ proc main {} {
   # Power grid
   set top2 0
   set rails 0
+  set stripes {}
   set stacks {}
   foreach name {VDD VSS} {
     set net [$block findNet $name]
@@ -353,6 +392,9 @@ proc main {} {
         if {$layer eq "TopMetal2"} {
           incr top2
         }
+        if {$layer in {Metal5 TopMetal1} && max([$sbox getDX], [$sbox getDY]) > 100 * $dbu} {
+          dict incr stripes "$name $layer"
+        }
         if {$layer eq "Metal1"} {
           incr rails
         }
@@ -369,6 +411,12 @@ proc main {} {
     check "grid/$name/pins" [expr {[dict keys $pin_layers] eq "TopMetal1"}] "pins on [dict keys $pin_layers]"
   }
   check grid/no_topmetal2 [expr {$top2 == 0}] "$top2 supply shapes on TopMetal2"
+  foreach name {VDD VSS} {
+    foreach layer {Metal5 TopMetal1} {
+      set count [expr {[dict exists $stripes "$name $layer"] ? [dict get $stripes "$name $layer"] : 0}]
+      check "grid/$name/$layer" [expr {$count > 0}] "$count straps over 100 um long"
+    }
+  }
   check grid/rails [expr {$rails > 0}] "$rails Metal1 rail shapes"
   # Each SRAM has about 70 Metal4 pins a net, each crossed by two or three TopMetal1 straps.
   set few {}
