@@ -61,7 +61,7 @@
     "plusargs": [
       "+test=workload",
       "+test=gaps +seed=1",
-      "+test=gaps +seed=2",
+      "+test=gaps +seed=2 +line_period=65535",
       "+test=edges +seed=3",
       "+test=control +seed=4",
       "+test=framing +seed=5",

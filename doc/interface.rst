@@ -71,6 +71,18 @@ The output frame has the same ``W`` and ``H`` as the input frame (``H`` rows,
 or fewer after an early frame end). Its first beat carries ``pix_out_sof`` and
 the last beat of each row carries ``pix_out_eol``.
 
+The rows of a frame may start any number of cycles apart. The frame-end drain
+paces its five virtual lines by the line period ``P``, the number of cycles
+between the acceptance of the first beats of the last two rows. The longest
+supported ``P`` is 65,535 ``clk`` cycles (546.1 us), which every 60 Hz timing
+of at least 31 lines meets (Revelstoke-JSF specification, Frame start, frame
+end and settings). For a longer ``P`` the virtual lines start 65,535 cycles
+apart, so virtual line ``k`` starts ``k * (P - 65,535)`` cycles early and the
+last five rows leave that much sooner. Their beats are unchanged. The
+testbench's gaps run with ``+line_period=65535`` checks a frame at the limit
+against the model and the virtual-line pacing, and ``+line_period=70000``
+checks the pacing beyond it.
+
 Registers
 ---------
 
@@ -149,10 +161,32 @@ In BIST mode ``bist_men``, ``bist_wen``, ``bist_ren``, ``bist_addr``,
 macro's output after edge ``n``, its capture register loads it at edge
 ``n + 1``, and from edge ``n + 2`` on ``bist_dout`` shows the capture
 register of the macro that ``bist_sel`` selected at edge ``n``, so a read and
-its select are given together. ``bist_dout`` is defined only in BIST mode.
+its select are given together.
 
 Macros 0 to 5 are the pixel SRAMs (row ``n`` of a frame in macro ``n mod 6``)
 and macros 6 and 7 the code SRAMs.
+
+The select path runs in every mode: at each edge ``bist_dout`` loads the
+capture register of the macro that ``bist_sel`` selected two edges before.
+Neither ``bist_dout`` nor the capture registers have a reset. Outside BIST
+mode ``bist_dout`` therefore shows the last word captured from the selected
+macro:
+
+=========================  ===================================================
+state                      ``bist_dout``
+=========================  ===================================================
+video running              the word last captured from the macro's video
+                           reads: four pixels of a stored row (macros 0 to 5)
+                           or sixteen edge codes (macros 6 and 7)
+after BIST mode            the macro's output as BIST mode left it, until
+                           video reads the macro
+``rst_n`` low              held from the first edge after ``rst_n`` falls,
+                           while ``bist_sel`` holds
+after power-up             undefined until the macro's first read
+=========================  ===================================================
+
+A word that the macro read at the last edge before ``rst_n`` fell is never
+captured, since the reset clears the flag that would load it.
 
 Let ``m`` be the first edge at which ``bist_en`` is sampled low again. The
 last BIST access must be sampled before edge ``m``. A_BIST_EN falls at edge
@@ -162,17 +196,17 @@ restarts with the next beat that carries ``pix_in_sof``.
 Resets at the ports
 -------------------
 
-==============  =========  =====================================================
-reset           min. low   seen at the ports
-==============  =========  =====================================================
-rst_n           4 clk      ``pix_in_ready`` and ``pix_out_valid`` low while low and
-                           until the release has passed the synchronizer; then
-                           ``pix_in_ready`` stays low until a whole settings set
-                           has arrived; the next frame starts at the next sof
-ring_rst_n      4 ring_clk ``ring_out_valid`` low and ``ring_in_*`` ignored while
-                           low; registers return to reset values, which apply
-                           to video from the next frame start
-==============  =========  =====================================================
+==============  ==========  =====================================================
+reset           min. low    seen at the ports
+==============  ==========  =====================================================
+rst_n           4 clk       ``pix_in_ready`` and ``pix_out_valid`` low while low and
+                            until the release has passed the synchronizer; then
+                            ``pix_in_ready`` stays low until a whole settings set
+                            has arrived; the next frame starts at the next sof
+ring_rst_n      4 ring_clk  ``ring_out_valid`` low and ``ring_in_*`` ignored while
+                            low; registers return to reset values, which apply
+                            to video from the next frame start
+==============  ==========  =====================================================
 
 A reset of one domain alone leaves the other domain running. The frame cut by
 ``rst_n`` is lost and its count is not reported. ``ring_rst_n`` alone does

@@ -14,6 +14,8 @@ module jsf_tb;
   localparam realtime COUNT_SETTLE_NS = 600.0;
   localparam int LATENCY_LIMIT = 30;
   localparam int ROWS_AHEAD = 5;
+  // The design measures line periods up to this many cycles and paces the drain of longer rows at it
+  localparam int LINE_PERIOD_LIMIT = 65535;
   localparam int MAX_ERRORS = 20;
   localparam realtime WATCHDOG_NS = 3_000_000.0;
 
@@ -234,6 +236,7 @@ module jsf_tb;
   int unsigned seed;
   realtime clk_period_ns;
   realtime ring_phase_ns;
+  realtime watchdog_ns;
 
   // Bench state
   longint cycle;
@@ -280,6 +283,13 @@ module jsf_tb;
   logic [63:0] bist_known [8][512];
   bist_read_t bist_reads[$];
   int bist_read_checks;
+  realtime reset_fall_time;
+  bit reset_seen [2];
+  logic [2:0] select_seen [4];
+  logic [63:0] dout_seen;
+  bit released_once;
+  int reset_falls;
+  int capture_hold_checks;
 
   // Ring monitor
   int ring_release_edges;
@@ -668,8 +678,11 @@ module jsf_tb;
     forever #(RING_PERIOD_NS / 2.0) ring_clk = ~ring_clk;
   end
 
+  // A test with long frames moves the deadline on before it starts them
   initial begin
-    #(WATCHDOG_NS);
+    watchdog_ns = WATCHDOG_NS;
+    while ($realtime < watchdog_ns)
+      #(watchdog_ns - $realtime);
     tb::fail($sformatf("watchdog: test %s still running after %0.1f ns", test_name, $realtime));
     $finish;
   end
@@ -806,7 +819,7 @@ module jsf_tb;
         figure_line_period = record.line_period_max;
     end
 
-    // Virtual lines start P cycles apart after the last row, P the period of the last two rows
+    // Virtual lines start P cycles apart after the last row, P the period of the last two rows up to the limit
     if (!record.check_pacing)
       return;
     if (record.latency_max >= 0) begin
@@ -818,6 +831,8 @@ module jsf_tb;
     end
     last_row_start = record.accept_cycle[(rows - 1) * pairs];
     period = (rows > 1) ? last_row_start - record.accept_cycle[(rows - 2) * pairs] : longint'(pairs);
+    if (period > LINE_PERIOD_LIMIT)
+      period = LINE_PERIOD_LIMIT;
     for (int i = 0; i < out_data.size(); i++) begin
       int y;
       int k;
@@ -1068,6 +1083,23 @@ module jsf_tb;
   endtask
 
   task automatic bist_edge();
+    // Outside BIST mode bist_dout shows the capture register of the macro selected two edges before. A reset
+    // holds every capture register, so from the first edge in reset bist_dout holds while the select does.
+    // Only resets after the first release count: gate-level runs start from a random state, which
+    // sign-off deposits while the first reset is still applied.
+    if (reset_seen[1] && released_once && !$isunknown(select_seen[3]) && select_seen[2] === select_seen[3]) begin
+      capture_hold_checks++;
+      if (bist_dout !== dout_seen)
+        tb::fail($sformatf("bist_dout of macro %0d changed in reset from %016h to %016h", select_seen[2], dout_seen,
+                           bist_dout));
+    end
+    reset_seen[1] = reset_seen[0];
+    reset_seen[0] = (rst_n === 1'b0) && (reset_fall_time < $realtime);
+    for (int i = 3; i > 0; i--)
+      select_seen[i] = select_seen[i - 1];
+    select_seen[0] = bist_sel;
+    dout_seen = bist_dout;
+
     while (bist_reads.size() > 0 && bist_reads[0].due <= cycle) begin
       bist_read_t read;
       read = bist_reads.pop_front();
@@ -1090,6 +1122,15 @@ module jsf_tb;
       end
     end
   endtask
+
+  always @(negedge rst_n) begin
+    reset_fall_time = $realtime;
+    reset_falls++;
+  end
+
+  always @(posedge rst_n)
+    if (reset_falls > 0)
+      released_once = 1'b1;
 
   always @(posedge clk) begin
     video_input_edge();
@@ -2049,6 +2090,7 @@ module jsf_tb;
   task automatic test_gaps();
     int widths [10] = '{16, 86, 102, 40, 100, 18, 34, 30, 64, 22};
     int heights [10] = '{7, 6, 5, 3, 4, 1, 2, 7, 12, 5};
+    int period;
     frame_record record;
 
     // Input gaps, output always ready: no stall inside a frame
@@ -2091,6 +2133,39 @@ module jsf_tb;
 
     finding_3_shortest_blanking(128, 8);
     case_d_drain_pacing();
+
+    // Last row at a long line period, where the run asks for it
+    if ($value$plusargs("line_period=%d", period))
+      long_line_period(period);
+  endtask
+
+  // A frame whose last row starts the given number of cycles after the row before, which sets the period of
+  // the drain's virtual lines. The rows before it are back to back. Periods over the limit pace at the limit.
+  task automatic long_line_period(int period);
+    int width;
+    int rows;
+    frame_record record;
+    beat_t image[$];
+    width = 64;
+    rows = 8;
+    watchdog_ns = $realtime + WATCHDOG_NS + 8.0 * period * clk_period_ns;
+    apply_settings(tb::make_set(width, rows));
+    image_maker::make_image(IMAGE_MIXED, width, rows, image);
+    record = tb::new_record($sformatf("line period %0d", period), width, rows, image);
+    record.check_latency = 1'b1;
+    record.check_pacing = 1'b1;
+    record.stall_free = 1'b1;
+    tb::queue_record(record, tb::steady());
+    foreach (tb::source_queue[i])
+      if (tb::source_queue[i].record == record.id && tb::source_queue[i].index == (rows - 1) * width / 2)
+        tb::source_queue[i].idle_before = period - width / 2;
+    finish_output(2 * period, 8 * period);
+    check_result(record);
+    if (record.line_period_max != period)
+      tb::fail($sformatf("frame %0d (%s): last row %0d cycles after the row before, expected %0d", record.id,
+                         record.label, record.line_period_max, period));
+    tb::note($sformatf("line period %0d: output rows %0d..%0d cycles from their input or virtual line", period,
+                       record.latency_min, record.latency_max));
   endtask
 
   // Review finding 2: coloured near-vertical, near-horizontal and diagonal edges, chroma bit-exact
@@ -2774,7 +2849,32 @@ module jsf_tb;
       run_frame($sformatf("after random reset %0d", i), IMAGE_MIXED, 48, 10, tb::steady(), record);
     end
 
+    capture_through_resets(other);
     scan_mode_resets(other);
+  endtask
+
+  // rst_n mid-row with each pixel macro selected on bist_dout, in four successive cycles, so that some
+  // reset meets a read whose word is not yet captured. That word must not reach the capture register.
+  task automatic capture_through_resets(reg_set_t set);
+    frame_record cut;
+    frame_record record;
+    int pairs;
+    pairs = jsf_model::width_in_use(set.frame_width) / 2;
+    for (int macro = 0; macro < 6; macro++) begin
+      for (int phase = 0; phase < 4; phase++) begin
+        @(negedge clk);
+        bist_sel = 3'(macro);
+        cut = tb::send_image($sformatf("cut by rst_n, macro %0d on bist_dout, phase %0d", macro, phase), IMAGE_NOISE,
+                             2 * pairs, set.frame_height, tb::steady());
+        wait_accepted(cut, 7 * pairs + 5);
+        repeat (phase)
+          @(negedge clk);
+        pulse_rst_n(4);
+        wait_source_empty();
+      end
+    end
+    run_frame("after resets with bist_dout watched", IMAGE_MIXED, 2 * pairs, set.frame_height, tb::steady(), record);
+    tb::note($sformatf("bist_dout held in reset: %0d edges checked", capture_hold_checks));
   endtask
 
   // Scan mode with scan_en low: the reset ports drive the resets directly and BIST is off, so ring_rst_n
@@ -3196,6 +3296,9 @@ module jsf_tb;
     bist_exit_edge = -1;
     bist_checking = 1'b0;
     bist_read_checks = 0;
+    reset_fall_time = 0.0;
+    reset_seen = '{1'b0, 1'b0};
+    capture_hold_checks = 0;
     ring_in_reset = 1'b1;
     ring_release_edges = 0;
     ring_bytes_checked = 0;
@@ -3260,8 +3363,8 @@ module jsf_tb;
 
     repeat (20)
       @(negedge clk);
-    tb::note($sformatf("%0d frames judged, %0d ring bytes checked, %0d BIST reads checked", closed_frames,
-                       ring_bytes_checked, bist_read_checks));
+    tb::note($sformatf("%0d frames judged, %0d ring bytes checked, %0d BIST reads checked, %0d edges in reset",
+                       closed_frames, ring_bytes_checked, bist_read_checks, capture_hold_checks));
     if (tb::error_count == 0)
       $display("BENCH PASS");
     else
