@@ -95,43 +95,48 @@ $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
 final: $(RESULTS)/6_final.gds
 
 # ECO on a routed database, in two rounds, each a variant of its own: electrical and timing
-# repair on its extracted parasitics where it shows a miss, incremental routing of the new cells'
-# nets, of the nets that sign-off's routing check finds at fault on its input and of the clock
-# nets with a non-default rule, then antenna repair and fill in a session of their own, and the
-# final report and GDS. Round eco starts from the flow's layout and round eco2 from eco's.
-# Sign-off judges eco2. ECO_SPEF (sign-off's parasitics folder) makes both rounds time on
-# sign-off's extraction.
+# repair on sign-off's parasitics where sign-off found a miss on its input, incremental routing
+# of the new cells' nets, of the nets that sign-off's routing check finds at fault on its input and of the
+# clock nets with a non-default rule, then antenna repair and fill in a session of their own, and
+# the final report and GDS. Round eco starts from the flow's layout and round eco2 from eco's.
+# Sign-off judges eco2. ECO_SPEF names another folder of parasitics for both rounds.
 ECO_SPEF ?=
 ECO_RESULTS := $(WORK)/results/ihp-sg13g2/jsf/eco2
 
-# Sign-off's routing check on a layout: its list of violations, which does not stop the build
+# Sign-off's routing, slack and electrical checks on a layout, which do not stop the build: its
+# list of routing violations, its parasitics at each corner and its timing misses
 # (1: variant, 2: its GDS)
 define routing_check
 build/signoff-routing-$(1)/routing/violations.txt: $(2)
 	rm -rf build/signoff-routing-$(1)
-	signoff run signoff/jsf.toml -D layout=$(1) --only routing --out build/signoff-routing-$(1) -j $$(NUM_CORES) || true
+	signoff run signoff/jsf.toml -D layout=$(1) --only routing,parasitics,slack,electrical --out build/signoff-routing-$(1) -j $$(NUM_CORES) || true
 	test -f $$@
+	ls build/signoff-routing-$(1)/parasitics/slow_*.spef build/signoff-routing-$(1)/parasitics/fast_*.spef
 endef
 
 # One round (1: variant, 2: the variant it starts from). A round after the first runs only
-# when the routing check names a fault on its input, and otherwise passes its input on.
+# when the routing check names a fault on its input or its input's antenna session left a
+# violation, and otherwise passes its input on.
 define eco_round
-$(KEYS)/$(1): $(KEYS)/$(if $(filter base,$(2)),route,$(2)) flow/eco.tcl flow/eco_antenna.tcl flow/eco_unroute.tcl FORCE
+$(KEYS)/$(1): $(KEYS)/$(if $(filter base,$(2)),route,$(2)) flow/eco.tcl flow/eco_antenna.tcl flow/eco_unroute.tcl flow/eco_misses.py FORCE
 	$$(key)
 $(WORK)/results/ihp-sg13g2/jsf/$(1)/6_final.gds: $(KEYS)/$(1) build/signoff-routing-$(2)/routing/violations.txt
 	mkdir -p $(WORK)/results/ihp-sg13g2/jsf/$(1) $(WORK)/logs/ihp-sg13g2/jsf/$(1) $(WORK)/reports/ihp-sg13g2/jsf/$(1)
-	if [ $(2) = base ] || [ -s build/signoff-routing-$(2)/routing/violations.txt ]; then \
+	if [ $(2) = base ] || [ -s build/signoff-routing-$(2)/routing/violations.txt ] || \
+		grep -q VIOLATED $(WORK)/results/ihp-sg13g2/jsf/$(2)/eco_antennas.rpt; then \
 		$$(MAKE) --no-print-directory eco-round-$(1); \
 	else \
-		echo "ECO round $(1): the routing check finds no fault on $(2), whose layout passes on"; \
+		echo "ECO round $(1): neither the routing check nor the antenna check finds a fault on $(2), whose layout passes on"; \
 		rm -f $(WORK)/results/ihp-sg13g2/jsf/$(1)/* $(WORK)/logs/ihp-sg13g2/jsf/$(1)/* $(WORK)/reports/ihp-sg13g2/jsf/$(1)/*; \
 		cp $(WORK)/results/ihp-sg13g2/jsf/$(2)/6_final.* $(WORK)/results/ihp-sg13g2/jsf/$(2)/clock_period.txt \
 			$(WORK)/results/ihp-sg13g2/jsf/$(1)/; \
 	fi
 .PHONY: eco-round-$(1)
 eco-round-$(1):
+	misses="$$$$($(PYTHON) flow/eco_misses.py build/signoff-routing-$(2)/report.json)" && \
 	JSF_ECO_FROM=$(WORK)/results/ihp-sg13g2/jsf/$(2)/6_final.odb JSF_ECO_TO=$(WORK)/results/ihp-sg13g2/jsf/$(1) \
-		JSF_ECO_SPEF=$$(ECO_SPEF) JSF_ECO_VIOLATIONS=build/signoff-routing-$(2)/routing/violations.txt \
+		JSF_ECO_MISSES="$$$$misses" \
+		JSF_ECO_SPEF=$$(or $$(ECO_SPEF),build/signoff-routing-$(2)/parasitics) JSF_ECO_VIOLATIONS=build/signoff-routing-$(2)/routing/violations.txt \
 		JSF_KEEP_SIZE_CELLS="$$$$($$(ORFS) print-JSF_KEEP_SIZE_CELLS | sed 's/^[^:=]*[:=] *//')" \
 		RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
 		MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 JSF_SDC=constraints/func.sdc \

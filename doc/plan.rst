@@ -216,6 +216,18 @@ shortest vertical blanking that costs no input stall: with 6 blank lines
 (6 periods) the drain's five periods and 26 cycles end before the next sof.
 For back-to-back lines (``P = W / 2``) it is likewise 6 line times.
 
+``P`` is kept in 16 bits and saturates, so the longest line period that the
+filter supports is 65,535 cycles (546.1 us). A 60 Hz timing of ``V`` lines a
+frame, rows and blanking together, has a line period of 120 MHz / (60 Hz x
+``V``) = 2,000,000 / ``V`` cycles. Every 60 Hz timing of at least 31 lines is
+therefore inside the limit, the longest being 64,516 cycles at 31 lines (25
+rows and the shortest blanking of 6 lines). The 1920x1200 timing above, at
+1,619 cycles, is 40 times shorter than the limit. When the first beats of the
+last two rows are more than 65,535 cycles apart, ``P`` stays at 65,535, so
+virtual line ``k`` starts ``k * (P - 65,535)`` cycles early. The output is
+still complete and exact, but the last five rows leave that much sooner than
+the others and the drain ends early.
+
 Framing marks
 ~~~~~~~~~~~~~
 
@@ -372,24 +384,35 @@ sg13g2_slgcp_1) gate groups of window and pipeline registers by ``adv``, with
 Floorplan
 ---------
 
-The core is a landscape rectangle of about 1.6:1, sized so that the
-synthesized cell area plus the macro area (8 x 150,102 um2 = 1.20 mm2) is 54%
-of the core. With 0.60 mm2 of cells that is 1.80 mm2 / 0.54 = 3.33 mm2, or
-about 2,310 x 1,440 um. The outline is fixed at RTL freeze.
+The core is a landscape rectangle of about 1.6:1, sized at RTL freeze so
+that the synthesized cell area plus the macro area (8 x 150,102 um2 = 1.20
+mm2) was 54% of the core. With 0.60 mm2 of cells that is 1.80 mm2 / 0.54 =
+3.33 mm2, or about 2,310 x 1,440 um. The outline is fixed at RTL freeze, and
+the flow gives it as coordinates:
 
-The RTL is frozen at its state in commit 7d55c24, which later commits have not
-changed. The outline at freeze was a die of 2,348.64 x 1,477.98 um and a core
-of 2,328.48 x 1,455.30 um (1.60:1). From freeze on, coverage runs in CI, and
-an RTL change needs a reason from a report, a review or a failing test.
+=====  ==============================  ========================  ============
+area   lower-left to upper-right (um)  size (um)                 grid
+=====  ==============================  ========================  ============
+die    (0, 0) to (2,348.64, 1,477.98)  2,348.64 x 1,477.98       3,471,263 um2
+core   (10.08, 11.34) to               2,328.48 x 1,455.30       4,851 sites x
+       (2,338.56, 1,466.64)                                      385 rows
+=====  ==============================  ========================  ============
+
+The die is 21 sites (10.08 um) and 3 rows (11.34 um) larger than the core on
+each side, for the ports' buffers. The RTL is frozen at its state in commit
+7d55c24, which later commits have not changed. From freeze on, coverage runs
+in CI, and an RTL change needs a reason from a report, a review or a failing
+test.
 
 Commit 9b42a1e changed synthesis after freeze: the flops behind one of the
 RTL's clock gates keep their enable as a mux instead of a second gate. The
-synthesized cell area rose to 629,798 um2, and the flow sizes the core from
-it, so the signed-off layout (runs 12 and 13) has a die of 2,349.12 x
-1,481.76 um and a core of 2,328.96 x 1,459.08 um. The slice site plan was
-written for the freeze core. Its sites are absolute coordinates from the
-core's south-west corner, which did not move, so every site is still inside
-the core, and the flow only warns (FLW-0959).
+synthesized cell area rose to 629,798 um2. Until that change the flow sized
+the core from the synthesized area, so runs 12 to 15 had a die one row
+taller (2,349.12 x 1,481.76 um). The flow now takes the freeze outline as
+given, and ``make check-floorplan`` reports the starting utilization that it
+gives on the current cell area, (629,798 + 1,200,816) / 3,388,637 = 54.0%,
+and fails outside 53% to 55%. The slice site plan was written for this core
+and is written again when the netlist changes (``doc/slices.rst``).
 
 * North strip: the eight macros, each turned a quarter turn so that its pin
   edge is upright (191.34 um wide, 784.48 um tall), in four mirrored pairs
@@ -408,11 +431,10 @@ the core, and the flow only warns (FLW-0959).
   read crossbar and transport registers run along the strip's south edge.
 * The ring node, crossings and reset synchronizers sit near the south edge
   west of centre, by their ports.
-* Power: Metal1 rails and TopMetal1 straps and pins. Nothing is drawn on
-  TopMetal2. The macros' Metal4 supply pins run across the turned macros, so
-  the TopMetal1 straps cross them and join them by via stacks through Metal5.
-  Metal5 stays free over the macros for signals. Signals stay on Metal1 to
-  Metal5. The static IR drop limit is 3% on each rail.
+* Power: Metal1 rails, Metal5 straps over the south band, TopMetal1 straps
+  over the whole core, and pins on TopMetal1. Nothing is drawn on TopMetal2,
+  which belongs to the chip. The static IR drop limit is 3% on each rail.
+  The grid is derived below.
 * Global routing: the global router closes its top layer over a macro whose
   obstructions reach the layer below. With Metal5 on top it left about a
   fifth of Metal5 over the SRAMs, and the signals that cross the strip
@@ -421,11 +443,56 @@ the core, and the flow only warns (FLW-0959).
   global routing, and fails the stage if a guide uses TopMetal1. Detailed
   routing ends on Metal5.
 
+Power grid
+~~~~~~~~~~
+
+The grid has three layers of the block's own:
+
+==========  ==========  ======  ========  ==================================
+layer       direction   width   pitch     where
+==========  ==========  ======  ========  ==================================
+Metal1      horizontal  0.44    3.78      every row's rails
+Metal5      horizontal  1.8     75.6      south band, one VDD and one VSS
+                                          strap every 20 rows
+TopMetal1   vertical    2.2     75.6      whole core, one VDD and one VSS
+                                          strap every 75.6 um; the pins
+==========  ==========  ======  ========  ==================================
+
+Widths and pitches are in um. The rails join each TopMetal1 strap of their
+net by a via stack, and each Metal5 strap joins every TopMetal1 strap of its
+net that it crosses. The macros' Metal4 supply pins run across the turned
+macros, so the TopMetal1 straps cross them and join them by via stacks
+through Metal5.
+
+* Current: run 15 drew 93.07 mW on the workload, 78 mA at 1.2 V. Spread
+  over the 31 TopMetal1 straps of a net, a strap carries about 2.5 mA.
+* Metal5 width: a Metal5 strap ties neighbouring TopMetal1 straps together
+  across the band, so that the load under one strap can be fed from the
+  next. At the layer's DC current limit of 2 mA/um, a 1.8 um strap carries
+  3.6 mA, more than one TopMetal1 strap's share, so it can take over a whole
+  strap's load without exceeding that limit.
+* Metal5 pitch: Metal5 is a horizontal signal layer with a pitch of 0.42 um.
+  A 1.8 um strap with the wide-metal spacing of 0.24 um on each side takes 6
+  tracks. Two straps every 75.6 um (180 tracks) take 12 tracks, 6.7% of
+  Metal5 in the band, where global routing keeps 15% of every layer's
+  tracks in reserve and run 15 used 25.86% of all routing resources. The
+  first VDD strap lies on the fifth row boundary, each strap on a Metal1
+  rail of its own net (VSS 11 rows above VDD), so that no strap covers a
+  rail of the other net and blocks its via stack.
+* Over the macro strip Metal5 stays open for signals. The signals that cross
+  the strip and the channels' BIST and write nets use it there, and the
+  macros' supply pins are reached from TopMetal1 directly.
+* IR drop: run 15's grid, without the Metal5 straps, dropped 0.21% on VDD
+  and 0.15% on VSS, against a limit of 3% (``runs/route-15.rst``). The
+  straps are there because the specification puts the grid on Metal5 and
+  TopMetal1. ``make check-floorplan`` fails when the grid has no strap on
+  Metal5 or TopMetal1 for either net, or any supply shape on TopMetal2.
+
 Clock tree
 ~~~~~~~~~~
 
-``clk`` enters at the south-west corner. A buffered trunk on Metal5 and
-Metal4 with a non-default rule runs to the centroid of the sinks, an H-tree
+``clk`` enters at the south-west corner. A buffered trunk with a
+non-default rule runs to the centroid of the sinks, an H-tree
 feeds taps over the south band and the four macro channels, and the tree
 builder finishes from the taps. The macros' clock pins and their capture
 registers hang on the same taps. Insertion delay must be at most 2.7 ns and
@@ -436,7 +503,7 @@ The flow builds it in four steps, before the tree builder runs:
 * Trunk: a buffer by the ``clk`` port, one at the corner of an L running north
   and then east, and the H-tree's root at the centroid of all register and
   macro clock pins. The trunk and H-tree nets carry a non-default rule of
-  double width and spacing on Metal4 and Metal5.
+  double width and spacing, and route on the signal layers Metal2 to Metal5.
 * H-tree: the root drives one buffer for each half of the strip, each of
   those one buffer for each of its two channel columns, and each column
   buffer three taps: two over the south band, a quarter of the column pitch
@@ -459,6 +526,15 @@ At 250 um its root buffers under the larger taps drove up to 32 buffers, over
 the kit's fanout limit of 8. A step after the tree splits any clock net that
 still drives more than eight loads into groups of up to eight, each behind a
 sg13g2_buf_16 at its centroid.
+
+Nothing keeps the clock nets on particular layers. Metal2 to Metal5 have the
+same sheet resistance in this kit (0.103 ohm per square), so a layer change
+alters only a wire's capacitance to its neighbours, which the rule's double
+spacing already lowers. The global router's only layer setting for clock
+nets (``set_routing_layers -clock``) applies to the clock nets as a class, so
+we leave it at the signal range. In run 15 the 300 nets with the rule lay
+43% on Metal2, 46% on Metal3, 10% on Metal4 and 1% on Metal5 by length
+(``scripts/clock_layers.py``).
 
 Synthesis gates only flops that ``clk`` or ``ring_clk`` clocks directly, so no
 clock gate stands behind another. The tree builder balances each net it is
@@ -528,34 +604,46 @@ Routing and ECO
 Detailed routing ends on Metal5, and antennas are repaired after it. The
 layout that sign-off judges is the output of a scripted ECO stage on the
 routed database (``make eco``), run in two rounds: variant ``eco`` starts
-from the flow's layout and variant ``eco2`` from that of ``eco``. Each round
-takes the list of routing violations that sign-off's routing check
-(``signoff run --only routing``) finds on its input. The second round runs
-only when that list is not empty, and otherwise passes its input on. A round
-is:
+from the flow's layout and variant ``eco2`` from that of ``eco``. Before each
+round, sign-off runs its routing, parasitics, slack and electrical checks on
+the round's input (``signoff run --only routing,parasitics,slack,electrical``).
+The second round runs only when that input has a routing fault or an antenna
+violation, and otherwise passes its input on. A round is:
 
-#. The routed database is extracted with the platform's OpenRCX rules, or
-   sign-off's parasitics are read when a folder of them is given.
-#. Repair runs only where this timing shows a miss: electrical repair
-   (slew, capacitance) with 10% margin, then setup repair with 0.02 ns
-   margin, both with no buffer weaker than sg13g2_buf_4 and no delay cell,
-   since the resizer sees the nets that it creates here without wires. Then
-   hold repair with 0.02 ns margin. Registers keep their size. Every
-   unchanged cell is LOCKED while the new and resized cells are legalised.
-   Fanout is not judged, since the resizer counts antenna diodes as loads.
+#. The input is timed on sign-off's parasitics of it.
+#. Repair runs only for a kind of miss that sign-off found on the input:
+   electrical repair (slew, capacitance) with 10% margin, setup repair with
+   0.02 ns margin, both with no buffer weaker than sg13g2_buf_4 and no delay
+   cell, since the resizer sees the nets that it creates here without
+   wires, and hold repair with 0.02 ns margin. Registers keep their size.
+   Every unchanged cell is LOCKED while the new and resized cells are
+   legalised. Fanout is not judged, since the resizer counts antenna diodes
+   as loads.
 #. The nets of new and resized cells lose their wires and get new guides,
-   as do the nets named in sign-off's list of violations. Antenna diodes
-   are added on those guides and legalised the same way, each new cell with
-   a site free on each side.
-#. Detailed routing. Before each call, the 300 clock nets with a
+   as do the nets named in sign-off's list of routing violations. Antenna
+   diodes are added on those guides and legalised the same way, each new
+   cell with a site free on each side.
+#. Detailed routing, only when a cell was added or resized, a net was at
+   fault or a diode was added. Before each call, the 300 clock nets with a
    non-default rule lose their wires, so that the router routes them whole.
    Where the router stops on a pin without an access point or on wires it
-   cannot read, those nets are routed again. Shorts in the router's own
-   report are left: sign-off's check found none of run 11's six and one of
-   run 12's 31.
-#. In a second session (``flow/eco_antenna.tcl``), up to three rounds of
-   antenna repair and detailed routing, as the flow does after its own
-   detailed routing, each with the clock nets routed whole, then fill.
+   cannot read, those nets are routed again.
+#. In a second session (``flow/eco_antenna.tcl``), up to six rounds of
+   antenna repair and detailed routing while the checker finds a violation:
+   diodes in the first three, then the next size up for each violating gate
+   that has one, with diodes where none has. A violation left after the
+   last round is printed with its net, layer and ratio (FLW-0979), and
+   starts the second ECO round. Then fill.
+
+Run 15's ECO timed on OpenRCX, which read hold 0.033 ns tighter than
+sign-off, and added 38 hold cells where sign-off found no miss. Its routing
+then changed the wires of 15,291 nets, and the worst setup slack at slow fell
+from +0.492 ns on the flow's layout to +0.113 ns (``runs/eco-15.rst``). The
+round now judges misses by sign-off's checks and leaves the routing alone
+when it changes nothing. Timed on sign-off's parasitics with both corners in
+one session, the round's own timer still read hold at -0.01 ns on that
+layout, where sign-off read +0.020 ns, which is why sign-off's verdict and
+not the round's timer decides what is repaired.
 
 Started on a routed database, the router reports some 370 spacing
 violations on Metal1 that are gone when the nets with a non-default rule
@@ -563,12 +651,19 @@ have no wires, which we take to mean that it reads their tapered pin wires
 back at the rule's full width. It then routes parts of those nets again,
 and left an H-tree net open at one pin in both ECO rounds of run 12
 (``runs/route-12.rst``). In scratch runs on the first of those databases,
-routing those nets whole left no violation and no broken wire. Antenna repair routes each net that gets a diode globally
-again, so the second session sets up global routing as the flow does, with
-Metal5 open over the SRAMs. Run 13's ECO layout passed every sign-off check
-(``runs/route-13.rst``). In run 15, ``make signoff`` on a clean checkout,
-the antenna session's three rounds left one net over the limit, which
-sign-off then failed (``runs/route-15.rst``).
+routing those nets whole left no violation and no broken wire, so a round
+that routes at all routes them whole.
+
+A diode helps only where the router joins it to the violating wire below
+that wire's layer. In run 15, the antenna session's three rounds left
+net21938 with a Metal2 ratio of 207.87 against 200 and four diodes beside
+its gate, an sg13g2_buf_4 at the end of a 660 um net from an sg13g2_buf_1
+in the south band into channel 0. The required ratio stayed at 200, so none
+of the four diodes was joined to that Metal2 wire below Metal3. The next
+size up, sg13g2_buf_8, has an input gate of 0.7254 um2 against 0.3146 um2,
+which brings that ratio to about 90. Jumpers (``repair_antennas
+-jumper_only``) inserted nothing on the detailed wires in a scratch run on
+that database.
 
 Bit slices
 ----------

@@ -2,6 +2,7 @@
 #
 #   JSF_ECO_FROM=<routed .odb> JSF_ECO_TO=<results folder> \
 #   JSF_ECO_SPEF=<sign-off's parasitics folder, optional> JSF_ECO_VIOLATIONS=<sign-off's routing/violations.txt, optional> \
+#   JSF_ECO_MISSES=<"SETUP HOLD ELECTRICAL" from flow/eco_misses.py, optional> \
 #     openroad -exit -no_init -no_splash -threads N flow/eco.tcl
 #
 # Without JSF_ECO_SPEF the routed database is extracted here, with the platform's OpenRCX rules.
@@ -76,15 +77,27 @@ remove_fillers
 source flow/grt_open.tcl
 global_route -start_incremental
 
-# Repair runs only where this session's timing shows a miss
-# A flow layout that meets its limits then keeps every cell, and only the nets at
-# fault below are routed again. Fanout is not judged: the resizer counts antenna
-# diodes as loads, and in run 12's first ECO it buffered 14 nets for that alone.
+# Repair runs only where sign-off found a miss on the input
+# JSF_ECO_MISSES gives sign-off's verdict on the input as "SETUP HOLD ELECTRICAL",
+# 1 for a miss (flow/eco_misses.py); without it this session's own timing decides.
+# On run 15's flow layout, sign-off's hold slack was +0.020 ns and this session's,
+# on the same parasitics with both corners loaded, -0.01 ns. A flow layout that
+# meets its limits then keeps every cell, and only the nets at fault below are
+# routed again. Fanout is not judged: the resizer counts antenna diodes as loads,
+# and in run 12's first ECO it buffered 14 nets for that alone.
 set slew_misses [sta::max_slew_violation_count]
 set cap_misses [sta::max_capacitance_violation_count]
 set setup_slack [sta::worst_slack -max]
 set hold_slack [sta::worst_slack -min]
 utl::info FLW 977 "ECO: $slew_misses slew and $cap_misses capacitance misses, setup slack $setup_slack, hold slack $hold_slack"
+if {[info exists ::env(JSF_ECO_MISSES)] && $::env(JSF_ECO_MISSES) ne ""} {
+  lassign $::env(JSF_ECO_MISSES) setup_miss hold_miss electrical_miss
+  utl::info FLW 969 "ECO: sign-off's misses on the input: setup $setup_miss, hold $hold_miss, electrical $electrical_miss"
+} else {
+  set setup_miss [expr {$setup_slack < 0}]
+  set hold_miss [expr {$hold_slack < 0}]
+  set electrical_miss [expr {$slew_misses > 0 || $cap_misses > 0}]
+}
 
 # Electrical and setup repair use no buffer weaker than sg13g2_buf_4, and no delay cell.
 # The resizer sees a net that it creates here without wires: in run 11's ECO it
@@ -98,15 +111,15 @@ utl::info FLW 977 "ECO: $slew_misses slew and $cap_misses capacitance misses, se
 set kept {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
   sg13g2_dfrbpq_2 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_2}
 set_dont_use $kept
-if {$slew_misses > 0 || $cap_misses > 0} {
+if {$electrical_miss} {
   repair_design -slew_margin 10 -cap_margin 10
 }
-if {$setup_slack < 0} {
+if {$setup_miss} {
   repair_timing -setup -setup_margin 0.02 -hold_margin 0.02 -repair_tns 100
 }
 unset_dont_use $kept
 
-if {$hold_slack < 0} {
+if {$hold_miss} {
   repair_timing -hold -setup_margin 0.02 -hold_margin 0.02
 }
 
@@ -166,8 +179,10 @@ proc shorted_nets {report} {
   return [lsort -unique $found]
 }
 
+set faults 0
 if {[info exists ::env(JSF_ECO_VIOLATIONS)] && $::env(JSF_ECO_VIOLATIONS) ne ""} {
-  utl::info FLW 972 "ECO: [unroute [shorted_nets $::env(JSF_ECO_VIOLATIONS)]] nets at fault routed again"
+  set faults [unroute [shorted_nets $::env(JSF_ECO_VIOLATIONS)]]
+  utl::info FLW 972 "ECO: $faults nets at fault routed again"
 }
 
 global_route -end_incremental
@@ -185,7 +200,9 @@ proc add_diodes {} {
   release_unchanged
   check_placement -verbose
 }
+set cells_before [llength [$block getInsts]]
 add_diodes
+set diodes [expr {[llength [$block getInsts]] - $cells_before}]
 source flow/grt_close.tcl
 
 # Detailed routing
@@ -230,8 +247,18 @@ proc route_with_retry {report} {
   }
   utl::error FLW 975 "ECO: detailed routing stopped three times"
 }
+# Detailed routing only where something changed
+# Each call routes the clock nets with a non-default rule again and, started on a
+# routed database, reroutes nets all over the block: in run 15's first ECO, which
+# added 38 hold cells, 15,291 nets changed their wires and the worst setup slack
+# fell from +0.492 to +0.113 ns. With no new cell, no net at fault and no diode,
+# the routing stays as it is.
 set drc $::env(JSF_ECO_TO)/eco_drc.rpt
-route_with_retry $drc
+if {$changed + $faults + $diodes == 0} {
+  utl::info FLW 973 "ECO: no cell added or resized, no net at fault and no diode, so the routing stays as it is"
+} else {
+  route_with_retry $drc
+}
 
 report_worst_slack -max
 report_worst_slack -min
