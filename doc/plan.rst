@@ -635,15 +635,18 @@ violation, and otherwise passes its input on. A round is:
    last round is printed with its net, layer and ratio (FLW-0979), and
    starts the second ECO round. Then fill.
 
-Run 15's ECO timed on OpenRCX, which read hold 0.033 ns tighter than
-sign-off, and added 38 hold cells where sign-off found no miss. Its routing
-then changed the wires of 15,291 nets, and the worst setup slack at slow fell
-from +0.492 ns on the flow's layout to +0.113 ns (``runs/eco-15.rst``). The
-round now judges misses by sign-off's checks and leaves the routing alone
-when it changes nothing. Timed on sign-off's parasitics with both corners in
-one session, the round's own timer still read hold at -0.01 ns on that
-layout, where sign-off read +0.020 ns, which is why sign-off's verdict and
-not the round's timer decides what is repaired.
+Run 15's ECO timed on OpenRCX and added 38 hold cells where sign-off found
+no miss. Its first session gave new wires to 15,058 of 47,841 nets, and the worst setup
+slack at slow fell from +0.492 ns on the flow's layout to +0.113 ns: a BIST
+input net across the SRAM strip, driven by an sg13g2_buf_1, came to lie
+between two other BIST nets on Metal5 and gained 55 fF of load
+(``runs/eco-15.rst``). The round now judges misses by sign-off's checks and
+leaves the routing alone when it changes nothing. Its own timer reads the
+kit's standard-cell Liberty (revision 0.1.4), while sign-off reads the flow
+platform's copy (0.1.3). On sign-off's parasitics of that layout it read
+hold at -0.008 ns where sign-off read +0.020 ns, 0.028 ns of that from the
+Liberty revision, which is why sign-off's verdict and not the round's
+timer decides what is repaired.
 
 Started on a routed database, the router reports some 370 spacing
 violations on Metal1 that are gone when the nets with a non-default rule
