@@ -7,6 +7,7 @@
 #   make check-clock | check-slices        insertion delay and skew, slice sites, on the routed design
 #   make slice-plan                        the slice site plan made again from the floorplan, against the committed one
 #   make scan-flush                        a pattern through every scan chain of the final netlist
+#   make proof                             the proof that the surviving mutant of jsf_pixsched is equivalent
 #   make eco                               electrical and timing repair on the routed design, to GDS
 #   make views                             hand-off views of the signed-off layout, checked
 #   make signoff                           the flow to GDS, the sign-off command and our own checks
@@ -46,7 +47,7 @@ define key
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth floorplan gp place cts route final early check-floorplan check-slices slice-plan check-clock scan-flush ci xcheck reach signoff eco views clean FORCE
+.PHONY: all synth floorplan gp place cts route final early check-floorplan check-slices slice-plan check-clock scan-flush ci proof xcheck reach signoff eco views clean FORCE
 all: place
 
 # Synthesis
@@ -263,11 +264,17 @@ slice-plan: $(SLICE_DB)
 
 ci:
 	signoff run signoff/jsf.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES)
+	$(MAKE) proof
 	$(MAKE) place
 	$(MAKE) early
 	$(MAKE) check-floorplan
+	$(MAKE) slice-plan
 	$(MAKE) xcheck
 	$(MAKE) reach
+
+# Equivalence proof of the surviving jsf_pixsched mutant, with a control mutation that must fail
+proof:
+	tests/proof/run.sh
 
 # Scan shift (flush) of a gate netlist in Icarus on the kit's models, then the bench's
 # self-test: a copy with chain 3 one flop short must fail on chain 3 alone (tests/scan)
