@@ -158,9 +158,9 @@ $(eval $(call routing_check,eco,$(WORK)/results/ihp-sg13g2/jsf/eco/6_final.gds))
 $(eval $(call eco_round,eco2,eco))
 eco: $(ECO_RESULTS)/6_final.gds
 
-# Hand-off views of the layout that sign-off judges: GDS, LEF, netlist, scan chains, SPEF at each
-# corner, and for each mode the SDC and a Liberty timing model at each corner, each model in a
-# session of its own
+# Hand-off views of the layout that sign-off judges: GDS, LEF, netlists with and without supplies,
+# scan chains, SPEF at each corner, and for each mode the SDC and a Liberty timing model at each
+# corner, each model in a session of its own
 VIEWS := build/views
 VIEW_FROM := $(ECO_RESULTS)
 VIEW_MODES := func shift
@@ -170,6 +170,8 @@ SRAM := RM_IHPSG13_1P_512x64_c2_bm_bist
 LIBS_slow := $(KIT_LIB)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(KIT_LIB)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib
 LIBS_typ := $(KIT_LIB)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(KIT_LIB)/sg13g2_sram/lib/$(SRAM)_typ_1p20V_25C.lib
 LIBS_fast := $(KIT_LIB)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(KIT_LIB)/sg13g2_sram/lib/$(SRAM)_fast_1p32V_m55C.lib
+VIEW_TECH_LEF := $(KIT_LIB)/sg13g2_stdcell/lef/sg13g2_tech.lef
+VIEW_CELL_LEFS := $(KIT_LIB)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(KIT_LIB)/sg13g2_sram/lef/$(SRAM).lef
 
 # The kit has one extraction rule set. The slow and fast SPEFs scale its capacitance by 1.12 and
 # 0.88, as sign-off's parasitics for those corners do.
@@ -180,9 +182,12 @@ C_UNIT_fast := 0.88
 $(VIEWS)/jsf.gds: $(VIEW_FROM)/6_final.gds
 	mkdir -p $(VIEWS)
 	cp $< $@
-$(VIEWS)/jsf.v: $(VIEW_FROM)/6_final.gds
+$(VIEWS)/jsf.v: $(VIEW_FROM)/6_final.gds flow/view_netlist.tcl
 	mkdir -p $(VIEWS)
-	cp $(VIEW_FROM)/6_final.v $@
+	JSF_DB=$(VIEW_FROM)/6_final.odb JSF_SUPPLIES=0 JSF_OUT=$@ openroad -exit -no_init -no_splash flow/view_netlist.tcl
+$(VIEWS)/jsf_power.v: $(VIEW_FROM)/6_final.gds flow/view_netlist.tcl
+	mkdir -p $(VIEWS)
+	JSF_DB=$(VIEW_FROM)/6_final.odb JSF_SUPPLIES=1 JSF_OUT=$@ openroad -exit -no_init -no_splash flow/view_netlist.tcl
 $(VIEWS)/jsf_scan_chains.txt: $(VIEW_FROM)/6_final.gds
 	mkdir -p $(VIEWS)
 	cp $(REPORTS)/scan_chains.txt $@
@@ -214,12 +219,14 @@ endef
 $(foreach mode,$(VIEW_MODES),$(eval $(call view_mode,$(mode))))
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_model,$(mode),$(corner)))))
 
-VIEW_FILES := $(VIEWS)/jsf.gds $(VIEWS)/jsf.lef $(VIEWS)/jsf.v $(VIEWS)/jsf_scan_chains.txt \
+VIEW_FILES := $(VIEWS)/jsf.gds $(VIEWS)/jsf.lef $(VIEWS)/jsf.v $(VIEWS)/jsf_power.v $(VIEWS)/jsf_scan_chains.txt \
 	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/jsf_$(corner).spef) \
 	$(foreach mode,$(VIEW_MODES),$(VIEWS)/jsf_$(mode).sdc) \
 	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/jsf_$(mode)_$(corner).lib))
 views: $(VIEW_FILES)
-	$(PYTHON) scripts/check_views.py $(VIEWS)
+	JSF_TECH_LEF=$(VIEW_TECH_LEF) JSF_CELL_LEFS="$(VIEW_CELL_LEFS)" \
+		JSF_LIBS_slow="$(LIBS_slow)" JSF_LIBS_typ="$(LIBS_typ)" JSF_LIBS_fast="$(LIBS_fast)" \
+		$(PYTHON) scripts/check_views.py $(VIEWS)
 
 # Checks on the placed design
 PLACED ?= $(RESULTS)/3_place.odb

@@ -14,15 +14,22 @@ Views
 second ECO round, variant ``eco2``) into ``build/views`` and checks them
 with ``scripts/check_views.py``. Each timing model is written in an
 openroad session that holds one corner's Liberty files only, so that no
-corner's delays leak into another's model.
+corner's delays leak into another's model. On run 15's layout it takes 3
+minutes 38 seconds from an empty folder, 1 minute 22 seconds of them for
+the check (record *Views 16*).
 
 ====================  ========================================================
 file                  content
 ====================  ========================================================
 jsf.gds               the layout, with the SRAMs' and cells' own layouts
 jsf.lef               abstract: outline, signal pins on Metal2 and Metal3,
-                      supply pins on TopMetal1, Metal1 to TopMetal1 blocked
-jsf.v                 gate netlist of the final layout, without supplies
+                      supply pins on TopMetal1, Metal1 to Metal5 blocked,
+                      nothing on TopMetal2
+jsf.v                 gate netlist of the final layout without supplies:
+                      every instance with a signal pin, antenna diodes
+                      included
+jsf_power.v           gate netlist with VDD and VSS on every instance,
+                      fillers and decaps included
 jsf_scan_chains.txt   each scan flop with its chain, in shift order
 jsf_CORNER.spef       parasitics of the final layout at slow, typ and fast
 jsf_MODE.sdc          the block's constraints in ``func`` and ``shift``,
@@ -32,11 +39,21 @@ jsf_MODE_CORNER.lib   Liberty timing model of the block, for each mode at
                       slow, typ and fast
 ====================  ========================================================
 
+The LEF blocks Metal1 to Metal5 whole over the macro. On TopMetal1 it
+holds the supply straps as the VDD and VSS pins and nothing else, since the
+block draws nothing else there, so the gaps between the straps stay open to
+the top. On TopMetal2 it holds nothing. The netlist without supplies keeps
+the 630 antenna diodes, whose pins the SPEF loads. Without them OpenSTA
+leaves those pins out of the parasitics, and ``bist_dout[0]`` comes out
+0.031 ns early at slow (record *Views 16*).
+
 The corners are those of the kit's Liberty files: slow (1.08 V, 125 C), typ
 (1.20 V, 25 C) and fast (1.32 V, -40 C, with the SRAMs at -55 C). The kit
-has one extraction rule set, so the typical SPEF is OpenRCX's extraction
-with it. The slow and fast SPEFs scale its capacitance by 1.12 and 0.88, as
-sign-off's parasitics for those corners do.
+ships the SRAM's Liberty characterized at all three corners, so no timing
+figure rests on a typical-only SRAM model. The kit has one extraction rule
+set, so the typical SPEF is OpenRCX's extraction with it. The slow and fast
+SPEFs scale its capacitance by 1.12 and 0.88, as sign-off's parasitics for
+those corners do.
 
 The models are written by OpenROAD's ``write_timing_model`` from the mode's
 resolved SDC without its ``set_driving_cell`` lines, since the model would
@@ -49,14 +66,102 @@ insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path``. The
 supply pins are left out of the models, as the kit's Liberty files leave
 them out. The LEF carries them.
 
-The check fails when a view is missing or empty, when the LEF, the models
-and the netlist disagree on the ports, when a scan flop is not in the
-netlist, when the LEF outline is not the GDS
-outline, when a SPEF or SDC is not of its corner or mode, when OpenSTA
-warns on a model, and when any clock-to-output or insertion delay arc is not
-slower at slow than at typ and at typ than at fast. A fast model written
-with the slow corner's Liberty files fails the last test
-(``runs/views-13.rst``).
+Each setup and hold arc is a single value, and each clock-to-output arc
+depends on the output load alone. A model thus takes every input, clocks
+included, at an ideal edge, and each output arc is the latest of the
+output's paths, also where the top checks hold against it.
+
+Models against the block
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The check holds each model to the block's own timing on a sample of port
+arcs. For each mode and corner it times the block (``jsf.v`` with that
+corner's SPEF and the kit's Liberty files) and the model (in a top with the
+block's ports) in openroad sessions of their own. Both get the mode's SDC
+as the model was written from it: clocks, case analysis, loads and path
+exceptions, without drivers, derates and uncertainty, and with an input or
+output delay of 0 at the port's clock edge in place of the port budgets.
+An input's setup figure is the largest arrival minus capture latency plus
+setup time over its endpoints, its hold figure the largest capture latency
+minus arrival plus hold time, as ``write_timing_model`` takes them, and an
+output's figure is its latest arrival.
+
+The sample holds every single-bit port of the pixel, ring, BIST, scan and
+reset interfaces, both ends of each bus, and for each interface the ports
+with the model's smallest and largest figure of each kind: 55 to 59 ports
+and 172 to 184 arcs for each mode and corner. The check fails when an arc
+is in one of block and model alone, or when they differ by more than
+5 ps. Setup and hold figures agree to 0.0001 ns. The clock-to-output tables
+interpolate the last driver's own load table between its points, where the
+block times the extracted net to the pin, and differ by 0.0020 ns at most.
+A model of the wrong corner or mode differs by far more: the typical model
+checked as fast by 0.23 ns on the median arc, and the ``shift`` model
+checked as ``func`` by 2.27 ns on ``rst_n``, with no arcs on ``bist_en``.
+
+The check also times both sides once more with the SDC's drivers
+(``sg13g2_buf_2`` or ``sg13g2_buf_4`` on every input, clocks included) and
+prints how far the block then moves from the model, without judging it.
+The first cell behind each pin sees the driver's slew, and the clock trees
+see the clock pin's, which the models leave out. The top should allow that
+much on the block's port paths, or keep the slew at the block's pins near
+an ideal edge. On run 15's layout (record *Views 16*):
+
+=======  =======  ======  ==============  =======================================
+mode     corner   arcs    largest          with the SDC's drivers
+                          difference
+=======  =======  ======  ==============  =======================================
+func     slow     176     0.0017 ns       0.105 ns, ``pix_in_sof`` setup
+func     typ      180     0.0016 ns       0.051 ns, ``pix_in_sof`` setup
+func     fast     172     0.0020 ns       0.023 ns, ``pix_in_sof`` setup
+shift    slow     180     0.0017 ns       0.082 ns, ``ring_out_data[6]`` output
+shift    typ      184     0.0016 ns       0.043 ns, ``ring_out_data[6]`` output
+shift    fast     180     0.0020 ns       0.019 ns, ``ring_out_data[6]`` output
+=======  =======  ======  ==============  =======================================
+
+Sign-off's timing of run 15 reads the standard-cell Liberty files of the
+flow scripts' own platform folder (revision 0.1.3 of the kit's cells),
+where the flow, the views and this check read the kit's (revision 0.1.4).
+With ``jsf_func.sdc``, the kit's files give the block 0.051 ns of setup
+slack at slow and -0.008 ns of hold slack at fast (at ``A_BIST_DIN[2]`` of
+the SRAM ``g_memory[6]``). The platform's files give 0.116 ns and
+0.037 ns, close to sign-off's 0.113 ns and 0.036 ns. On the sampled arcs
+at slow in ``func`` they give setup figures lower by up to 0.130 ns, hold
+figures by up to 0.055 ns and clock-to-output delays by up to 0.046 ns
+(record *Views 16*). The models follow the kit's files.
+
+The check fails when a view is missing or empty, when the two netlists
+differ in anything but the supplies and the instances without signal pins,
+when an instance of the netlist with supplies lacks VDD or VSS or has a
+supply pin on the wrong net, when the LEF, the models and the netlist
+disagree on the ports, when the LEF blocks other layers than Metal1 to
+Metal5, has the supplies off TopMetal1, signal pins off Metal2 and Metal3
+or off the edge, or any shape on TopMetal2, when the GDS draws TopMetal1
+outside the LEF's supply pins or anything on TopVia2 or TopMetal2, when
+the LEF outline is not the GDS outline, when a scan flop is not in the
+netlist, when a SPEF or SDC is not of its corner or mode, when OpenSTA
+warns on a model or in a session of the comparison, when any
+clock-to-output or insertion delay arc is not slower at slow than at typ
+and at typ than at fast, and when a sampled arc fails as above. Record
+*Views 16* shows it failing on a slow model checked as fast, on a ``shift``
+model checked as ``func``, on a LEF with the TopMetal1 obstruction and one
+strap fewer, and on a netlist without the antenna diodes beside a netlist
+with one supply pin on the wrong net.
+
+These figures rest on the SRAMs' abstract or typical views and are
+estimates:
+
+======================================  =====================================================
+figure                                  rests on
+======================================  =====================================================
+static drop of 0.21% on VDD and 0.15%   the SRAMs' LEF abstracts, since the analysis draws
+on VSS (Physical)                       each SRAM's current at its supply pins and leaves the
+                                        drop inside it out, and the power below
+93.07 mW of workload power (Physical),  the SRAMs' typical Liberty power tables, since
+18.04 mW of it in the SRAMs             sign-off computes power at the typical corner alone
+                                        (run 15)
+capacitance of the wires that cross     the SRAMs' LEF obstructions, which the extraction
+the SRAMs on Metal5                     sees in place of their layout
+======================================  =====================================================
 
 Physical
 --------
@@ -119,7 +224,7 @@ input setup arcs are negative and hold arcs are large. At the slow corner
 the models give:
 
 ======================  ===================  ===================  =================
-ports                   setup               hold                 clock to output
+ports                   setup                hold                 clock to output
 ======================  ===================  ===================  =================
 ``pix_in_*``            -1.356 to 0.873 ns   0.976 to 1.531 ns
 ``pix_in_ready``                                                  2.931 to 2.953 ns
