@@ -116,18 +116,19 @@ build/signoff-routing-$(1)/routing/violations.txt: $(2)
 endef
 
 # One round (1: variant, 2: the variant it starts from). A round after the first runs only
-# when the routing check names a fault on its input or its input's antenna session left a
-# violation, and otherwise passes its input on.
+# when sign-off's checks find a routing fault, a timing or an electrical miss on its input or
+# its input's antenna session left a violation, and otherwise passes its input on.
 define eco_round
 $(KEYS)/$(1): $(KEYS)/$(if $(filter base,$(2)),route,$(2)) flow/eco.tcl flow/eco_antenna.tcl flow/eco_unroute.tcl flow/eco_misses.py FORCE
 	$$(key)
 $(WORK)/results/ihp-sg13g2/jsf/$(1)/6_final.gds: $(KEYS)/$(1) build/signoff-routing-$(2)/routing/violations.txt
 	mkdir -p $(WORK)/results/ihp-sg13g2/jsf/$(1) $(WORK)/logs/ihp-sg13g2/jsf/$(1) $(WORK)/reports/ihp-sg13g2/jsf/$(1)
 	if [ $(2) = base ] || [ -s build/signoff-routing-$(2)/routing/violations.txt ] || \
-		grep -q VIOLATED $(WORK)/results/ihp-sg13g2/jsf/$(2)/eco_antennas.rpt; then \
+		grep -q VIOLATED $(WORK)/results/ihp-sg13g2/jsf/$(2)/eco_antennas.rpt || \
+		[ "$$$$($(PYTHON) flow/eco_misses.py build/signoff-routing-$(2)/report.json)" != "0 0 0" ]; then \
 		$$(MAKE) --no-print-directory eco-round-$(1); \
 	else \
-		echo "ECO round $(1): neither the routing check nor the antenna check finds a fault on $(2), whose layout passes on"; \
+		echo "ECO round $(1): sign-off finds no routing fault, timing or electrical miss on $(2), nor the antenna check a violation; its layout passes on"; \
 		rm -f $(WORK)/results/ihp-sg13g2/jsf/$(1)/* $(WORK)/logs/ihp-sg13g2/jsf/$(1)/* $(WORK)/reports/ihp-sg13g2/jsf/$(1)/*; \
 		cp $(WORK)/results/ihp-sg13g2/jsf/$(2)/6_final.* $(WORK)/results/ihp-sg13g2/jsf/$(2)/clock_period.txt \
 			$(WORK)/results/ihp-sg13g2/jsf/$(1)/; \
