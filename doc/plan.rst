@@ -410,7 +410,7 @@ synthesized cell area rose to 629,798 um2. Until that change the flow sized
 the core from the synthesized area, so runs 12 to 15 had a die one row
 taller (2,349.12 x 1,481.76 um). The flow now takes the freeze outline as
 given, and ``make check-floorplan`` reports the starting utilization that it
-gives on the current cell area, (629,798 + 1,200,816) / 3,388,637 = 54.0%,
+gives on the current cell area, (629,798 + 1,200,819) / 3,388,637 = 54.0%,
 and fails outside 53% to 55%. The slice site plan was written for this core
 and is written again when the netlist changes (``doc/slices.rst``).
 
@@ -603,12 +603,14 @@ Routing and ECO
 
 Detailed routing ends on Metal5, and antennas are repaired after it. The
 layout that sign-off judges is the output of a scripted ECO stage on the
-routed database (``make eco``), run in two rounds: variant ``eco`` starts
-from the flow's layout and variant ``eco2`` from that of ``eco``. Before each
-round, sign-off runs its routing, parasitics, slack and electrical checks on
-the round's input (``signoff run --only routing,parasitics,slack,electrical``).
-The second round runs only when that input has a routing fault or an antenna
-violation, and otherwise passes its input on. A round is:
+routed database (``make eco``), run in up to three rounds: variant ``eco``
+starts from the flow's layout, ``eco2`` from that of ``eco`` and ``eco3``
+from that of ``eco2``. Before each round, sign-off runs its routing,
+parasitics, slack and electrical checks on the round's input (``signoff run
+--only routing,parasitics,slack,electrical``). A round after the first runs
+only when those checks find a routing fault, a timing or an electrical miss
+on its input, or the input's antenna session left a violation, and
+otherwise passes its input on. A round is:
 
 #. The input is timed on sign-off's parasitics of it.
 #. Repair runs only for a kind of miss that sign-off found on the input:
@@ -633,7 +635,14 @@ violation, and otherwise passes its input on. A round is:
    diodes in the first three, then the next size up for each violating gate
    that has one, with diodes where none has. A violation left after the
    last round is printed with its net, layer and ratio (FLW-0979), and
-   starts the second ECO round. Then fill.
+   starts the next ECO round. Then fill.
+
+Each round that changes a cell routes the whole block again, which moves
+other nets' slack. In run 16 the first round's 36 buffers, for two drivers
+over the capacitance limit, came with a hold miss of 0.029 ns on a BIST
+input and another driver over the limit; the second round repaired those
+and left one driver 0.2 fF over (``runs/route-16.rst``), for which the
+third round was added.
 
 Run 15's ECO timed on OpenRCX and added 38 hold cells where sign-off found
 no miss. Its first session gave new wires to 15,058 of 47,841 nets, and the worst setup

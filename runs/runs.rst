@@ -184,4 +184,14 @@ area without macros.
      - 0 in sign-off (DRC, LVS, routing); 1 antenna net
      - 1.006
      - ``route-15.rst``
-
+   * - 16
+     - 769ed80 then fd31855, ``make signoff`` on a clean checkout in two calls
+     - GDS, two ECO rounds and whole sign-off: SIGNOFF FAIL on one driver at
+       300.2 fF against 300 fF
+     - +0.617 extracted (func, slow); +0.543 on the flow's layout
+     - 0.00
+     - +0.040 (fast); +0.040 on the flow's layout
+     - 0
+     - 0 in sign-off (DRC, LVS, routing, antenna)
+     - 1.015
+     - ``route-16.rst``, ``release-16.rst``
