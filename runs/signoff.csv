@@ -1,16 +1,16 @@
 name,figure,value
 jsf,bench_cycles_per_line,960
 jsf,bench_latency_cycles,30
-jsf,cell_area_um2,1.00599e+06
-jsf,core_area_um2,3.39814e+06
-jsf,die_area_um2,3.48083e+06
+jsf,cell_area_um2,1.01519e+06
+jsf,core_area_um2,3.38864e+06
+jsf,die_area_um2,3.47124e+06
 jsf,excepted_endpoints,1750
 jsf,exceptions,16
-jsf,hold_slack_ns,0.035521
+jsf,hold_slack_ns,0.040476
 jsf,max_delays_ns,8.333
 jsf,period_ns,8.333
-jsf,power_mw,93.071
-jsf,setup_slack_ns,0.113476
+jsf,power_mw,93.6108
+jsf,setup_slack_ns,0.617493
 jsf,synth_cells,37564
 jsf,timed_endpoints,39315
-jsf,wire_length_um,3.6476e+06
+jsf,wire_length_um,3.84022e+06
