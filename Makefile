@@ -99,10 +99,10 @@ final: $(RESULTS)/6_final.gds
 # repair on sign-off's parasitics where sign-off found a miss on its input, incremental routing
 # of the new cells' nets, of the nets that sign-off's routing check finds at fault on its input and of the
 # clock nets with a non-default rule, then antenna repair and fill in a session of their own, and
-# the final report and GDS. Round eco starts from the flow's layout, eco2 from eco's and eco3
-# from eco2's. Sign-off judges eco3. ECO_SPEF names another folder of parasitics for every round.
+# the final report and GDS. Round eco starts from the flow's layout and round eco2 from eco's.
+# Sign-off judges eco2. ECO_SPEF names another folder of parasitics for both rounds.
 ECO_SPEF ?=
-ECO_RESULTS := $(WORK)/results/ihp-sg13g2/jsf/eco3
+ECO_RESULTS := $(WORK)/results/ihp-sg13g2/jsf/eco2
 
 # Sign-off's routing, slack and electrical checks on a layout, which do not stop the build: its
 # list of routing violations, its parasitics at each corner and its timing misses
@@ -157,8 +157,6 @@ $(eval $(call routing_check,base,$(RESULTS)/6_final.gds))
 $(eval $(call eco_round,eco,base))
 $(eval $(call routing_check,eco,$(WORK)/results/ihp-sg13g2/jsf/eco/6_final.gds))
 $(eval $(call eco_round,eco2,eco))
-$(eval $(call routing_check,eco2,$(WORK)/results/ihp-sg13g2/jsf/eco2/6_final.gds))
-$(eval $(call eco_round,eco3,eco2))
 eco: $(ECO_RESULTS)/6_final.gds
 
 # Hand-off views of the layout that sign-off judges: GDS, LEF, netlists with and without supplies,

@@ -2,9 +2,9 @@
 include = "signoff/jsf.limits.toml"
 design = "design.json"
 
-# The layout is the third ECO round's output (make eco); -D layout=base, eco or eco2 judges an earlier one
+# The layout is the second ECO round's output (make eco); -D layout=base or eco judges an earlier one
 [vars]
-layout = "eco3"
+layout = "eco2"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/jsf/base/1_2_yosys.v"
