@@ -603,9 +603,8 @@ Routing and ECO
 
 Detailed routing ends on Metal5, and antennas are repaired after it. The
 layout that sign-off judges is the output of a scripted ECO stage on the
-routed database (``make eco``), run in up to three rounds: variant ``eco``
-starts from the flow's layout, ``eco2`` from that of ``eco`` and ``eco3``
-from that of ``eco2``. Before each round, sign-off runs its routing,
+routed database (``make eco``), run in two rounds: variant ``eco`` starts
+from the flow's layout and ``eco2`` from that of ``eco``. Before each round, sign-off runs its routing,
 parasitics, slack and electrical checks on the round's input (``signoff run
 --only routing,parasitics,slack,electrical``). A round after the first runs
 only when those checks find a routing fault, a timing or an electrical miss
@@ -641,8 +640,9 @@ Each round that changes a cell routes the whole block again, which moves
 other nets' slack. In run 16 the first round's 36 buffers, for two drivers
 over the capacitance limit, came with a hold miss of 0.029 ns on a BIST
 input and another driver over the limit; the second round repaired those
-and left one driver 0.2 fF over (``runs/route-16.rst``), for which the
-third round was added.
+and left one driver 0.2 fF over. A third round, tried once on that layout,
+repaired the driver and left 13 scan hold paths up to 0.020 ns short
+(``runs/route-16.rst``), so the flow keeps two rounds.
 
 Run 15's ECO timed on OpenRCX and added 38 hold cells where sign-off found
 no miss. Its first session gave new wires to 15,058 of 47,841 nets, and the worst setup

@@ -173,3 +173,33 @@ diodes added                531, 38, 1      17, 64, 4, 4    5, 42, 4
 Unlike run 15's, neither round cost setup slack. Each round repaired
 what sign-off found and made a smaller new miss elsewhere, since each
 routed the whole block again.
+
+A third round
+-------------
+
+After run 16 we added a third round (commit 72c06f5: variant ``eco3`` from
+``eco2``, on the same terms) and ran its recipes on run 16's layout in a
+second checkout sharing the build folder: sign-off's routing, parasitics,
+slack and electrical checks on ``eco2`` ("setup 0, hold 0, electrical 1"),
+then the round. It inserted 6 buffers on 18 nets and 13 diodes, and routed
+the block again. ``make signoff`` at that commit in the clone then judged
+``eco3``; we stopped it after its timing checks:
+
+.. code-block:: text
+
+   PASS  antenna      1 of 1 items passed, 114 s
+   PASS  routing      6 of 6 items passed, 310 s
+   FAIL  electrical   19 of 20 items passed, 359 s
+           fail pending/capacitance/*/slow_1p08V_125C: nothing fails under the pending row jsf:electrical:capacitance/*/slow_1p08V_125C: remove the row
+   FAIL  slack        37 of 39 items passed, 360 s
+           fail hold/func/fast_1p32V_m40C: -0.019626 ns (at least 0), capture[233]$_DFFE_PP_/Q to u_lhc.window_rows[48]$_DFFE_PP_/SCD; 13 of 18733 endpoints miss, by 0.1177 ns in all
+   Startpoint: capture[233]$_DFFE_PP_ | Endpoint: u_lhc.window_rows[48]$_DFFE_PP_ | -0.0196   (hold, fast)
+   Startpoint: capture[137]$_DFFE_PP_ | Endpoint: u_lhc.window_rows[9]$_DFFE_PP_ | -0.0171   (hold, fast)
+
+The capacitance miss was gone, and 13 scan paths from the SRAM capture
+registers into the read crossbar missed hold at fast, which the second
+round's layout had met. Three rounds of the same repair each ended with a
+new, smaller miss of another kind. We reverted the third round (commit
+623fe72 and later keep two rounds and judge ``eco2``), so that the flow at
+the head of the repository builds the layout of the release. The next step
+is an ECO whose routing does not move the nets it does not change.
