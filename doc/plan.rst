@@ -590,8 +590,21 @@ limit                           margin in the flow
 ==============================  ================================================
 setup                           0.2 ns
 hold                            0.05 ns, and 0.2 ns into the SRAMs
-slew, capacitance               20% inside the limit
+slew                            20% inside the limit
+capacitance                     45% inside the limit
 ==============================  ================================================
+
+The capacitance margin follows from run 16. Its flow layout had two drivers
+over the 300 fF limit at sign-off (338.5 and 333.8 fF), both sg13g2_buf_1
+repair buffers driving about 1,200 um of wire across the SRAM strip, which
+the flow's last repair, after global routing, had estimated at 227 and
+220 fF. Over the 1,184 nets above 120 fF, sign-off's wire capacitance was at
+most 1.47 times the global-route estimate (median 0.92), and sign-off's slow
+corner scales all capacitance by a further 1.12. A net repaired to a margin
+m then stays within its limit where (1 - m) x 1.47 x 1.12 is at most 1,
+that is for m of 0.39 or more. The flow uses 45%,
+which leaves 9% of the limit for nets whose ratio exceeds run 16's worst.
+``scripts/cap_correlation.py`` gives these ratios from the two SPEF files.
 
 The SRAMs' hold margin is a clock uncertainty at their clock pins that
 ``constraints/func.sdc`` sets only in the flow. On run 11, sign-off found

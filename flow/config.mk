@@ -80,12 +80,14 @@ export JSF_CLK_CHAINS = 7
 # Run 10 met setup by 0.02 ns at global route and missed it by 0.455 ns at sign-off, so the
 # flow repairs setup to a wider margin. Run 11 met slew and capacitance at global route
 # but missed them at sign-off by up to 55% and 40% of the limit; with the corrected layer
-# capacitance, slew and capacitance are repaired to 20% inside their limits. The SRAMs'
-# hold checks get a margin of their own in constraints/func.sdc.
+# capacitance, slew is repaired to 20% inside its limit. Capacitance is repaired to 45%
+# inside: on run 16, sign-off's wire capacitance was up to 1.47 times the global-route
+# estimate, and sign-off scales capacitance by 1.12 at the slow corner (doc/plan.rst,
+# Estimates and margins). The SRAMs' hold checks get a margin of their own in constraints/func.sdc.
 export SETUP_SLACK_MARGIN = 0.2
 export HOLD_SLACK_MARGIN = 0.05
 export SLEW_MARGIN = 20
-export CAP_MARGIN = 20
+export CAP_MARGIN = 45
 export JSF_SRAM_HOLD_MARGIN = 0.15
 
 # Routing layers
