@@ -136,8 +136,9 @@ $(WORK)/results/ihp-sg13g2/jsf/$(1)/6_final.gds: $(KEYS)/$(1) build/signoff-rout
 .PHONY: eco-round-$(1)
 eco-round-$(1):
 	misses="$$$$($(PYTHON) flow/eco_misses.py build/signoff-routing-$(2)/report.json)" && \
+	pins="$$$$($(PYTHON) flow/eco_misses.py build/signoff-routing-$(2)/report.json --pins)" && \
 	JSF_ECO_FROM=$(WORK)/results/ihp-sg13g2/jsf/$(2)/6_final.odb JSF_ECO_TO=$(WORK)/results/ihp-sg13g2/jsf/$(1) \
-		JSF_ECO_MISSES="$$$$misses" \
+		JSF_ECO_MISSES="$$$$misses" JSF_ECO_PINS="$$$$pins" \
 		JSF_ECO_SPEF=$$(or $$(ECO_SPEF),build/signoff-routing-$(2)/parasitics) JSF_ECO_VIOLATIONS=build/signoff-routing-$(2)/routing/violations.txt \
 		JSF_KEEP_SIZE_CELLS="$$$$($$(ORFS) print-JSF_KEEP_SIZE_CELLS | sed 's/^[^:=]*[:=] *//')" \
 		RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \

@@ -3,6 +3,7 @@
 #   JSF_ECO_FROM=<routed .odb> JSF_ECO_TO=<results folder> \
 #   JSF_ECO_SPEF=<sign-off's parasitics folder, optional> JSF_ECO_VIOLATIONS=<sign-off's routing/violations.txt, optional> \
 #   JSF_ECO_MISSES=<"SETUP HOLD ELECTRICAL" from flow/eco_misses.py, optional> \
+#   JSF_ECO_PINS=<pins over an electrical limit from flow/eco_misses.py --pins, optional> \
 #     openroad -exit -no_init -no_splash -threads N flow/eco.tcl
 #
 # Without JSF_ECO_SPEF the routed database is extracted here, with the platform's OpenRCX rules.
@@ -111,8 +112,74 @@ if {[info exists ::env(JSF_ECO_MISSES)] && $::env(JSF_ECO_MISSES) ne ""} {
 set kept {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
   sg13g2_dfrbpq_2 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_2}
 set_dont_use $kept
+
+# Electrical misses: drivers upsized in place
+# Each driver of a pin that sign-off finds over its capacitance or slew limit
+# (JSF_ECO_PINS, PIN:RATIO of value over limit) takes the smallest size of its own
+# family whose drive covers the ratio with 10% margin, and a buffer at least
+# sg13g2_buf_4. The limits of the kit's buffers and inverters grow with their
+# size (sg13g2_buf_1 300 fF, sg13g2_buf_2 600 fF, up to 4.8 pF). This keeps the
+# netlist and the routing of every other net: in run 16, repair_design for two
+# such drivers also buffered 21 nets whose fanout it counted with the antenna
+# diodes, and the routing of those buffers moved 12,394 nets. A driver that is a
+# port, a kept register or the largest of its family leaves the miss to repair_design.
+proc upsize_drivers {misses} {
+  set block [ord::get_db_block]
+  set left 0
+  set sized {}
+  foreach miss $misses {
+    if {![regexp {^(.+)/([^/]+):([0-9.]+)$} $miss -> inst_name mterm_name ratio]} {
+      utl::error FLW 968 "ECO: unparsed electrical miss $miss"
+    }
+    foreach form [list $inst_name [string map {[ \\[ ] \\]} $inst_name]] {
+      set inst [$block findInst $form]
+      if {$inst ne "NULL"} break
+    }
+    if {$inst eq "NULL"} {
+      utl::error FLW 967 "ECO: instance of $miss is not in the database"
+    }
+    set net [[$inst findITerm $mterm_name] getNet]
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    set master [expr {$driver eq "NULL" ? "" : [[$driver getMaster] getName]}]
+    set choice ""
+    if {[regexp {^(.+_)(\d+)$} $master -> family size] && $master ni $::env(JSF_KEEP_SIZE_CELLS)} {
+      set need [expr {1.1 * $ratio * $size}]
+      if {[string match sg13g2_buf_* $master] && $need < 4} {
+        set need 4
+      }
+      foreach larger {2 4 8 16} {
+        if {$larger >= $need && [[ord::get_db] findMaster $family$larger] ne "NULL"} {
+          set choice $family$larger
+          break
+        }
+      }
+    }
+    if {$choice eq ""} {
+      utl::warn FLW 966 "ECO: no larger size for the driver of $miss ($master)"
+      incr left
+      continue
+    }
+    if {[dict exists $sized [$driver getName]]} continue
+    dict set sized [$driver getName] $choice
+    utl::info FLW 965 "ECO: [$driver getName] $master to $choice for $miss"
+    replace_cell [$driver getName] $choice
+  }
+  return $left
+}
+
 if {$electrical_miss} {
-  repair_design -slew_margin 10 -cap_margin 10
+  set left 1
+  if {[info exists ::env(JSF_ECO_PINS)] && $::env(JSF_ECO_PINS) ne ""} {
+    set left [upsize_drivers $::env(JSF_ECO_PINS)]
+  }
+  if {$left} {
+    repair_design -slew_margin 10 -cap_margin 10
+  }
 }
 if {$setup_miss} {
   repair_timing -setup -setup_margin 0.02 -hold_margin 0.02 -repair_tns 100

@@ -1,14 +1,45 @@
-# Misses that sign-off found on an ECO round's input: prints "SETUP HOLD ELECTRICAL", 1 for a miss
+# Misses that sign-off found on an ECO round's input
+#
+#   eco_misses.py REPORT_JSON           prints "SETUP HOLD ELECTRICAL", 1 for a miss
+#   eco_misses.py REPORT_JSON --pins    prints each pin over its capacitance or slew limit in any
+#                                       mode and corner as PIN:RATIO, its worst value over the limit
 import json
+import pathlib
 import sys
 
-report = json.load(open(sys.argv[1]))
+path = pathlib.Path(sys.argv[1])
+report = json.load(open(path))
 checks = report["checks"]
 for name in ("slack", "electrical"):
     if name not in checks or checks[name]["status"] not in ("pass", "fail"):
-        sys.exit(f"eco_misses: sign-off's {name} check did not run on {sys.argv[1]}")
-figures = checks["slack"]["figures"]
-setup = figures["setup_slack_ns"]["value"]
-hold = figures["hold_slack_ns"]["value"]
-electrical = checks["electrical"]["status"] == "fail"
-print(int(setup < 0), int(hold < 0), int(electrical))
+        sys.exit(f"eco_misses: sign-off's {name} check did not run on {path}")
+
+# Misses by kind
+if sys.argv[2:] != ["--pins"]:
+    figures = checks["slack"]["figures"]
+    setup = figures["setup_slack_ns"]["value"]
+    hold = figures["hold_slack_ns"]["value"]
+    electrical = checks["electrical"]["status"] == "fail"
+    print(int(setup < 0), int(hold < 0), int(electrical))
+    sys.exit(0)
+
+# Pins over their limits, from the electrical reports of every mode and corner
+# Fanout is left out: sign-off judges it without the antenna diodes, which
+# these reports count.
+reports = sorted(path.parent.glob("timing/*/*/max_capacitance.rpt")) + sorted(path.parent.glob("timing/*/*/max_slew.rpt"))
+if not reports:
+    sys.exit(f"eco_misses: no electrical report under {path.parent}/timing")
+worst = {}
+for rpt in reports:
+    for line in rpt.read_text().splitlines():
+        fields = line.split()
+        if not line.rstrip().endswith("(VIOLATED)"):
+            continue
+        if len(fields) != 5:
+            sys.exit(f"eco_misses: unparsed line in {rpt}: {line}")
+        pin = fields[0]
+        ratio = float(fields[2]) / float(fields[1])
+        worst[pin] = max(ratio, worst.get(pin, 0.0))
+if checks["electrical"]["status"] == "fail" and not worst:
+    sys.exit(f"eco_misses: the electrical check failed but no report under {path.parent}/timing names a pin")
+print(" ".join(f"{pin}:{ratio:.4f}" for pin, ratio in sorted(worst.items())))
