@@ -625,14 +625,20 @@ on its input, or the input's antenna session left a violation, and
 otherwise passes its input on. A round is:
 
 #. The input is timed on sign-off's parasitics of it.
-#. Repair runs only for a kind of miss that sign-off found on the input:
-   electrical repair (slew, capacitance) with 10% margin, setup repair with
-   0.02 ns margin, both with no buffer weaker than sg13g2_buf_4 and no delay
-   cell, since the resizer sees the nets that it creates here without
-   wires, and hold repair with 0.02 ns margin. Registers keep their size.
-   Every unchanged cell is LOCKED while the new and resized cells are
-   legalised. Fanout is not judged, since the resizer counts antenna diodes
-   as loads.
+#. Repair runs only for a kind of miss that sign-off found on the input.
+   Each driver of a pin over its capacitance or slew limit in sign-off's
+   reports takes, in place, the smallest size of its own family that covers
+   the excess with 10% margin, and a buffer at least sg13g2_buf_4; the
+   limits of the kit's buffers and inverters grow with their size (300 fF
+   for sg13g2_buf_1, 600 fF for sg13g2_buf_2). Only a driver without a
+   larger size goes to electrical repair (repair_design, 10% margin). Setup
+   repair uses 0.02 ns margin, and like repair_design no buffer weaker than
+   sg13g2_buf_4 and no delay cell, since the resizer sees the nets that it
+   creates here without wires. Hold repair uses 0.02 ns margin. Registers
+   keep their size. Every unchanged cell is LOCKED while the new and resized
+   cells are legalised. Fanout is not judged, since the resizer counts
+   antenna diodes as loads: in run 16's first round, repair_design for two
+   drivers over the capacitance limit also buffered 21 nets for that alone.
 #. The nets of new and resized cells lose their wires and get new guides,
    as do the nets named in sign-off's list of routing violations. Antenna
    diodes are added on those guides and legalised the same way, each new
@@ -677,7 +683,10 @@ back at the rule's full width. It then routes parts of those nets again,
 and left an H-tree net open at one pin in both ECO rounds of run 12
 (``runs/route-12.rst``). In scratch runs on the first of those databases,
 routing those nets whole left no violation and no broken wire, so a round
-that routes at all routes them whole.
+that routes at all routes them whole. On run 16's flow layout, a scratch
+round that kept those nets' wires (with run 16's 36 buffers) ended with
+7,286 violations in the router's report and 12,305 nets with changed wires,
+against 12,394 changed nets and a clean routing in run 16's own round.
 
 A diode helps only where the router joins it to the violating wire below
 that wire's layer. In run 15, the antenna session's three rounds left

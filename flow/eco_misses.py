@@ -14,15 +14,6 @@ for name in ("slack", "electrical"):
     if name not in checks or checks[name]["status"] not in ("pass", "fail"):
         sys.exit(f"eco_misses: sign-off's {name} check did not run on {path}")
 
-# Misses by kind
-if sys.argv[2:] != ["--pins"]:
-    figures = checks["slack"]["figures"]
-    setup = figures["setup_slack_ns"]["value"]
-    hold = figures["hold_slack_ns"]["value"]
-    electrical = checks["electrical"]["status"] == "fail"
-    print(int(setup < 0), int(hold < 0), int(electrical))
-    sys.exit(0)
-
 # Pins over their limits, from the electrical reports of every mode and corner
 # Fanout is left out: sign-off judges it without the antenna diodes, which
 # these reports count.
@@ -40,6 +31,19 @@ for rpt in reports:
         pin = fields[0]
         ratio = float(fields[2]) / float(fields[1])
         worst[pin] = max(ratio, worst.get(pin, 0.0))
-if checks["electrical"]["status"] == "fail" and not worst:
-    sys.exit(f"eco_misses: the electrical check failed but no report under {path.parent}/timing names a pin")
-print(" ".join(f"{pin}:{ratio:.4f}" for pin, ratio in sorted(worst.items())))
+
+if sys.argv[2:] == ["--pins"]:
+    print(" ".join(f"{pin}:{ratio:.4f}" for pin, ratio in sorted(worst.items())))
+    sys.exit(0)
+
+# Misses by kind
+# An electrical miss is a pin over its limit or a failing item other than a
+# pending row. A pending row fails once nothing fails under it, which the
+# layout cannot repair.
+figures = checks["slack"]["figures"]
+setup = figures["setup_slack_ns"]["value"]
+hold = figures["hold_slack_ns"]["value"]
+failing = [item["name"] for item in checks["electrical"]["items"]
+           if item["status"] == "fail" and not item["name"].startswith("pending/")]
+electrical = bool(worst) or bool(failing)
+print(int(setup < 0), int(hold < 0), int(electrical))
