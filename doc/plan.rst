@@ -655,13 +655,19 @@ otherwise passes its input on. A round is:
    last round is printed with its net, layer and ratio (FLW-0979), and
    starts the next ECO round. Then fill.
 
-Each round that changes a cell routes the whole block again, which moves
-other nets' slack. In run 16 the first round's 36 buffers, for two drivers
-over the capacitance limit, came with a hold miss of 0.029 ns on a BIST
-input and another driver over the limit; the second round repaired those
-and left one driver 0.2 fF over. A third round, tried once on that layout,
-repaired the driver and left 13 scan hold paths up to 0.020 ns short
-(``runs/route-16.rst``), so the flow keeps two rounds.
+How many nets a round routes again depends on how many cells it adds. In
+run 16 the first round's 36 buffers, for two drivers over the capacitance
+limit, gave new wires to 12,394 of 48,236 nets and came with a hold miss of
+0.029 ns on a BIST input and another driver over the limit; the second
+round repaired those and left one driver 0.2 fF over. A third round, tried
+once on that layout, repaired the driver and left 13 scan hold paths up to
+0.020 ns short (``runs/route-16.rst``). A scratch round of commit e425f7d
+on run 16's flow layout upsized the two drivers in place (sg13g2_buf_1 to
+sg13g2_buf_4) and gave new wires to 235 nets, 176 of them clock nets with a
+non-default rule; its first session took 8 minutes. Sign-off's routing,
+parasitics, slack and electrical checks on that layout passed, with setup
+slack +0.531 ns and hold slack +0.031 ns (``scripts/net_wires.tcl`` and
+``scripts/wire_changes.py`` count the nets). The flow keeps two rounds.
 
 Run 15's ECO timed on OpenRCX and added 38 hold cells where sign-off found
 no miss. Its first session gave new wires to 15,058 of 47,841 nets, and the worst setup
