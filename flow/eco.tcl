@@ -125,8 +125,10 @@ set_dont_use $kept
 # port, a kept register or the largest of its family leaves the miss to repair_design.
 proc upsize_drivers {misses} {
   set block [ord::get_db_block]
+
+  # Worst ratio of each driver over the pins of its net
+  set worst {}
   set left 0
-  set sized {}
   foreach miss $misses {
     if {![regexp {^(.+)/([^/]+):([0-9.]+)$} $miss -> inst_name mterm_name ratio]} {
       utl::error FLW 968 "ECO: unparsed electrical miss $miss"
@@ -138,14 +140,26 @@ proc upsize_drivers {misses} {
     if {$inst eq "NULL"} {
       utl::error FLW 967 "ECO: instance of $miss is not in the database"
     }
-    set net [[$inst findITerm $mterm_name] getNet]
     set driver NULL
-    foreach iterm [$net getITerms] {
+    foreach iterm [[[$inst findITerm $mterm_name] getNet] getITerms] {
       if {[$iterm isOutputSignal]} {
         set driver [$iterm getInst]
       }
     }
-    set master [expr {$driver eq "NULL" ? "" : [[$driver getMaster] getName]}]
+    if {$driver eq "NULL"} {
+      utl::warn FLW 966 "ECO: the net of $miss has no cell as its driver"
+      incr left
+      continue
+    }
+    set name [$driver getName]
+    if {![dict exists $worst $name] || [dict get $worst $name] < $ratio} {
+      dict set worst $name $ratio
+    }
+  }
+
+  # Smallest larger size of the same family
+  dict for {name ratio} $worst {
+    set master [[[$block findInst $name] getMaster] getName]
     set choice ""
     if {[regexp {^(.+_)(\d+)$} $master -> family size] && $master ni $::env(JSF_KEEP_SIZE_CELLS)} {
       set need [expr {1.1 * $ratio * $size}]
@@ -160,14 +174,12 @@ proc upsize_drivers {misses} {
       }
     }
     if {$choice eq ""} {
-      utl::warn FLW 966 "ECO: no larger size for the driver of $miss ($master)"
+      utl::warn FLW 966 "ECO: no size of $master covers $name's ratio [format %.3f $ratio] with margin"
       incr left
       continue
     }
-    if {[dict exists $sized [$driver getName]]} continue
-    dict set sized [$driver getName] $choice
-    utl::info FLW 965 "ECO: [$driver getName] $master to $choice for $miss"
-    replace_cell [$driver getName] $choice
+    utl::info FLW 965 "ECO: $name $master to $choice for a ratio of [format %.3f $ratio]"
+    replace_cell $name $choice
   }
   return $left
 }
