@@ -605,6 +605,12 @@ m then stays within its limit where (1 - m) x 1.47 x 1.12 is at most 1,
 that is for m of 0.39 or more. The flow uses 45%,
 which leaves 9% of the limit for nets whose ratio exceeds run 16's worst.
 ``scripts/cap_correlation.py`` gives these ratios from the two SPEF files.
+On run 18, the first with this margin, the largest ratio was again 1.47,
+and one driver still came out over the limit: an sg13g2_a21oi_1 in a
+channel of the SRAM strip at 331.9 fF, whose net the global-route estimate
+had put at 285.7 fF, so that the margin alone should have caught it. We
+did not find why the repair after global routing left it, and the ECO
+upsized it (``runs/route-18.rst``).
 
 The SRAMs' hold margin is a clock uncertainty at their clock pins that
 ``constraints/func.sdc`` sets only in the flow. On run 11, sign-off found
@@ -667,7 +673,11 @@ sg13g2_buf_4) and gave new wires to 235 nets, 176 of them clock nets with a
 non-default rule; its first session took 8 minutes. Sign-off's routing,
 parasitics, slack and electrical checks on that layout passed, with setup
 slack +0.531 ns and hold slack +0.031 ns (``scripts/net_wires.tcl`` and
-``scripts/wire_changes.py`` count the nets). The flow keeps two rounds.
+``scripts/wire_changes.py`` count the nets). In run 18 the first round
+upsized two drivers, routed two shorted nets again and gave new wires to
+407 nets, 175 of them clock nets; sign-off then found nothing to repair, so
+the second round passed the layout on (``runs/route-18.rst``). The flow
+keeps two rounds.
 
 Run 15's ECO timed on OpenRCX and added 38 hold cells where sign-off found
 no miss. Its first session gave new wires to 15,058 of 47,841 nets, and the worst setup

@@ -195,3 +195,25 @@ area without macros.
      - 0 in sign-off (DRC, LVS, routing, antenna)
      - 1.015
      - ``route-16.rst``, ``release-16.rst``
+   * - 17
+     - 3548710, ``make signoff`` on a clean checkout
+     - flow's layout, then stopped in the first ECO round; the layout is the
+       same file as run 18's
+     - +0.410 extracted (func, slow) on the flow's layout
+     - 0.00
+     - +0.035 (fast) on the flow's layout
+     - 0
+     - 1 Metal5 short and 1 driver at 331.9 fF in sign-off's checks
+     - not judged
+     - ``route-18.rst``
+   * - 18
+     - 820aad8 with 52077a8 pulled in during detailed routing, ``make
+       signoff`` on a clean checkout in one call
+     - GDS, one ECO round and whole sign-off: SIGNOFF PASS
+     - +0.702 extracted (func, slow); +0.410 on the flow's layout
+     - 0.00
+     - +0.036 (fast); +0.035 on the flow's layout
+     - 0
+     - 0 in sign-off (DRC, LVS, routing, antenna)
+     - 1.022
+     - ``route-18.rst``
