@@ -23,7 +23,12 @@ Run 17, a clean clone of commit 3548710 (the capacitance margin without the
 new ECO), was stopped in its first ECO round. Its flow layout is the same
 file as run 18's (equal MD5 sums of ``1_2_yosys.v``, ``3_place.odb`` and
 ``6_1_fill.odb``), since the commits differ only in files that the stages
-before the ECO do not read. The scratch rounds ran on that layout.
+before the ECO do not read. The scratch rounds ran on that layout, and the
+round with 52077a8's scripts wrote the same ECO database as run 18's
+(``6_1_fill.odb`` of variant ``eco``, equal MD5 sums). Run 19, a clean
+clone of 52077a8 started an hour after run 18, built the same flow layout
+again (equal MD5 sum of ``6_1_fill.odb``) and was stopped there to free
+the machine.
 
 The flow's layout
 -----------------
