@@ -217,3 +217,13 @@ area without macros.
      - 0 in sign-off (DRC, LVS, routing, antenna)
      - 1.022
      - ``route-18.rst``
+   * - 19
+     - 52077a8, ``make signoff`` on a clean checkout
+     - flow's layout, then stopped; the layout is the same file as run 18's
+     - as run 18's flow layout
+     - 0.00
+     - as run 18's flow layout
+     - 0
+     - as run 18's flow layout
+     - not judged
+     - ``route-18.rst``
