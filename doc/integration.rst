@@ -118,10 +118,11 @@ shift    typ      184     0.0016 ns       0.043 ns, ``ring_out_data[6]`` output
 shift    fast     180     0.0020 ns       0.019 ns, ``ring_out_data[6]`` output
 =======  =======  ======  ==============  =======================================
 
-On run 16's layout (``make views`` on its ECO layout) the largest
-differences were 0.0022 ns at slow, 0.0025 ns at typ and 0.0033 ns at fast
-in both modes, on 168 to 176 arcs, and with the SDC's drivers the block
-moved up to 0.133 ns from the model (``pix_in_data[17]`` setup at slow).
+On run 18's layout (``make views`` on its ECO layout, the layout that
+sign-off passed) the largest differences were 0.0026 ns at slow, 0.0021 ns
+at typ and 0.0022 ns at fast in both modes, on 162 to 168 arcs, and with
+the SDC's drivers the block moved up to 0.128 ns from the model
+(``pix_in_data[23]`` setup at slow).
 
 Sign-off's timing of run 15 reads the standard-cell Liberty files of the
 flow scripts' own platform folder (revision 0.1.3 of the kit's cells),
@@ -158,12 +159,12 @@ estimates:
 ======================================  =====================================================
 figure                                  rests on
 ======================================  =====================================================
-static drop of 0.22% on VDD and 0.15%   the SRAMs' LEF abstracts, since the analysis draws
+static drop of 0.23% on VDD and 0.15%   the SRAMs' LEF abstracts, since the analysis draws
 on VSS (Physical)                       each SRAM's current at its supply pins and leaves the
                                         drop inside it out, and the power below
-93.61 mW of workload power (Physical),  the SRAMs' typical Liberty power tables, since
+93.90 mW of workload power (Physical),  the SRAMs' typical Liberty power tables, since
 18.04 mW of it in the SRAMs             sign-off computes power at the typical corner alone
-                                        (run 16)
+                                        (run 18)
 capacitance of the wires that cross     the SRAMs' LEF obstructions, which the extraction
 the SRAMs on Metal5                     sees in place of their layout
 ======================================  =====================================================
@@ -194,11 +195,11 @@ band (1.8 um wide, one pair every 75.6 um), all under the LEF's
 obstruction. The TopMetal1 straps are the supply pins. The top joins them
 from TopMetal2 with TopVia2 and draws nothing else on TopMetal1 over the
 macro. The block draws nothing on TopMetal2, so the top
-may route and strap over it there. The block's own static drop is 0.22% of
-VDD (2.67 mV) and 0.15% on VSS (1.78 mV) at 93.61 mW of workload power, fed
-at the TopMetal1 pins (run 16, sign-off). Drops of the block and the chip
-add, so the block uses about a fourteenth of the 3% limit on each rail and
-leaves 2.78% to the chip's grid down to the block's pins.
+may route and strap over it there. The block's own static drop is 0.23% of
+VDD (2.70 mV) and 0.15% on VSS (1.75 mV) at 93.90 mW of workload power, fed
+at the TopMetal1 pins (run 18, sign-off). Drops of the block and the chip
+add, so the block uses about a thirteenth of the 3% limit on VDD and
+leaves 2.77% to the chip's grid down to the block's pins.
 
 The LEF has no antenna figures, so the top's antenna check does not see the
 gates inside the block that its wires charge. Each of the 209 signal inputs
@@ -218,19 +219,19 @@ sink with the insertion delay of the models, so that its own registers on
 the block's ports are clocked at the block's registers' mean arrival.
 Setup and hold arcs of the models count from the clock pin.
 
-Insertion delay of the models (``func``, ``make views`` on run 16's layout,
+Insertion delay of the models (``func``, ``make views`` on run 18's layout,
 ``scripts/view_summary.py``):
 
 =========  ==================  ==================
 corner     ``clk``             ``ring_clk``
 =========  ==================  ==================
-slow       1.936 to 2.419 ns   0.660 to 0.860 ns
-typ        1.276 to 1.607 ns   0.430 to 0.562 ns
-fast       0.885 to 1.134 ns   0.294 to 0.390 ns
+slow       1.918 to 2.410 ns   0.671 to 0.858 ns
+typ        1.269 to 1.593 ns   0.436 to 0.560 ns
+fast       0.883 to 1.135 ns   0.298 to 0.388 ns
 =========  ==================  ==================
 
 These figures carry no derate. With the sign-off's 5% derates the longest
-is 2.581 ns at slow, with 0.438 ns of skew (``make check-clock``, run 16).
+is 2.545 ns at slow, with 0.387 ns of skew (``make check-clock``, run 18).
 
 Since the inputs reach their first register early and its clock late, most
 input setup arcs are negative and hold arcs are large. At the slow corner
@@ -239,16 +240,16 @@ the models give, with clock-to-output at the SDC's load on each port:
 ======================  ===================  ===================  =================
 ports                   setup                hold                 clock to output
 ======================  ===================  ===================  =================
-``pix_in_*``            -1.411 to 0.587 ns   1.154 to 1.571 ns
-``pix_in_ready``                                                  2.903 to 2.915 ns
-``pix_out_ready``       1.446 to 1.507 ns    1.331 to 1.387 ns
-``pix_out_*``                                                     2.551 to 3.460 ns
-``ring_in_*``           0.338 to 2.116 ns    -0.118 to 0.178 ns
-``ring_out_*``                                                    1.228 to 1.438 ns
-``bist_*``              -1.601 to 1.455 ns   0.335 to 1.781 ns    2.460 to 3.551 ns
-``scan_in``             -1.372 to -0.250 ns  0.354 to 1.553 ns
-``scan_out``                                                      1.617 to 3.668 ns
-reset ports             -1.848 to -0.349 ns
+``pix_in_*``            -1.414 to 0.610 ns   1.168 to 1.584 ns
+``pix_in_ready``                                                  2.912 to 2.923 ns
+``pix_out_ready``       1.371 to 1.451 ns    1.268 to 1.347 ns
+``pix_out_*``                                                     2.556 to 3.465 ns
+``ring_in_*``           0.365 to 2.140 ns    -0.158 to 0.199 ns
+``ring_out_*``                                                    1.227 to 1.446 ns
+``bist_*``              -1.583 to 1.465 ns   0.422 to 1.766 ns    2.482 to 3.638 ns
+``scan_in``             -1.464 to -0.264 ns  0.370 to 1.642 ns
+``scan_out``                                                      1.718 to 3.609 ns
+reset ports             -1.820 to -0.345 ns
 ======================  ===================  ===================  =================
 
 The port budgets that the block was closed to are those of
@@ -278,9 +279,9 @@ Limits of the views
 * No top level was built with these views, so the LEF's pin access through
   the blocked layers, the antenna note above and the models' figures
   against flat timing of a top are untested.
-* The views are of run 16's layout, which sign-off failed on one driver
-  at 300.2 fF against 300 fF (README). Its models contain its internal hold
-  margin, 0.040 ns at the fast corner in sign-off, and the top's own clock
+* The views are of run 18's layout, which sign-off passed (README). Its
+  models contain its internal hold margin, 0.036 ns at the fast corner in
+  sign-off, and the top's own clock
   uncertainty applies on the ports alone. With the kit's newer standard-cell
   Liberty, which the models use, hold inside the block reads about 0.03 ns
   tighter than in sign-off (on run 15's layout, -0.008 ns).

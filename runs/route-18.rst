@@ -182,6 +182,15 @@ order and flushed; the self-test with chain 3 one flop short failed on
 chain 3 alone), ``make xcheck`` and ``make check-floorplan`` (starting
 utilization 54.0%, 9 VDD and 8 VSS Metal5 straps).
 
+``make views``, the last step of the call, found the key of the first ECO
+round changed: make had computed it at the start of the call, from
+820aad8's ``flow/eco.tcl``. It ran the round again from the same input,
+which wrote the same database (equal MD5 sums of ``6_1_fill.odb`` and of
+``6_final.odb``, the latter also equal to the copy that sign-off had
+read), passed it on through the second round, and wrote the views from it.
+The check passed, with each model within 0.0026 ns of the block's own
+timing on 162 to 168 sampled arcs a mode and corner (VIEWS PASS).
+
 Before and after the ECO
 ------------------------
 
