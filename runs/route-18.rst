@@ -210,3 +210,18 @@ The round repaired what sign-off found and made no new miss. Against run
 16's first round (36 buffers, 12,394 nets with new wires, a new hold miss
 of 0.029 ns and a new driver over the limit), the change is that the round
 touches only the cells that sign-off named.
+
+Release bars
+------------
+
+After the call, ``signoff run signoff/jsf.toml --release --out
+build/signoff-release`` in the same clone judged the same layout with the
+release bars, and compared its figures with the ``runs/signoff.csv`` that
+the call had recorded:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 564 s
+   PASS  record       17 of 17 items passed, 0 s
+   figures: bench_cycles_per_line=960 bench_latency_cycles=30 synth_cells=37564 die_area_um2=3.4712e+06 core_area_um2=3.3886e+06 cell_area_um2=1.0219e+06 wire_length_um=3.8514e+06 power_mw=93.901 period_ns=8.333 setup_slack_ns=0.70203 hold_slack_ns=0.036023 timed_endpoints=39319 exceptions=16 excepted_endpoints=1758 max_delays_ns=8.333
+   SIGNOFF PASS jsf: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
