@@ -11,6 +11,7 @@
 #   make eco                               electrical and timing repair on the routed design, to GDS
 #   make views                             hand-off views of the signed-off layout, checked
 #   make signoff                           the flow to GDS, the sign-off command and our own checks
+#   make liberty-check                     one set of Liberty files in the flow, the ECO, the views and sign-off
 #   make ci                                what .ci/run runs
 #
 # Each stage reruns when the content of its inputs changes, not their dates:
@@ -25,6 +26,13 @@ PYTHON ?= $(or $(PYTHON_EXE),python3)
 NUM_CORES := 8
 VARIANT ?= base
 
+# Liberty files of each corner, passed to the ECO, check-clock and the views
+include flow/liberty.mk
+unexport SLOW_LIB_FILES TYP_LIB_FILES FAST_LIB_FILES
+LIBS_slow := $(SLOW_LIB_FILES)
+LIBS_typ := $(TYP_LIB_FILES)
+LIBS_fast := $(FAST_LIB_FILES)
+
 WORK := build/flow
 KEYS := $(WORK)/keys/$(VARIANT)
 RESULTS := $(WORK)/results/ihp-sg13g2/jsf/$(VARIANT)
@@ -33,7 +41,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow
 	WORK_HOME=$(WORK) FLOW_VARIANT=$(VARIANT) NUM_CORES=$(NUM_CORES)
 
 RTL := $(or $(VERILOG_FILES),$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
-SYNTH_INPUTS := $(RTL) design.json flow/config.mk flow/synth.tcl constraints/func.sdc
+SYNTH_INPUTS := $(RTL) design.json flow/config.mk flow/liberty.mk flow/synth.tcl constraints/func.sdc
 FLOORPLAN_INPUTS := $(KEYS)/synth flow/config.mk flow/slice_sites.tsv \
 	$(addprefix flow/,layer_rc.tcl tracks.tcl fastroute.tcl scan_replace.tcl macros.tcl pins.tcl rows.tcl pdn.tcl slices.tcl)
 PLACE_INPUTS := $(KEYS)/floorplan flow/scan_stitch.tcl flow/ties.tcl
@@ -47,7 +55,7 @@ define key
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth floorplan gp place cts route final early check-floorplan check-slices slice-plan check-clock scan-flush ci proof xcheck reach signoff eco views clean FORCE
+.PHONY: all synth floorplan gp place cts route final early check-floorplan check-slices slice-plan check-clock scan-flush ci liberty-check proof xcheck reach signoff eco views clean FORCE
 all: place
 
 # Synthesis
@@ -143,6 +151,7 @@ eco-round-$(1):
 		JSF_KEEP_SIZE_CELLS="$$$$($$(ORFS) print-JSF_KEEP_SIZE_CELLS | sed 's/^[^:=]*[:=] *//')" \
 		RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
 		MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 JSF_SDC=constraints/func.sdc \
+		JSF_LIBS_slow="$(LIBS_slow)" JSF_LIBS_fast="$(LIBS_fast)" \
 		openroad -exit -no_init -no_splash -threads $$(NUM_CORES) flow/eco.tcl | tee $(WORK)/logs/ihp-sg13g2/jsf/$(1)/6_0_eco.log
 	JSF_ECO_TO=$(WORK)/results/ihp-sg13g2/jsf/$(1) MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
 		JSF_FILL_CELLS="$$$$($$(ORFS) print-FILL_CELLS | sed 's/^[^:=]*[:=] *//')" \
@@ -168,10 +177,6 @@ VIEW_FROM := $(ECO_RESULTS)
 VIEW_MODES := func shift
 VIEW_CORNERS := slow typ fast
 KIT_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-SRAM := RM_IHPSG13_1P_512x64_c2_bm_bist
-LIBS_slow := $(KIT_LIB)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(KIT_LIB)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib
-LIBS_typ := $(KIT_LIB)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(KIT_LIB)/sg13g2_sram/lib/$(SRAM)_typ_1p20V_25C.lib
-LIBS_fast := $(KIT_LIB)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(KIT_LIB)/sg13g2_sram/lib/$(SRAM)_fast_1p32V_m55C.lib
 VIEW_TECH_LEF := $(KIT_LIB)/sg13g2_stdcell/lef/sg13g2_tech.lef
 VIEW_CELL_LEFS := $(KIT_LIB)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(KIT_LIB)/sg13g2_sram/lef/$(SRAM).lef
 
@@ -271,7 +276,13 @@ slice-plan: $(SLICE_DB)
 		{ head -n 12 $(SLICE_PLAN).diff; echo "FAIL  slice plan: $(SLICE_PLAN) differs from flow/slice_sites.tsv, in full in $(SLICE_PLAN).diff"; exit 1; }
 	echo "PASS  slice plan: $(SLICE_PLAN) equals flow/slice_sites.tsv"
 
+# The same Liberty files in the flow, the ECO, check-clock, the views and sign-off
+liberty-check:
+	$(PYTHON) scripts/check_liberty.py
+	tests/liberty/run.sh
+
 ci:
+	$(MAKE) liberty-check
 	signoff run signoff/jsf.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES)
 	$(MAKE) proof
 	$(MAKE) place
@@ -299,6 +310,7 @@ CLOCK_REPORT ?= $(WORK)/check/clock-$(VARIANT).txt
 check-clock: $(ROUTED)
 	mkdir -p $(WORK)/check
 	JSF_DB=$(ROUTED) JSF_SPEF_DIR=$(SPEF_DIR) JSF_REPORT=$(CLOCK_REPORT) FLOW_HOME=$(FLOW_HOME) \
+		JSF_LIBS_slow="$(LIBS_slow)" JSF_LIBS_typ="$(LIBS_typ)" JSF_LIBS_fast="$(LIBS_fast)" \
 		openroad -exit -no_init -no_splash scripts/check_clock.tcl
 
 # Sign-off: the flow to GDS and its ECO, the sign-off command with every check, then our own checks

@@ -101,7 +101,11 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 # Where the flow sets JSF_SRAM_HOLD_MARGIN, hold into the SRAMs is repaired to that
 # much more than elsewhere: on run 11, sign-off found those checks 0.10 ns short at
 # every corner, where the flow's estimate had met them with its margin of 0.05 ns.
+# The margin goes on both clock pins: the BIST inputs are checked at A_BIST_CLK, and
+# without it hold at fast on them was +0.036 ns in run 18 and -0.005 ns with the kit's
+# Liberty revision 0.1.4 (doc/plan.rst, Timing libraries).
 if {[info exists ::env(JSF_SRAM_HOLD_MARGIN)]} {
   set sram_cells [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_1P_512x64_c2_bm_bist"]
-  set_clock_uncertainty -hold [expr {0.05 + $::env(JSF_SRAM_HOLD_MARGIN)}] [get_pins -of_objects $sram_cells -filter "name == A_CLK"]
+  set sram_clock_pins [get_pins -of_objects $sram_cells -filter "name == A_CLK || name == A_BIST_CLK"]
+  set_clock_uncertainty -hold [expr {0.05 + $::env(JSF_SRAM_HOLD_MARGIN)}] $sram_clock_pins
 }

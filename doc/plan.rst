@@ -589,7 +589,7 @@ brings that median to 1.00. On top of this it repairs with these margins:
 limit                           margin in the flow
 ==============================  ================================================
 setup                           0.2 ns
-hold                            0.05 ns, and 0.2 ns into the SRAMs
+hold                            0.05 ns, and 0.2 ns into the SRAMs (A_CLK and A_BIST_CLK)
 slew                            20% inside the limit
 capacitance                     45% inside the limit
 ==============================  ================================================
@@ -615,7 +615,55 @@ upsized it (``runs/route-18.rst``).
 The SRAMs' hold margin is a clock uncertainty at their clock pins that
 ``constraints/func.sdc`` sets only in the flow. On run 11, sign-off found
 the hold checks into the SRAMs 0.10 ns short at every corner where the flow
-had met them.
+had met them. Up to release 1.0 the margin sat on A_CLK alone, while the
+BIST inputs are checked at A_BIST_CLK. Those inputs therefore had only the
+general 0.05 ns: hold at fast on them was +0.036 ns in run 18, the smallest
+margin of the block, and -0.005 ns on the same layout with the Liberty
+revision chosen below (``bist_din[5]`` into SRAM 7). The margin now sits on
+both clock pins.
+
+Timing libraries
+~~~~~~~~~~~~~~~~
+
+Every step that times the block reads one set of Liberty files: the kit's
+in ``$PDK_ROOT/ihp-sg13g2/libs.ref``, standard cells at revision 0.1.4 and
+the 512x64 SRAM's views beside them.
+
+=======  =================================  ===============================================
+corner   standard cells                     SRAM
+=======  =================================  ===============================================
+slow     sg13g2_stdcell_slow_1p08V_125C     RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C
+typ      sg13g2_stdcell_typ_1p20V_25C       RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C
+fast     sg13g2_stdcell_fast_1p32V_m40C     RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C
+=======  =================================  ===============================================
+
+We chose the kit's files over the copies in the flow platform's folder
+(standard cells at revision 0.1.3) for three reasons. The kit is the
+source that a chip team integrating the block reads, so the hand-off models
+and the top's own timing then rest on the same tables as sign-off. Revision
+0.1.4 is the later characterisation of the same cells (the cell lists are
+equal). And the flow, the ECO and the views already read these files, so
+the block is closed against the tables it is signed off on. The SRAM files
+of the two folders differ only in how one capacitance limit is written
+(0.064 against "6.4e-14"). The choice costs hold margin at fast:
+sign-off with the kit's files read run 18's layout at -0.005 ns of hold
+against +0.036 ns with the platform's, and setup at slow at +0.611 ns
+against +0.702 ns.
+
+``flow/liberty.mk`` holds the lists. ``flow/config.mk`` includes it for the
+flow, and the Makefile passes the same lists to the ECO, ``make
+check-clock`` and ``make views``. ``signoff/jsf.toml`` names the same files
+under ``[[corner]]`` and ``[[macro]]``, since sign-off would otherwise read
+the platform's copies. ``make liberty-check`` (in CI) prints the flow's
+lists through the flow's own Makefile and ours through ours, reads the
+sign-off configuration, and fails where a corner's files differ or where a
+script under ``flow/`` or ``scripts/`` names a Liberty file itself. On the
+configuration of release 1.0 it failed at all three corners and on the
+four scripts that named their files (``runs/liberty-check.rst``).
+``tests/liberty/run.sh`` checks that it fails on a sign-off configuration
+without the corners and on a script that names a file. The benches that
+read Liberty only for cell functions (``tests/proof``, ``tests/xcheck``)
+are outside the check.
 
 Routing and ECO
 ~~~~~~~~~~~~~~~

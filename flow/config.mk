@@ -6,8 +6,7 @@ export PLATFORM = ihp-sg13g2
 export NUM_CORES ?= 6
 
 # Kit views, as sign-off reads them
-KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
-SRAM = RM_IHPSG13_1P_512x64_c2_bm_bist
+include flow/liberty.mk
 export TECH_LEF = $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
 export SC_LEF = $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 # The SRAM views join the cells stream when the GDS is merged.
@@ -15,13 +14,7 @@ export GDS_FILES = $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(ADDITIONAL_GDS
 export ADDITIONAL_LEFS = $(KIT)/sg13g2_sram/lef/$(SRAM).lef
 export ADDITIONAL_GDS = $(KIT)/sg13g2_sram/gds/$(SRAM).gds
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-                        $(KIT)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib
-export FAST_LIB_FILES = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-                        $(KIT)/sg13g2_sram/lib/$(SRAM)_fast_1p32V_m55C.lib
-export TYP_LIB_FILES = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-                       $(KIT)/sg13g2_sram/lib/$(SRAM)_typ_1p20V_25C.lib
-export ADDITIONAL_LIBS = $(KIT)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib
+export ADDITIONAL_LIBS = $(filter %/$(SRAM)_slow_1p08V_125C.lib,$(SLOW_LIB_FILES))
 
 # Wire parasitics for estimates, with Metal4 and Metal5 matched to sign-off's extraction
 export LAYER_PARASITICS_FILE = flow/layer_rc.tcl

@@ -4,21 +4,25 @@
 #   JSF_ECO_SPEF=<sign-off's parasitics folder, optional> JSF_ECO_VIOLATIONS=<sign-off's routing/violations.txt, optional> \
 #   JSF_ECO_MISSES=<"SETUP HOLD ELECTRICAL" from flow/eco_misses.py, optional> \
 #   JSF_ECO_PINS=<pins over an electrical limit from flow/eco_misses.py --pins, optional> \
+#   JSF_LIBS_slow=<Liberty files> JSF_LIBS_fast=<Liberty files> \
 #     openroad -exit -no_init -no_splash -threads N flow/eco.tcl
 #
 # Without JSF_ECO_SPEF the routed database is extracted here, with the platform's OpenRCX rules.
 # Writes 6_0_eco_route.odb and 6_1_fill.sdc into JSF_ECO_TO; flow/eco_antenna.tcl then repairs
 # antennas and fills, and the flow's final report and GDS steps follow (make eco). Only new and
 # resized cells move: the others are held LOCKED around legalisation.
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set sram RM_IHPSG13_1P_512x64_c2_bm_bist
 
-# Corners and views
+# Corners and views, from the Makefile's lists (flow/liberty.mk)
 define_corners slow fast
-read_liberty -corner slow $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty -corner slow $kit/sg13g2_sram/lib/${sram}_slow_1p08V_125C.lib
-read_liberty -corner fast $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-read_liberty -corner fast $kit/sg13g2_sram/lib/${sram}_fast_1p32V_m55C.lib
+foreach corner {slow fast} {
+  if {![info exists ::env(JSF_LIBS_$corner)] || [llength $::env(JSF_LIBS_$corner)] == 0} {
+    puts "ECO: JSF_LIBS_$corner names no Liberty file"
+    exit 1
+  }
+  foreach file $::env(JSF_LIBS_$corner) {
+    read_liberty -corner $corner $file
+  }
+}
 read_db $::env(JSF_ECO_FROM)
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 source flow/fastroute.tcl

@@ -32,22 +32,9 @@ proc setting {name default} {
 set insertion_max [setting JSF_INSERTION_MAX 2.7]
 set skew_max [setting JSF_SKEW_MAX 0.6]
 
-# Liberty files of each corner
+# Liberty files of each corner, from the Makefile's lists (flow/liberty.mk)
 proc corner_liberty {corner} {
-  set lib [file join $::env(PDK_ROOT) ihp-sg13g2 libs.ref]
-  set sram RM_IHPSG13_1P_512x64_c2_bm_bist
-  switch $corner {
-    slow {
-      return [list $lib/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib $lib/sg13g2_sram/lib/${sram}_slow_1p08V_125C.lib]
-    }
-    typ {
-      return [list $lib/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib $lib/sg13g2_sram/lib/${sram}_typ_1p20V_25C.lib]
-    }
-    fast {
-      return [list $lib/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $lib/sg13g2_sram/lib/${sram}_fast_1p32V_m55C.lib]
-    }
-  }
-  error "unknown corner $corner"
+  return [setting JSF_LIBS_$corner ""]
 }
 
 proc ns {seconds} {
@@ -174,8 +161,8 @@ namespace eval session {
     if {![info exists ::env(JSF_DB)] || ![file readable $::env(JSF_DB)]} {
       stop "design: JSF_DB does not name a readable database"
     }
-    if {![info exists ::env(PDK_ROOT)]} {
-      stop "liberty: PDK_ROOT is not set"
+    if {[llength [corner_liberty $corner]] == 0} {
+      stop "liberty: JSF_LIBS_$corner names no file"
     }
     foreach file [corner_liberty $corner] {
       if {![file readable $file]} {

@@ -12,7 +12,7 @@ proc setting {name {default ""}} {
   if {$default eq ""} {
     fail "$name is not set. Usage: JSF_PATHS_LAYOUT=<.odb, or .v in sta> JSF_PATHS_SPEF=<.spef>\
       JSF_PATHS_CORNER=<slow_1p08V_125C|fast_1p32V_m40C|typ_1p20V_25C> JSF_PATHS_OUT=<folder>\
-      \[JSF_PATHS_SDC=<.sdc>\] \[JSF_PATHS_LIBERTY=<.lib ...>\] \[JSF_PATHS_EFFECTIVE=<sign-off's effective.sdc>\]\
+      JSF_PATHS_LIBERTY=<the corner's files in flow/liberty.mk> \[JSF_PATHS_SDC=<.sdc>\] \[JSF_PATHS_EFFECTIVE=<sign-off's effective.sdc>\]\
       \[JSF_PATHS_PAIRS=<paths.tsv of another layout>\] \[JSF_PATHS_SIDE=max|min\] \[JSF_PATHS_COUNT=5\]\
       openroad -exit -no_init -no_splash -threads 4 scripts/eco_paths.tcl"
   }
@@ -36,17 +36,14 @@ set count [setting JSF_PATHS_COUNT 5]
 if {![string is integer -strict $count] || $count < 1} {
   fail "JSF_PATHS_COUNT is $count, not a count of paths"
 }
-set sram RM_IHPSG13_1P_512x64_c2_bm_bist
-# Setup at slow and typ, hold at fast, where the SRAM's view is at -55 C
+# Setup at slow and typ, hold at fast
 switch -glob $corner {
   slow_* -
   typ_* {
     set side max
-    set sram_corner $corner
   }
   fast_* {
     set side min
-    set sram_corner fast_1p32V_m55C
   }
   default {
     fail "unknown corner $corner"
@@ -56,9 +53,7 @@ set side [setting JSF_PATHS_SIDE $side]
 if {$side ni {max min}} {
   fail "JSF_PATHS_SIDE is $side, not max or min"
 }
-set kit [setting PDK_ROOT]/ihp-sg13g2/libs.ref
-set liberty [setting JSF_PATHS_LIBERTY [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib \
-  $kit/sg13g2_sram/lib/${sram}_$sram_corner.lib]]
+set liberty [setting JSF_PATHS_LIBERTY]
 file mkdir $out
 
 # Views and layout

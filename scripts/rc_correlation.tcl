@@ -1,6 +1,7 @@
 # Wire capacitance of the flow's global-route estimate against sign-off's extraction, net by net
 #
 #   JSF_GRT_DB=<5_1_grt.odb> JSF_FINAL_DB=<6_final.odb> JSF_SPEF=<sign-off's slow SPEF> \
+#   JSF_LIBS_slow=<the slow corner's files in flow/liberty.mk> \
 #     openroad -exit -no_init -no_splash scripts/rc_correlation.tcl
 #
 # JSF_SCALE lists layers with capacitance factors on the platform's values ("Metal4 1.3 Metal5 2.0",
@@ -18,6 +19,10 @@ foreach name {JSF_GRT_DB JSF_FINAL_DB JSF_SPEF} {
     exit 1
   }
 }
+if {![info exists ::env(JSF_LIBS_slow)] || [llength $::env(JSF_LIBS_slow)] == 0} {
+  puts "FAIL: JSF_LIBS_slow not given"
+  exit 1
+}
 
 # Views and constraints
 proc load {db} {
@@ -25,8 +30,9 @@ proc load {db} {
   read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
   read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
   read_lef $kit/sg13g2_sram/lef/$sram.lef
-  read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-  read_liberty $kit/sg13g2_sram/lib/${sram}_slow_1p08V_125C.lib
+  foreach file $::env(JSF_LIBS_slow) {
+    read_liberty $file
+  }
   read_db $db
   read_sdc [file rootname $db].sdc
   set_propagated_clock [all_clocks]
