@@ -10,6 +10,7 @@
 #   make proof                             the proof that the surviving mutant of jsf_pixsched is equivalent
 #   make eco                               electrical and timing repair on the routed design, to GDS
 #   make views                             hand-off views of the signed-off layout, checked
+#   make views-revision                    the views check against a model from the other Liberty revision
 #   make signoff                           the flow to GDS, the sign-off command and our own checks
 #   make liberty-check                     one set of Liberty files in the flow, the ECO, the views and sign-off
 #   make ci                                what .ci/run runs
@@ -55,7 +56,7 @@ define key
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth floorplan gp place cts route final early check-floorplan check-slices slice-plan check-clock scan-flush ci liberty-check proof xcheck reach signoff eco views clean FORCE
+.PHONY: all synth floorplan gp place cts route final early check-floorplan check-slices slice-plan check-clock scan-flush ci liberty-check views-revision proof xcheck reach signoff eco views clean FORCE
 all: place
 
 # Synthesis
@@ -234,6 +235,12 @@ views: $(VIEW_FILES)
 	JSF_TECH_LEF=$(VIEW_TECH_LEF) JSF_CELL_LEFS="$(VIEW_CELL_LEFS)" \
 		JSF_LIBS_slow="$(LIBS_slow)" JSF_LIBS_typ="$(LIBS_typ)" JSF_LIBS_fast="$(LIBS_fast)" \
 		$(PYTHON) scripts/check_views.py $(VIEWS)
+
+# The views check against a model written from the other Liberty revision, which must fail
+views-revision: $(VIEW_FILES)
+	JSF_TECH_LEF=$(VIEW_TECH_LEF) JSF_CELL_LEFS="$(VIEW_CELL_LEFS)" JSF_VIEW_DB=$(VIEW_FROM)/6_final.odb \
+		JSF_LIBS_slow="$(LIBS_slow)" JSF_LIBS_typ="$(LIBS_typ)" JSF_LIBS_fast="$(LIBS_fast)" PYTHON=$(PYTHON) \
+		tests/views/revision.sh $(VIEWS)
 
 # Checks on the placed design
 PLACED ?= $(RESULTS)/3_place.odb
