@@ -3,6 +3,8 @@
 # The tree builder's root buffer under a compact tap drove 16 leaf buffers at a buffer distance of
 # 100 um. Its loads are split by x into groups, and each group gets an sg13g2_buf_16 at its centroid;
 # clock balancing, which follows, evens out the extra level.
+# An H-tree net can also pass the limit, where a tap's clock gates need a second feed buffer. Its
+# dont_touch is lifted for the edit, and the new nets take its non-default rule and dont_touch.
 set design_block [ord::get_db_block]
 set master [[ord::get_db] findMaster sg13g2_buf_16]
 set split 0
@@ -20,6 +22,9 @@ foreach net [$design_block getNets] {
   }
   if {[llength $loads] <= 8} continue
   set loads [lsort -integer -index 0 $loads]
+  set held [$net isDoNotTouch]
+  set rule [$net getNonDefaultRule]
+  $net setDoNotTouch 0
   set groups [expr {int(ceil([llength $loads] / 8.0))}]
   set size [expr {int(ceil(double([llength $loads]) / $groups))}]
   for {set group 0} {$group < $groups} {incr group} {
@@ -36,6 +41,9 @@ foreach net [$design_block getNets] {
     $inst setPlacementStatus PLACED
     set output [odb::dbNet_create $design_block "${name}_net"]
     $output setSigType CLOCK
+    if {$rule ne "NULL"} {
+      $output setNonDefaultRule $rule
+    }
     [$inst findITerm A] connect $net
     [$inst findITerm X] connect $output
     foreach load $part {
@@ -43,7 +51,9 @@ foreach net [$design_block getNets] {
       $iterm disconnect
       $iterm connect $output
     }
+    $output setDoNotTouch $held
   }
+  $net setDoNotTouch $held
   incr split
   utl::info FLW 955 "Clock net [$net getName]: [llength $loads] loads in $groups groups"
 }
