@@ -101,11 +101,16 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 # Where the flow sets JSF_SRAM_HOLD_MARGIN, hold into the SRAMs is repaired to that
 # much more than elsewhere: on run 11, sign-off found those checks 0.10 ns short at
 # every corner, where the flow's estimate had met them with its margin of 0.05 ns.
-# The margin goes on both clock pins: the BIST inputs are checked at A_BIST_CLK, and
-# without it hold at fast on them was +0.036 ns in run 18 and -0.005 ns with the kit's
-# Liberty revision 0.1.4 (doc/plan.rst, Timing libraries).
+# Once the tree is built the margin also goes on A_BIST_CLK, where the BIST inputs are
+# checked: without it hold at fast on them was +0.036 ns in run 18 and -0.005 ns with
+# the kit's Liberty revision 0.1.4 (doc/plan.rst, Timing libraries). Before the tree it
+# stays off that pin, since hold is repaired only after the tree and the margin there
+# changed global placement, which then overflowed in global routing (run 22).
 if {[info exists ::env(JSF_SRAM_HOLD_MARGIN)]} {
   set sram_cells [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_1P_512x64_c2_bm_bist"]
-  set sram_clock_pins [get_pins -of_objects $sram_cells -filter "name == A_CLK || name == A_BIST_CLK"]
+  set sram_clock_pins [get_pins -of_objects $sram_cells -filter "name == A_CLK"]
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set sram_clock_pins [get_pins -of_objects $sram_cells -filter "name == A_CLK || name == A_BIST_CLK"]
+  }
   set_clock_uncertainty -hold [expr {0.05 + $::env(JSF_SRAM_HOLD_MARGIN)}] $sram_clock_pins
 }
