@@ -187,7 +187,8 @@ area without macros.
    * - 16
      - 769ed80 then fd31855, ``make signoff`` on a clean checkout in two calls
      - GDS, two ECO rounds and whole sign-off: SIGNOFF FAIL on one driver at
-       300.2 fF against 300 fF
+       300.2 fF against 300 fF; fd31855 was a release candidate and is
+       withdrawn
      - +0.617 extracted (func, slow); +0.543 on the flow's layout
      - 0.00
      - +0.040 (fast); +0.040 on the flow's layout
@@ -227,3 +228,39 @@ area without macros.
      - as run 18's flow layout
      - not judged
      - ``route-18.rst``
+   * - 20
+     - a7af6ee, ``make signoff`` on a fresh clone in one call, untouched
+       until it ended; release 1.0
+     - GDS, one ECO round and whole sign-off: SIGNOFF PASS (29 checks),
+       ``--release`` SIGNOFF PASS (30); the same databases as run 18's
+     - +0.702 extracted (func, slow); +0.410 on the flow's layout
+     - 0.00
+     - +0.036 (fast); +0.035 on the flow's layout
+     - 0
+     - 0 in sign-off (DRC, LVS, routing, antenna)
+     - 1.022
+     - ``release-1.0.rst``
+   * - 21
+     - e2f54f7 (kit's Liberty in sign-off, SRAM hold margin on A_BIST_CLK),
+       ``make signoff`` on a fresh clone
+     - stopped in the clock tree step: the fanout split met an H-tree net
+       with dont_touch (ODB-0373) after global placement had come out
+       different from run 20's
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - ``release-1.1.rst``
+   * - 22
+     - 6a5f3b1 (fanout split of tree nets), ``make signoff`` on a fresh clone
+     - stopped in global routing: 1 track of overflow in 4 gcells below the
+       SRAM strip, on the placement of run 21
+     - not reached
+     - not reached
+     - not reached
+     - overflow 1 (Metal4 and Metal5)
+     - not reached
+     - not reached
+     - ``release-1.1.rst``

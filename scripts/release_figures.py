@@ -4,10 +4,12 @@
 #
 # BUILD is the call's build folder, START and END its start and end (UTC, ISO 8601). A stage's end is
 # the modification time of the last file it writes, and its time runs from the end of the stage
-# before. With OTHER_BUILD, each checksum is compared with the same file there.
+# before. With OTHER_BUILD, each checksum is compared with the same file there. Last come the worst
+# setup path at slow and the worst hold path at fast in func, as sign-off's reports give them.
 import datetime
 import hashlib
 import os
+import re
 import sys
 
 RESULTS = "flow/results/ihp-sg13g2/jsf"
@@ -63,6 +65,24 @@ def sha256(path):
     return digest.hexdigest()
 
 
+def worst_path(path):
+    """The path of least slack in a sign-off timing report, as its lines."""
+    if not os.path.isfile(path):
+        sys.exit(f"release_figures: {path} is missing")
+    blocks = re.split(r"\n(?=Startpoint: )", open(path).read())
+    found = []
+    for block in blocks:
+        if not block.startswith("Startpoint: "):
+            continue
+        slack = re.search(r"^\s*(-?[0-9.]+)\s+slack \((MET|VIOLATED)\)", block, re.M)
+        if not slack:
+            sys.exit(f"release_figures: a path in {path} has no slack line")
+        found.append((float(slack.group(1)), block))
+    if not found:
+        sys.exit(f"release_figures: {path} has no path")
+    return min(found, key=lambda item: item[0])[1].rstrip().splitlines()
+
+
 def main():
     if len(sys.argv) not in (4, 5):
         sys.exit(__doc__ or "usage: release_figures.py BUILD START END [OTHER_BUILD]")
@@ -99,6 +119,15 @@ def main():
             row.append("no file" if not os.path.isfile(twin) else "equal" if sha256(twin) == digest else "differs")
         rows.append(tuple(row))
     print(table(("file", "SHA-256") + (("against the other build",) if other else ()), rows))
+
+    # Worst paths
+    timing = os.path.join(build, "signoff", "jsf", "timing", "func")
+    for title, report in (("setup, func, slow", "slow_1p08V_125C/setup.rpt"), ("hold, func, fast", "fast_1p32V_m40C/hold.rpt")):
+        print()
+        print(f"Worst {title} ({report}):")
+        print()
+        for line in worst_path(os.path.join(timing, report)):
+            print(f"   {line}")
 
 
 if __name__ == "__main__":
