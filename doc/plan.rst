@@ -733,12 +733,13 @@ slack at slow fell from +0.492 ns on the flow's layout to +0.113 ns: a BIST
 input net across the SRAM strip, driven by an sg13g2_buf_1, came to lie
 between two other BIST nets on Metal5 and gained 55 fF of load
 (``runs/eco-15.rst``). The round now judges misses by sign-off's checks and
-leaves the routing alone when it changes nothing. Its own timer reads the
-kit's standard-cell Liberty (revision 0.1.4), while sign-off reads the flow
-platform's copy (0.1.3). On sign-off's parasitics of that layout it read
+leaves the routing alone when it changes nothing. Its own timer then read
+the kit's standard-cell Liberty (revision 0.1.4), while sign-off read the
+flow platform's copy (0.1.3). On sign-off's parasitics of that layout it read
 hold at -0.008 ns where sign-off read +0.020 ns, 0.028 ns of that from the
 Liberty revision, which is why sign-off's verdict and not the round's
-timer decides what is repaired.
+timer decides what is repaired. Since release 1.1's configuration both read
+the kit's files (Timing libraries, above).
 
 Started on a routed database, the router reports some 370 spacing
 violations on Metal1 that are gone when the nets with a non-default rule
@@ -751,6 +752,18 @@ that routes at all routes them whole. On run 16's flow layout, a scratch
 round that kept those nets' wires (with run 16's 36 buffers) ended with
 7,286 violations in the router's report and 12,305 nets with changed wires,
 against 12,394 changed nets and a clean routing in run 16's own round.
+
+The router can also leave a net without wires and report no violation.
+In run 23 the second round's hold repair put a delay cell on the port net
+``scan_in[4]`` (between the port and its input buffer), and after detailed
+routing that net had guides but no wires, so sign-off found it open. The
+same router, run once more on that database, routed it and ended with no
+violation. After each detailed routing the round therefore looks for
+signal nets with two or more pins and no wires and routes again, up to
+three calls in the first session and two more after the antenna rounds,
+and stops with an error if any is left. On run 23's database of that
+round the search names ``scan_in[4]`` alone, and on release 1.0's signed-off
+database none.
 
 A diode helps only where the router joins it to the violating wire below
 that wire's layer. In run 15, the antenna session's three rounds left

@@ -289,6 +289,7 @@ set diodes [expr {[llength [$block getInsts]] - $cells_before}]
 source flow/grt_close.tcl
 
 # Detailed routing
+# Nets that the router leaves without wires are routed again by the next call.
 # The router can stop on a pin without an access point (DRT-1231), on a net that
 # the ECO did not touch, or on wires that it cannot read (DRT-1010), seen on nets
 # to SRAM and port pins that kept their wires. Those nets, or the nets of that
@@ -302,7 +303,12 @@ proc route_with_retry {report} {
     set failed [catch {detailed_route -output_drc $report -droute_end_iter 64 -verbose 0} message]
     set output [utl::teeStringEnd]
     if {!$failed} {
-      return
+      set open [unrouted_nets]
+      if {![llength $open]} {
+        return
+      }
+      utl::warn FLW 982 "ECO: detailed routing left [llength $open] nets without wires ([join [lrange $open 0 4] {, }]), routing again"
+      continue
     }
     set nets {}
     foreach {match name} [regexp -all -inline {DRT-1010\] Unsupported non-orthogonal wire [^\n]* on net (\S+)} $output] {
@@ -328,7 +334,7 @@ proc route_with_retry {report} {
     global_route -end_incremental
     source flow/grt_close.tcl
   }
-  utl::error FLW 975 "ECO: detailed routing stopped three times"
+  utl::error FLW 975 "ECO: detailed routing stopped or left nets without wires three times"
 }
 # Detailed routing only where something changed
 # Each call routes the clock nets with a non-default rule again and, started on a

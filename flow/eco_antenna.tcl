@@ -112,6 +112,16 @@ while {[check_antennas -report_file $report] && $round < 6} {
   detailed_route -output_drc $::env(JSF_ECO_TO)/eco_antenna_drc.rpt -droute_end_iter 64 -verbose 0
 }
 utl::info FLW 976 "ECO: $round rounds of antenna repair"
+
+# Nets without wires, routed again
+for {set attempt 1} {[llength [set open [unrouted_nets]]] && $attempt <= 2} {incr attempt} {
+  utl::warn FLW 983 "ECO: [llength $open] nets without wires after antenna repair ([join [lrange $open 0 4] {, }]), routing again"
+  unroute_ndr_nets
+  detailed_route -output_drc $::env(JSF_ECO_TO)/eco_antenna_drc.rpt -droute_end_iter 64 -verbose 0
+}
+if {[llength [set open [unrouted_nets]]]} {
+  utl::error FLW 984 "ECO: [llength $open] nets left without wires: [join [lrange $open 0 4] {, }]"
+}
 source flow/drt_post.tcl
 
 # Violations left, with net and ratio

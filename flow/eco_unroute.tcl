@@ -36,3 +36,16 @@ proc unroute_ndr_nets {} {
   }
   utl::info FLW 978 "ECO: [unroute $names] clock nets with a non-default rule routed again"
 }
+
+# Signal nets with two or more pins and no detailed wires
+# Run 23's second ECO round left the port net scan_in[4] without wires after its
+# new hold buffer, and the router reported no violation; run again, it routed it.
+proc unrouted_nets {} {
+  set names {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    lappend names [$net getName]
+  }
+  return $names
+}
