@@ -118,9 +118,10 @@ shift    typ      184     0.0016 ns       0.043 ns, ``ring_out_data[6]`` output
 shift    fast     180     0.0020 ns       0.019 ns, ``ring_out_data[6]`` output
 =======  =======  ======  ==============  =======================================
 
-On run 18's layout (``make views`` on its ECO layout, the layout that
-sign-off passed) the largest differences were 0.0026 ns at slow, 0.0021 ns
-at typ and 0.0022 ns at fast in both modes, on 162 to 168 arcs, and with
+On release 1.0's layout (run 20, ``make views`` on its ECO layout; the
+views are the same files as run 18's) the largest differences were
+0.0026 ns at slow, 0.0021 ns at typ and 0.0022 ns at fast in both modes, on
+162 to 168 arcs, and with
 the SDC's drivers the block moved up to 0.128 ns from the model
 (``pix_in_data[23]`` setup at slow).
 
@@ -133,7 +134,21 @@ the SRAM ``g_memory[6]``). The platform's files give 0.116 ns and
 0.037 ns, close to sign-off's 0.113 ns and 0.036 ns. On the sampled arcs
 at slow in ``func`` they give setup figures lower by up to 0.130 ns, hold
 figures by up to 0.055 ns and clock-to-output delays by up to 0.046 ns
-(record *Views 16*). The models follow the kit's files.
+(record *Views 16*). The models follow the kit's files. Release 1.0's
+sign-off read the platform's files too. With the kit's files, ``signoff
+run --only parasitics,timing`` read release 1.0's layout (the same database
+as run 18's) at +0.611 ns of setup at slow and -0.005 ns of hold at fast,
+on ``bist_din[5]`` into SRAM 7; this is not signed off. From release 1.1 on,
+sign-off reads the kit's files as well (``doc/plan.rst``, Timing
+libraries).
+
+``make views-revision`` (``tests/views/revision.sh``) writes every model
+again from the platform's files and compares them with the kit's: on run
+18's views, which are release 1.0's, they differ by up to 0.147 ns at slow,
+0.099 ns at typ and 0.064 ns at fast in both modes, each time on the setup
+arc of ``pix_in_valid``. With the func model at slow replaced by the one
+from the platform's files, the views check failed on that model alone (164
+of 164 sampled arcs more than 5 ps from the block), as it must.
 
 The check fails when a view is missing or empty, when the two netlists
 differ in anything but the supplies and the instances without signal pins,
@@ -164,7 +179,7 @@ on VSS (Physical)                       each SRAM's current at its supply pins a
                                         drop inside it out, and the power below
 93.90 mW of workload power (Physical),  the SRAMs' typical Liberty power tables, since
 18.04 mW of it in the SRAMs             sign-off computes power at the typical corner alone
-                                        (run 18)
+                                        (run 20)
 capacitance of the wires that cross     the SRAMs' LEF obstructions, which the extraction
 the SRAMs on Metal5                     sees in place of their layout
 ======================================  =====================================================
@@ -197,7 +212,7 @@ from TopMetal2 with TopVia2 and draws nothing else on TopMetal1 over the
 macro. The block draws nothing on TopMetal2, so the top
 may route and strap over it there. The block's own static drop is 0.23% of
 VDD (2.70 mV) and 0.15% on VSS (1.75 mV) at 93.90 mW of workload power, fed
-at the TopMetal1 pins (run 18, sign-off). Drops of the block and the chip
+at the TopMetal1 pins (release 1.0, run 20, sign-off). Drops of the block and the chip
 add, so the block uses about a thirteenth of the 3% limit on VDD and
 leaves 2.77% to the chip's grid down to the block's pins.
 
@@ -219,7 +234,7 @@ sink with the insertion delay of the models, so that its own registers on
 the block's ports are clocked at the block's registers' mean arrival.
 Setup and hold arcs of the models count from the clock pin.
 
-Insertion delay of the models (``func``, ``make views`` on run 18's layout,
+Insertion delay of the models (``func``, ``make views`` on release 1.0's layout,
 ``scripts/view_summary.py``):
 
 =========  ==================  ==================
@@ -231,7 +246,7 @@ fast       0.883 to 1.135 ns   0.298 to 0.388 ns
 =========  ==================  ==================
 
 These figures carry no derate. With the sign-off's 5% derates the longest
-is 2.545 ns at slow, with 0.387 ns of skew (``make check-clock``, run 18).
+is 2.545 ns at slow, with 0.387 ns of skew (``make check-clock``, run 20).
 
 Since the inputs reach their first register early and its clock late, most
 input setup arcs are negative and hold arcs are large. At the slow corner
@@ -279,11 +294,11 @@ Limits of the views
 * No top level was built with these views, so the LEF's pin access through
   the blocked layers, the antenna note above and the models' figures
   against flat timing of a top are untested.
-* The views are of run 18's layout, which sign-off passed (README). Its
-  models contain its internal hold margin, 0.036 ns at the fast corner in
-  sign-off, and the top's own clock
-  uncertainty applies on the ports alone. With the kit's newer standard-cell
-  Liberty, which the models use, hold inside the block reads about 0.03 ns
-  tighter than in sign-off (on run 15's layout, -0.008 ns).
+* The views in ``views/`` are release 1.0's (run 20), whose layout sign-off
+  passed (README). Its models contain its internal hold margin, 0.036 ns at
+  the fast corner in sign-off, and the top's own clock uncertainty applies
+  on the ports alone. With the kit's newer standard-cell Liberty, which the
+  models use, hold inside the block reads tighter than in sign-off:
+  -0.005 ns at fast on ``bist_din[5]`` into SRAM 7.
 * The slow and fast SPEFs are scaled, not extracted with rules of their
   own.

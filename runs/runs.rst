@@ -264,3 +264,16 @@ area without macros.
      - not reached
      - not reached
      - ``release-1.1.rst``
+   * - 23
+     - 5416eec (BIST hold margin only after the tree), ``make signoff`` on
+       a fresh clone
+     - GDS, two ECO rounds and whole sign-off with the kit's Liberty:
+       SIGNOFF FAIL on one open net (``scan_in[4]``, unrouted by the
+       second round's routing); every own script passed
+     - +0.263 extracted (func, slow); +0.078 on the flow's layout
+     - 0.00
+     - +0.021 (fast); -0.066 on the flow's layout
+     - 0
+     - 1 open in sign-off (routing, LVS, parasitics); DRC and antenna clean
+     - 1.025
+     - ``release-1.1.rst``
