@@ -85,7 +85,14 @@ detailed routing and route again (``doc/plan.rst``, Routing and ECO): on
 run 23's database of the second round that search names ``scan_in[4]``
 alone, on release 1.0's signed-off database none, and the router, called
 once more on run 23's database, routed the net and ended with no violation.
-The release run of the next commit is still to come.
+A scratch copy of run 23's build with commit 37cd983's scripts ran both
+ECO rounds again at 8 threads (``make eco``): the first round repeated run
+23's (the same repairs and messages), and in the second, after the same 8
+hold cells, the router again left ``scan_in[4]`` without wires, the round
+said so (FLW-0982) and called the router once more, which routed it with
+no violation in its report; after the antenna session the search found no
+net without wires. Sign-off was not run on that scratch layout. The release
+run of the head of main is still to come.
 
 Run 23 against release 1.0
 --------------------------
