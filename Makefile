@@ -11,6 +11,7 @@
 #   make eco                               electrical and timing repair on the routed design, to GDS
 #   make views                             hand-off views of the signed-off layout, checked
 #   make views-revision                    the views check against a model from the other Liberty revision
+#   make other-revision                    timing of the signed-off layout with the other Liberty revision
 #   make signoff                           the flow to GDS, the sign-off command and our own checks
 #   make liberty-check                     one set of Liberty files in the flow, the ECO, the views and sign-off
 #   make ci                                what .ci/run runs
@@ -56,7 +57,7 @@ define key
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth floorplan gp place cts route final early check-floorplan check-slices slice-plan check-clock scan-flush ci liberty-check views-revision proof xcheck reach signoff eco views clean FORCE
+.PHONY: all synth floorplan gp place cts route final early check-floorplan check-slices slice-plan check-clock scan-flush ci liberty-check views-revision other-revision proof xcheck reach signoff eco views clean FORCE
 all: place
 
 # Synthesis
@@ -241,6 +242,24 @@ views-revision: $(VIEW_FILES)
 	JSF_TECH_LEF=$(VIEW_TECH_LEF) JSF_CELL_LEFS="$(VIEW_CELL_LEFS)" JSF_VIEW_DB=$(VIEW_FROM)/6_final.odb \
 		JSF_LIBS_slow="$(LIBS_slow)" JSF_LIBS_typ="$(LIBS_typ)" JSF_LIBS_fast="$(LIBS_fast)" PYTHON=$(PYTHON) \
 		tests/views/revision.sh $(VIEWS)
+
+# Timing of the signed-off layout with the other Liberty revision, the flow platform's copies
+# (standard cells 0.1.3), for doc/integration.rst. Not signed off: the configuration is
+# signoff/jsf.toml without its [[corner]] files and the macro's lib, so that sign-off reads
+# its default files, and the target fails unless every corner read them.
+OTHER_REVISION := build/signoff-other-revision
+other-revision: $(ECO_RESULTS)/6_final.gds
+	sed -e '/^\[\[corner\]\]$$/,/^$$/d' -e '/^lib = { slow = /d' signoff/jsf.toml > build/other-revision.toml
+	! grep -q '^lib' build/other-revision.toml
+	signoff run build/other-revision.toml --only parasitics,timing --out $(OTHER_REVISION) -j $(NUM_CORES)
+	for mode in func shift; do \
+		for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do \
+			grep -q '^set ::so::libs \[list "$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_' \
+				$(OTHER_REVISION)/timing/$$mode/$$corner/sta.tcl || \
+				{ echo "FAIL  other revision: $$mode $$corner did not read the platform's Liberty"; exit 1; }; \
+		done; \
+	done
+	$(PYTHON) scripts/slack_table.py $(OTHER_REVISION)/report.json | tee $(OTHER_REVISION)/slack.rst
 
 # Checks on the placed design
 PLACED ?= $(RESULTS)/3_place.odb
