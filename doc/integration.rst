@@ -118,37 +118,54 @@ shift    typ      184     0.0016 ns       0.043 ns, ``ring_out_data[6]`` output
 shift    fast     180     0.0020 ns       0.019 ns, ``ring_out_data[6]`` output
 =======  =======  ======  ==============  =======================================
 
-On release 1.0's layout (run 20, ``make views`` on its ECO layout; the
-views are the same files as run 18's) the largest differences were
-0.0026 ns at slow, 0.0021 ns at typ and 0.0022 ns at fast in both modes, on
-162 to 168 arcs, and with
-the SDC's drivers the block moved up to 0.128 ns from the model
-(``pix_in_data[23]`` setup at slow).
+On release 1.1's layout (run 24, ``make views`` on its ECO layout) the
+largest difference was 0.0022 ns at every mode and corner, on 162 to 174
+arcs, and with the SDC's drivers the block moved up to 0.127 ns from the
+model (``pix_in_data[17]`` setup at slow). On release 1.0's layout (run 20)
+the largest differences were 0.0026 ns at slow, 0.0021 ns at typ and
+0.0022 ns at fast.
 
-Sign-off's timing of run 15 reads the standard-cell Liberty files of the
-flow scripts' own platform folder (revision 0.1.3 of the kit's cells),
-where the flow, the views and this check read the kit's (revision 0.1.4).
-With ``jsf_func.sdc``, the kit's files give the block 0.051 ns of setup
-slack at slow and -0.008 ns of hold slack at fast (at ``A_BIST_DIN[2]`` of
-the SRAM ``g_memory[6]``). The platform's files give 0.116 ns and
-0.037 ns, close to sign-off's 0.113 ns and 0.036 ns. On the sampled arcs
-at slow in ``func`` they give setup figures lower by up to 0.130 ns, hold
-figures by up to 0.055 ns and clock-to-output delays by up to 0.046 ns
-(record *Views 16*). The models follow the kit's files. Release 1.0's
-sign-off read the platform's files too. With the kit's files, ``signoff
-run --only parasitics,timing`` read release 1.0's layout (the same database
-as run 18's) at +0.611 ns of setup at slow and -0.005 ns of hold at fast,
-on ``bist_din[5]`` into SRAM 7; this is not signed off. From release 1.1 on,
-sign-off reads the kit's files as well (``doc/plan.rst``, Timing
-libraries).
+Liberty revision
+~~~~~~~~~~~~~~~~
 
+The models, the block's timing in the check and sign-off of release 1.1
+all read the kit's Liberty files, standard cells at revision 0.1.4
+(``doc/plan.rst``, Timing libraries). The flow platform's copies hold
+revision 0.1.3 of the same cells. If the top is timed with that revision,
+the block's own margins move as below: sign-off's parasitics and timing
+checks on release 1.1's layout with the platform's files (``make
+other-revision``, run 24), against sign-off with the kit's files. These
+figures are not signed off.
+
+=====  ======  ==================  ==================
+mode   corner  0.1.4, signed off   0.1.3, not signed
+                                   off
+=====  ======  ==================  ==================
+func   slow    setup +0.262,       setup +0.340,
+               hold +0.179         hold +0.227
+func   typ     setup +2.010,       setup +2.068,
+               hold +0.078         hold +0.119
+func   fast    setup +2.984,       setup +3.034,
+               hold +0.021         hold +0.052
+shift  slow    setup +5.581,       setup +5.598,
+               hold +0.179         hold +0.227
+shift  typ     setup +6.638,       setup +6.650,
+               hold +0.078         hold +0.119
+shift  fast    setup +7.254,       setup +7.263,
+               hold +0.021         hold +0.052
+=====  ======  ==================  ==================
+
+All figures are in ns. The block keeps positive margins with either
+revision, and revision 0.1.3 gives more margin at every corner, in setup
+and in hold. The models differ more:
 ``make views-revision`` (``tests/views/revision.sh``) writes every model
-again from the platform's files and compares them with the kit's: on run
-18's views, which are release 1.0's, they differ by up to 0.147 ns at slow,
-0.099 ns at typ and 0.064 ns at fast in both modes, each time on the setup
-arc of ``pix_in_valid``. With the func model at slow replaced by the one
-from the platform's files, the views check failed on that model alone (164
-of 164 sampled arcs more than 5 ps from the block), as it must.
+again from the platform's files, and on release 1.1's views they differ by
+up to 0.126 ns at slow, 0.099 ns at typ and 0.064 ns at fast in both
+modes, each time on the setup arc of ``pix_in_valid``. A top timed with
+the other revision should use models written from it. With the ``func``
+model at slow replaced by the one from the platform's files, the views
+check failed on that model alone (162 of 162 sampled arcs more than 5 ps
+from the block), as it must.
 
 The check fails when a view is missing or empty, when the two netlists
 differ in anything but the supplies and the instances without signal pins,
@@ -174,12 +191,12 @@ estimates:
 ======================================  =====================================================
 figure                                  rests on
 ======================================  =====================================================
-static drop of 0.23% on VDD and 0.15%   the SRAMs' LEF abstracts, since the analysis draws
+static drop of 0.22% on VDD and 0.15%   the SRAMs' LEF abstracts, since the analysis draws
 on VSS (Physical)                       each SRAM's current at its supply pins and leaves the
                                         drop inside it out, and the power below
-93.90 mW of workload power (Physical),  the SRAMs' typical Liberty power tables, since
+94.69 mW of workload power (Physical),  the SRAMs' typical Liberty power tables, since
 18.04 mW of it in the SRAMs             sign-off computes power at the typical corner alone
-                                        (run 20)
+                                        (run 24)
 capacitance of the wires that cross     the SRAMs' LEF obstructions, which the extraction
 the SRAMs on Metal5                     sees in place of their layout
 ======================================  =====================================================
@@ -210,11 +227,11 @@ band (1.8 um wide, one pair every 75.6 um), all under the LEF's
 obstruction. The TopMetal1 straps are the supply pins. The top joins them
 from TopMetal2 with TopVia2 and draws nothing else on TopMetal1 over the
 macro. The block draws nothing on TopMetal2, so the top
-may route and strap over it there. The block's own static drop is 0.23% of
-VDD (2.70 mV) and 0.15% on VSS (1.75 mV) at 93.90 mW of workload power, fed
-at the TopMetal1 pins (release 1.0, run 20, sign-off). Drops of the block and the chip
-add, so the block uses about a thirteenth of the 3% limit on VDD and
-leaves 2.77% to the chip's grid down to the block's pins.
+may route and strap over it there. The block's own static drop is 0.22% of
+VDD (2.68 mV) and 0.15% on VSS (1.75 mV) at 94.69 mW of workload power, fed
+at the TopMetal1 pins (release 1.1, run 24, sign-off). Drops of the block
+and the chip add, so the block uses about a thirteenth of the 3% limit on
+VDD and leaves 2.78% to the chip's grid down to the block's pins.
 
 The LEF has no antenna figures, so the top's antenna check does not see the
 gates inside the block that its wires charge. Each of the 209 signal inputs
@@ -234,19 +251,19 @@ sink with the insertion delay of the models, so that its own registers on
 the block's ports are clocked at the block's registers' mean arrival.
 Setup and hold arcs of the models count from the clock pin.
 
-Insertion delay of the models (``func``, ``make views`` on release 1.0's layout,
-``scripts/view_summary.py``):
+Insertion delay of the models (``func``, ``make views`` on release 1.1's
+layout, run 24, ``scripts/view_summary.py``):
 
 =========  ==================  ==================
 corner     ``clk``             ``ring_clk``
 =========  ==================  ==================
-slow       1.918 to 2.410 ns   0.671 to 0.858 ns
-typ        1.269 to 1.593 ns   0.436 to 0.560 ns
-fast       0.883 to 1.135 ns   0.298 to 0.388 ns
+slow       1.923 to 2.520 ns   0.667 to 0.861 ns
+typ        1.274 to 1.698 ns   0.434 to 0.561 ns
+fast       0.888 to 1.214 ns   0.298 to 0.389 ns
 =========  ==================  ==================
 
 These figures carry no derate. With the sign-off's 5% derates the longest
-is 2.545 ns at slow, with 0.387 ns of skew (``make check-clock``, run 20).
+is 2.641 ns at slow, with 0.461 ns of skew (``make check-clock``, run 24).
 
 Since the inputs reach their first register early and its clock late, most
 input setup arcs are negative and hold arcs are large. At the slow corner
@@ -255,16 +272,16 @@ the models give, with clock-to-output at the SDC's load on each port:
 ======================  ===================  ===================  =================
 ports                   setup                hold                 clock to output
 ======================  ===================  ===================  =================
-``pix_in_*``            -1.414 to 0.610 ns   1.168 to 1.584 ns
-``pix_in_ready``                                                  2.912 to 2.923 ns
-``pix_out_ready``       1.371 to 1.451 ns    1.268 to 1.347 ns
-``pix_out_*``                                                     2.556 to 3.465 ns
-``ring_in_*``           0.365 to 2.140 ns    -0.158 to 0.199 ns
-``ring_out_*``                                                    1.227 to 1.446 ns
-``bist_*``              -1.583 to 1.465 ns   0.422 to 1.766 ns    2.482 to 3.638 ns
-``scan_in``             -1.464 to -0.264 ns  0.370 to 1.642 ns
-``scan_out``                                                      1.718 to 3.609 ns
-reset ports             -1.820 to -0.345 ns
+``pix_in_*``            -1.451 to 0.552 ns   1.201 to 1.611 ns
+``pix_in_ready``                                                  3.022 to 3.035 ns
+``pix_out_ready``       1.389 to 1.468 ns    1.251 to 1.327 ns
+``pix_out_*``                                                     2.553 to 3.441 ns
+``ring_in_*``           0.480 to 2.165 ns    -0.132 to 0.215 ns
+``ring_out_*``                                                    1.227 to 1.453 ns
+``bist_*``              -1.570 to 1.814 ns   -0.025 to 1.750 ns   2.489 to 3.598 ns
+``scan_in``             -1.411 to -0.250 ns  0.354 to 1.587 ns
+``scan_out``                                                      1.721 to 3.512 ns
+reset ports             -1.795 to -0.356 ns
 ======================  ===================  ===================  =================
 
 The port budgets that the block was closed to are those of
@@ -294,11 +311,11 @@ Limits of the views
 * No top level was built with these views, so the LEF's pin access through
   the blocked layers, the antenna note above and the models' figures
   against flat timing of a top are untested.
-* The views in ``views/`` are release 1.0's (run 20), whose layout sign-off
-  passed (README). Its models contain its internal hold margin, 0.036 ns at
-  the fast corner in sign-off, and the top's own clock uncertainty applies
-  on the ports alone. With the kit's newer standard-cell Liberty, which the
-  models use, hold inside the block reads tighter than in sign-off:
-  -0.005 ns at fast on ``bist_din[5]`` into SRAM 7.
+* The views in ``views/`` are release 1.1's (run 24), whose layout
+  sign-off passed (README). Its models contain its internal hold margin,
+  0.021 ns at the fast corner in sign-off, and the top's own clock
+  uncertainty applies on the ports alone. They are written from revision
+  0.1.4 of the kit's cells, as sign-off read it; with revision 0.1.3 they
+  differ by up to 0.126 ns (Liberty revision, above).
 * The slow and fast SPEFs are scaled, not extracted with rules of their
   own.

@@ -649,6 +649,10 @@ of the two folders differ only in how one capacitance limit is written
 sign-off with the kit's files read run 18's layout at -0.005 ns of hold
 against +0.036 ns with the platform's, and setup at slow at +0.611 ns
 against +0.702 ns.
+Release 1.1, closed and signed off with the kit's files (run 24), has
++0.021 ns of hold at fast and +0.262 ns of setup at slow, and the
+platform's files read +0.052 ns and +0.340 ns on the same layout (``make
+other-revision``, ``doc/integration.rst``).
 
 ``flow/liberty.mk`` holds the lists. ``flow/config.mk`` includes it for the
 flow, and the Makefile passes the same lists to the ECO, ``make

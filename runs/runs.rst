@@ -277,3 +277,16 @@ area without macros.
      - 1 open in sign-off (routing, LVS, parasitics); DRC and antenna clean
      - 1.025
      - ``release-1.1.rst``
+   * - 24
+     - f612484 (ECO routes again where a net is left without wires),
+       ``make signoff`` on a fresh clone: release 1.1
+     - GDS, two ECO rounds and whole sign-off with the kit's Liberty:
+       SIGNOFF PASS (29 checks, lock compared), ``--release`` SIGNOFF PASS
+       (30, record 17 of 17); every own script passed
+     - +0.262 extracted (func, slow); +0.078 on the flow's layout
+     - 0.00
+     - +0.021 (fast); -0.066 on the flow's layout
+     - 0
+     - 0 in sign-off (DRC, LVS, routing, antenna)
+     - 1.025
+     - ``release-1.1.rst``

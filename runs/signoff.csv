@@ -1,16 +1,16 @@
 name,figure,value
 jsf,bench_cycles_per_line,960
 jsf,bench_latency_cycles,30
-jsf,cell_area_um2,1.02195e+06
+jsf,cell_area_um2,1.0253e+06
 jsf,core_area_um2,3.38864e+06
 jsf,die_area_um2,3.47124e+06
-jsf,excepted_endpoints,1758
+jsf,excepted_endpoints,1750
 jsf,exceptions,16
-jsf,hold_slack_ns,0.036023
+jsf,hold_slack_ns,0.021002
 jsf,max_delays_ns,8.333
 jsf,period_ns,8.333
-jsf,power_mw,93.9006
-jsf,setup_slack_ns,0.702032
+jsf,power_mw,94.6864
+jsf,setup_slack_ns,0.261689
 jsf,synth_cells,37564
-jsf,timed_endpoints,39319
-jsf,wire_length_um,3.8514e+06
+jsf,timed_endpoints,39315
+jsf,wire_length_um,3.88148e+06
