@@ -620,7 +620,10 @@ BIST inputs are checked at A_BIST_CLK. Those inputs therefore had only the
 general 0.05 ns: hold at fast on them was +0.036 ns in run 18, the smallest
 margin of the block, and -0.005 ns on the same layout with the Liberty
 revision chosen below (``bist_din[5]`` into SRAM 7). The margin now sits on
-both clock pins.
+both clock pins, on A_BIST_CLK only once the tree is built, so that
+placement sees release 1.0's constraints. In release 1.1 (run 24) the
+worst hold at fast is +0.021 ns on a register path, and the BIST inputs
+are no longer the worst.
 
 Timing libraries
 ~~~~~~~~~~~~~~~~
@@ -767,7 +770,8 @@ signal nets with two or more pins and no wires and routes again, up to
 three calls in the first session and two more after the antenna rounds,
 and stops with an error if any is left. On run 23's database of that
 round the search names ``scan_in[4]`` alone, and on release 1.0's signed-off
-database none.
+database none. In run 24, release 1.1's run, the same round left the same
+net without wires, and the second call routed it.
 
 A diode helps only where the router joins it to the violating wire below
 that wire's layer. In run 15, the antenna session's three rounds left
