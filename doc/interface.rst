@@ -111,9 +111,19 @@ address  name            type  reset  fields
 Bits that a register does not have read 0 and ignore writes. Other addresses
 read 0 and ignore writes. The reset values give 1920x1200, filter on.
 
-The count is the number of pixels blended in the last frame whose result has
-crossed to the ring side, and the framing-error bit says whether that frame
-broke a framing rule or ended early (``doc/plan.rst``, Framing marks).
+The count is the number of pixels of the last frame whose result has crossed
+to the ring side that the filter moved: with CONTROL.ENABLE set, the pixels
+whose luma step ``(w * (b - a) + 32) >> 6`` before clipping is not zero
+(Revelstoke-JSF specification, Blending). The framing-error bit says whether that frame
+broke a framing rule or ended early (Revelstoke-JSF specification, Framing marks). This is
+the rule of release 1.2. Releases 1.0 and 1.1 counted every pixel with a
+nonzero weight, including those whose step rounds to zero, such as every
+pixel of an edge of contrast 1.
+
+A pixel whose sample and moved sample lie beyond the same clip limit counts,
+although its output does not change. Legal-range video never has this case.
+For example a luma sample of 240 with a partner of 252 and ``w = 16`` has a step
+of 3, and its output is 235 either way.
 
 Ring
 ----

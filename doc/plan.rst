@@ -130,8 +130,15 @@ weight ``wc`` and the pair ``pp`` and row of that lane's partner:
 and Cr alike. Every output sample is clipped, blended or not. With
 CONTROL.ENABLE clear, every pixel leaves unchanged and unclipped.
 
-The per-frame count is the number of pixels with ``w != 0`` while ENABLE is
-set, and 0 while it is clear.
+The per-frame count is the number of pixels whose luma step
+``(w * (b - a) + 32) >> 6``, taken before clipping, is not zero while ENABLE is
+set, and 0 while it is clear. Chroma does not count. A pixel with ``w = 0`` has
+a step of 0 and never counts. Weights are at most 31, so at an edge of contrast
+1 no pixel moves, and at contrast 2 a pixel moves only with ``w >= 16`` on a
+rising step and ``w >= 17`` on a falling one. Where ``a`` and ``a + step`` lie
+beyond the same clip limit, the clip cancels the step and the pixel still
+counts. This is the rule of release 1.2. Releases 1.0 and 1.1 counted the
+pixels with ``w != 0`` while ENABLE is set.
 
 Pipeline
 --------

@@ -10,7 +10,8 @@ mkdir -p "$out"
 cd "$root"
 
 # Icarus reads the SystemVerilog poorly, so Yosys elaborates it to plain Verilog first
-files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+design=${XCHECK_DESIGN:-design.json}
+files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design")
 lib=$PDK_ROOT/ihp-sg13g2/libs.ref
 yosys -q -l "$out/yosys.log" -p "read_liberty -lib $lib/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib; read_liberty -lib $lib/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib; read_slang $files --top jsf; hierarchy -top jsf; proc; bwmuxmap; opt_clean; write_verilog -noattr $out/jsf_rtl.v"
 
