@@ -12,7 +12,8 @@
 #   make views                             hand-off views of the signed-off layout, checked
 #   make views-revision                    the views check against a model from the other Liberty revision
 #   make other-revision                    timing of the signed-off layout with the other Liberty revision
-#   make signoff                           the flow to GDS, the sign-off command and our own checks
+#   make eco-count                         release 1.2: the frame count's functional ECO on the built release 1.1 database
+#   make signoff                           the flow to GDS, the sign-off command and our own checks, then the same for the ECO
 #   make liberty-check                     one set of Liberty files in the flow, the ECO, the views and sign-off
 #   make ci                                what .ci/run runs
 #
@@ -57,7 +58,8 @@ define key
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth floorplan gp place cts route final early check-floorplan check-slices slice-plan check-clock scan-flush ci liberty-check views-revision other-revision proof xcheck reach signoff eco views clean FORCE
+.PHONY: all synth floorplan gp place cts route final early check-floorplan check-slices slice-plan check-clock scan-flush ci liberty-check views-revision other-revision proof xcheck reach signoff eco views clean FORCE \
+	eco-count-source eco-count eco-count-start eco-count-checks
 all: place
 
 # Synthesis
@@ -170,6 +172,116 @@ $(eval $(call eco_round,eco,base))
 $(eval $(call routing_check,eco,$(WORK)/results/ihp-sg13g2/jsf/eco/6_final.gds))
 $(eval $(call eco_round,eco2,eco))
 eco: $(ECO_RESULTS)/6_final.gds
+
+# Release 1.2: functional ECO of the frame count on release 1.1's routed database (doc/plan.rst,
+# ECO: frame count). eco/count/count.patch changes the RTL, model and bench of a copy under
+# build/eco_count, whose design.json names the copy's files. The copy is synthesised with the
+# project's script as the variant eco_count. flow/eco_count_cone.py finds the changed registers
+# and the cells to copy, flow/eco_count.tcl edits the database, places and routes, and antenna
+# repair, fill, the final report and GDS follow as in an ECO round.
+ECO_COUNT_SOURCE := build/eco_count
+ECO_COUNT_PATCH := eco/count/count.patch
+ECO_COUNT := $(WORK)/results/ihp-sg13g2/jsf/eco_count
+ECO_COUNT_REPORTS := $(WORK)/reports/ihp-sg13g2/jsf/eco_count
+ECO_COUNT_START := $(ECO_RESULTS)/6_final.odb
+ECO_COUNT_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO_COUNT_SOURCE)/design.json"))["files"]))')
+
+$(ECO_COUNT_SOURCE)/design.json: $(ECO_COUNT_PATCH) $(RTL) design.json model/jsf_model_pkg.sv tb/jsf_tb.sv
+	rm -rf $(ECO_COUNT_SOURCE)
+	mkdir -p $(ECO_COUNT_SOURCE)
+	cp -r rtl model tb design.json $(ECO_COUNT_SOURCE)/
+	patch -d $(ECO_COUNT_SOURCE) -p1 --no-backup-if-mismatch < $(ECO_COUNT_PATCH)
+	$(PYTHON) eco/count/design.py $(ECO_COUNT_SOURCE)
+eco-count-source: $(ECO_COUNT_SOURCE)/design.json
+
+# The start database against the one release 1.1 recorded
+eco-count-start: $(ECO_COUNT_START)
+	recorded="$$(sed -n 's#^eco2/6_final.odb  *\([0-9a-f]\{64\}\) .*$$#\1#p' runs/release-1.1.rst | head -n 1)"; \
+	built="$$(sha256sum $(ECO_COUNT_START) | cut -d' ' -f1)"; \
+	test -n "$$recorded" || { echo "FAIL  start database: runs/release-1.1.rst gives no SHA-256 of eco2's 6_final.odb"; exit 1; }; \
+	if [ "$$recorded" = "$$built" ]; then echo "PASS  start database: $(ECO_COUNT_START) equals release 1.1's ($$built)"; \
+	else echo "NOTE  start database: $(ECO_COUNT_START) is $$built, release 1.1 recorded $$recorded"; fi
+
+$(ECO_COUNT)/1_2_yosys.v: $(ECO_COUNT_SOURCE)/design.json flow/config.mk flow/liberty.mk flow/synth.tcl constraints/func.sdc
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK) \
+		FLOW_VARIANT=eco_count NUM_CORES=$(NUM_CORES) VERILOG_FILES="$(ECO_COUNT_RTL)" \
+		do-yosys-canonicalize do-yosys do-1_synth
+
+# Netlists as JSON, and the patch: changed pins, copied cells, added registers
+define eco_count_json
+	yosys -q -p "read_liberty -lib $(firstword $(LIBS_typ)); read_liberty -lib $(lastword $(LIBS_typ)); read_verilog $(1); write_json $(2)"
+endef
+$(ECO_COUNT)/patch.json: $(ECO_COUNT)/1_2_yosys.v $(RESULTS)/1_2_yosys.v flow/eco_count_cone.py
+	$(call eco_count_json,$(RESULTS)/1_2_yosys.v,$(ECO_COUNT)/start.json)
+	$(call eco_count_json,$(ECO_COUNT)/1_2_yosys.v,$(ECO_COUNT)/patched.json)
+	$(PYTHON) flow/eco_count_cone.py $(ECO_COUNT)/start.json $(ECO_COUNT)/patched.json $(firstword $(LIBS_typ)) $@ \
+		| tee $(ECO_COUNT)/patch.txt
+
+$(ECO_COUNT)/6_final.gds: $(ECO_COUNT)/patch.json $(ECO_COUNT_START) flow/eco_count.tcl flow/eco_count_route.tcl \
+		flow/eco_antenna.tcl flow/eco_unroute.tcl
+	$(MAKE) --no-print-directory eco-count-start
+	mkdir -p $(WORK)/logs/ihp-sg13g2/jsf/eco_count $(ECO_COUNT_REPORTS)
+	JSF_ECO_FROM=$(ECO_COUNT_START) JSF_ECO_PATCH=$(ECO_COUNT)/patch.json JSF_ECO_TO=$(ECO_COUNT) \
+		JSF_ECO_CHAINS_IN=$(REPORTS)/scan_chains.txt JSF_ECO_CHAINS_OUT=$(ECO_COUNT_REPORTS)/scan_chains.txt \
+		JSF_KEEP_SIZE_CELLS="$$($(ORFS) print-JSF_KEEP_SIZE_CELLS | sed 's/^[^:=]*[:=] *//')" \
+		MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 JSF_SDC=constraints/func.sdc \
+		JSF_LIBS_slow="$(LIBS_slow)" JSF_LIBS_fast="$(LIBS_fast)" \
+		openroad -exit -no_init -no_splash -threads $(NUM_CORES) flow/eco_count.tcl | tee $(WORK)/logs/ihp-sg13g2/jsf/eco_count/6_0_eco.log
+	JSF_ECO_TO=$(ECO_COUNT) MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
+		JSF_FILL_CELLS="$$($(ORFS) print-FILL_CELLS | sed 's/^[^:=]*[:=] *//')" \
+		JSF_KEEP_SIZE_CELLS="$$($(ORFS) print-JSF_KEEP_SIZE_CELLS | sed 's/^[^:=]*[:=] *//')" \
+		openroad -exit -no_init -no_splash -threads $(NUM_CORES) flow/eco_antenna.tcl | tee $(WORK)/logs/ihp-sg13g2/jsf/eco_count/6_0_eco_antenna.log
+	cp $(ECO_COUNT)/6_1_fill.sdc $(ECO_COUNT)/6_final.sdc
+	cp $(RESULTS)/clock_period.txt $(ECO_COUNT)/
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+		WORK_HOME=$(WORK) FLOW_VARIANT=eco_count NUM_CORES=$(NUM_CORES) do-6_report do-gds
+
+# Repair round eco_count2: only where sign-off finds a miss on the ECO layout, and otherwise
+# a copy of it. A routing fault on the ECO layout stops the build, since this round does not
+# route nets at fault.
+ECO_COUNT2 := $(WORK)/results/ihp-sg13g2/jsf/eco_count2
+$(eval $(call routing_check,eco_count,$(ECO_COUNT)/6_final.gds))
+$(ECO_COUNT2)/6_final.gds: $(ECO_COUNT)/6_final.gds build/signoff-routing-eco_count/routing/violations.txt \
+		flow/eco_count_repair.tcl flow/eco_count_route.tcl flow/eco_misses.py
+	mkdir -p $(ECO_COUNT2) $(WORK)/logs/ihp-sg13g2/jsf/eco_count2 $(WORK)/reports/ihp-sg13g2/jsf/eco_count2
+	rm -f $(ECO_COUNT2)/*
+	cp $(ECO_COUNT)/1_synth.odb $(ECO_COUNT2)/
+	if [ -s build/signoff-routing-eco_count/routing/violations.txt ]; then \
+		echo "FAIL  ECO repair: sign-off finds routing faults on the ECO layout (build/signoff-routing-eco_count/routing/violations.txt)"; exit 1; \
+	fi
+	misses="$$($(PYTHON) flow/eco_misses.py build/signoff-routing-eco_count/report.json)"; \
+	if [ "$$misses" = "0 0 0" ] && ! grep -q VIOLATED $(ECO_COUNT)/eco_antennas.rpt; then \
+		echo "ECO repair: sign-off finds no timing or electrical miss on the ECO layout, nor the antenna check a violation; its layout passes on"; \
+		cp $(ECO_COUNT)/6_final.* $(ECO_COUNT)/clock_period.txt $(ECO_COUNT2)/; \
+		echo "no repair round: sign-off found no miss on the ECO layout" > $(ECO_COUNT2)/eco_count_repair.txt; \
+	else \
+		JSF_ECO_FROM=$(ECO_COUNT)/6_final.odb JSF_ECO_TO=$(ECO_COUNT2) JSF_ECO_SPEF=build/signoff-routing-eco_count/parasitics \
+			JSF_ECO_MISSES="$$misses" JSF_ECO_PINS="$$($(PYTHON) flow/eco_misses.py build/signoff-routing-eco_count/report.json --pins)" \
+			JSF_KEEP_SIZE_CELLS="$$($(ORFS) print-JSF_KEEP_SIZE_CELLS | sed 's/^[^:=]*[:=] *//')" \
+			MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 JSF_SDC=constraints/func.sdc \
+			JSF_LIBS_slow="$(LIBS_slow)" JSF_LIBS_fast="$(LIBS_fast)" \
+			openroad -exit -no_init -no_splash -threads $(NUM_CORES) flow/eco_count_repair.tcl | tee $(WORK)/logs/ihp-sg13g2/jsf/eco_count2/6_0_eco.log && \
+		JSF_ECO_TO=$(ECO_COUNT2) MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
+			JSF_FILL_CELLS="$$($(ORFS) print-FILL_CELLS | sed 's/^[^:=]*[:=] *//')" \
+			JSF_KEEP_SIZE_CELLS="$$($(ORFS) print-JSF_KEEP_SIZE_CELLS | sed 's/^[^:=]*[:=] *//')" \
+			openroad -exit -no_init -no_splash -threads $(NUM_CORES) flow/eco_antenna.tcl | tee $(WORK)/logs/ihp-sg13g2/jsf/eco_count2/6_0_eco_antenna.log && \
+		cp $(ECO_COUNT2)/6_1_fill.sdc $(ECO_COUNT2)/6_final.sdc && \
+		cp $(RESULTS)/clock_period.txt $(ECO_COUNT2)/ && \
+		$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+			WORK_HOME=$(WORK) FLOW_VARIANT=eco_count2 NUM_CORES=$(NUM_CORES) do-6_report do-gds; \
+	fi
+eco-count: $(ECO_COUNT2)/6_final.gds
+
+# Our own checks on the ECO layout, and its views
+eco-count-checks: $(ECO_COUNT2)/6_final.gds
+	status=0; \
+	$(MAKE) check-clock ROUTED=$(ECO_COUNT2)/6_final.odb SPEF_DIR=build/signoff/jsf_eco_count/parasitics VARIANT=eco_count2 || status=1; \
+	$(MAKE) check-slices ROUTED=$(ECO_COUNT2)/6_final.odb || status=1; \
+	SCAN_OUT=$(CURDIR)/build/scan_eco_count $(MAKE) scan-flush NETLIST=$(ECO_COUNT2)/6_final.v CHAINS=$(ECO_COUNT_REPORTS)/scan_chains.txt || status=1; \
+	XCHECK_DESIGN=$(ECO_COUNT_SOURCE)/design.json XCHECK_OUT=$(CURDIR)/build/xcheck_eco_count tests/xcheck/run.sh || status=1; \
+	$(MAKE) check-floorplan PLACED=$(ECO_COUNT2)/6_final.odb VARIANT=eco_count2 || status=1; \
+	$(MAKE) views VIEWS=build/views_eco_count VIEW_FROM=$(ECO_COUNT2) REPORTS=$(ECO_COUNT_REPORTS) || status=1; \
+	exit $$status
 
 # Hand-off views of the layout that sign-off judges: GDS, LEF, netlists with and without supplies,
 # scan chains, SPEF at each corner, and for each mode the SDC and a Liberty timing model at each
@@ -310,6 +422,8 @@ liberty-check:
 ci:
 	$(MAKE) liberty-check
 	signoff run signoff/jsf.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES)
+	$(MAKE) eco-count-source
+	signoff run signoff/jsf_eco_count.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES)
 	$(MAKE) proof
 	$(MAKE) place
 	$(MAKE) early
@@ -339,18 +453,31 @@ check-clock: $(ROUTED)
 		JSF_LIBS_slow="$(LIBS_slow)" JSF_LIBS_typ="$(LIBS_typ)" JSF_LIBS_fast="$(LIBS_fast)" \
 		openroad -exit -no_init -no_splash scripts/check_clock.tcl
 
-# Sign-off: the flow to GDS and its ECO, the sign-off command with every check, then our own checks
-# and the hand-off views.
+# Sign-off: the flow to GDS and its ECO rounds, then two branches side by side. Release 1.1: the
+# sign-off command with every check on the layout of eco2, our own checks and the hand-off views.
+# Release 1.2: the frame count's ECO on that layout, the sign-off command on it and our own checks.
+# The two --record calls take turns, since both write runs/signoff.csv.
 # Every step runs; the target fails when any of them failed.
 signoff: eco
+	$(MAKE) --no-print-directory -j 2 --output-sync=recurse signoff-release-1.1 signoff-release-1.2
+
+.PHONY: signoff-release-1.1 signoff-release-1.2
+signoff-release-1.1:
 	status=0; \
-	signoff run signoff/jsf.toml --record -j $(NUM_CORES) || status=1; \
+	flock build/signoff-record.lock signoff run signoff/jsf.toml --record -j $(NUM_CORES) || status=1; \
 	$(MAKE) check-clock || status=1; \
 	$(MAKE) check-slices || status=1; \
 	$(MAKE) scan-flush || status=1; \
 	$(MAKE) xcheck || status=1; \
 	$(MAKE) check-floorplan PLACED=$(RESULTS)/3_place.odb || status=1; \
 	$(MAKE) views || status=1; \
+	exit $$status
+
+signoff-release-1.2:
+	status=0; \
+	$(MAKE) eco-count || status=1; \
+	flock build/signoff-record.lock signoff run signoff/jsf_eco_count.toml --record -j $(NUM_CORES) || status=1; \
+	$(MAKE) eco-count-checks || status=1; \
 	exit $$status
 
 clean:
