@@ -186,7 +186,10 @@ ECO_COUNT_REPORTS := $(WORK)/reports/ihp-sg13g2/jsf/eco_count
 ECO_COUNT_START := $(ECO_RESULTS)/6_final.odb
 ECO_COUNT_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO_COUNT_SOURCE)/design.json"))["files"]))')
 
-$(ECO_COUNT_SOURCE)/design.json: $(ECO_COUNT_PATCH) $(RTL) design.json model/jsf_model_pkg.sv tb/jsf_tb.sv
+# Each step reruns when the content of its inputs changes, as the flow's stages do
+$(WORK)/keys/eco_count/source: $(ECO_COUNT_PATCH) eco/count/design.py $(RTL) design.json model/jsf_model_pkg.sv tb/jsf_tb.sv FORCE
+	$(key)
+$(ECO_COUNT_SOURCE)/design.json: $(WORK)/keys/eco_count/source
 	rm -rf $(ECO_COUNT_SOURCE)
 	mkdir -p $(ECO_COUNT_SOURCE)
 	cp -r rtl model tb design.json $(ECO_COUNT_SOURCE)/
@@ -202,7 +205,11 @@ eco-count-start: $(ECO_COUNT_START)
 	if [ "$$recorded" = "$$built" ]; then echo "PASS  start database: $(ECO_COUNT_START) equals release 1.1's ($$built)"; \
 	else echo "NOTE  start database: $(ECO_COUNT_START) is $$built, release 1.1 recorded $$recorded"; fi
 
-$(ECO_COUNT)/1_2_yosys.v: $(ECO_COUNT_SOURCE)/design.json flow/config.mk flow/liberty.mk flow/synth.tcl constraints/func.sdc
+$(WORK)/keys/eco_count/synth: $(ECO_COUNT_SOURCE)/design.json flow/config.mk flow/liberty.mk flow/synth.tcl constraints/func.sdc FORCE
+	@mkdir -p $(dir $@)
+	cat $(ECO_COUNT_RTL) $(filter-out FORCE $(ECO_COUNT_SOURCE)/design.json,$^) | sha256sum > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+$(ECO_COUNT)/1_2_yosys.v: $(WORK)/keys/eco_count/synth
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK) \
 		FLOW_VARIANT=eco_count NUM_CORES=$(NUM_CORES) VERILOG_FILES="$(ECO_COUNT_RTL)" \
 		do-yosys-canonicalize do-yosys do-1_synth
@@ -211,14 +218,18 @@ $(ECO_COUNT)/1_2_yosys.v: $(ECO_COUNT_SOURCE)/design.json flow/config.mk flow/li
 define eco_count_json
 	yosys -q -p "read_liberty -lib $(firstword $(LIBS_typ)); read_liberty -lib $(lastword $(LIBS_typ)); read_verilog $(1); write_json $(2)"
 endef
-$(ECO_COUNT)/patch.json: $(ECO_COUNT)/1_2_yosys.v $(RESULTS)/1_2_yosys.v flow/eco_count_cone.py
+$(WORK)/keys/eco_count/patch: flow/eco_count_cone.py FORCE
+	$(key)
+$(ECO_COUNT)/patch.json: $(ECO_COUNT)/1_2_yosys.v $(RESULTS)/1_2_yosys.v $(WORK)/keys/eco_count/patch
 	$(call eco_count_json,$(RESULTS)/1_2_yosys.v,$(ECO_COUNT)/start.json)
 	$(call eco_count_json,$(ECO_COUNT)/1_2_yosys.v,$(ECO_COUNT)/patched.json)
 	$(PYTHON) flow/eco_count_cone.py $(ECO_COUNT)/start.json $(ECO_COUNT)/patched.json $(firstword $(LIBS_typ)) $@ \
 		| tee $(ECO_COUNT)/patch.txt
 
-$(ECO_COUNT)/6_final.gds: $(ECO_COUNT)/patch.json $(ECO_COUNT_START) flow/eco_count.tcl flow/eco_count_route.tcl \
-		flow/eco_antenna.tcl flow/eco_unroute.tcl
+$(WORK)/keys/eco_count/layout: flow/eco_count.tcl flow/eco_count_route.tcl flow/eco_antenna.tcl flow/eco_unroute.tcl \
+		flow/grt_open.tcl flow/grt_close.tcl flow/fastroute.tcl flow/drt_pre.tcl flow/drt_post.tcl FORCE
+	$(key)
+$(ECO_COUNT)/6_final.gds: $(ECO_COUNT)/patch.json $(ECO_COUNT_START) $(WORK)/keys/eco_count/layout
 	$(MAKE) --no-print-directory eco-count-start
 	mkdir -p $(WORK)/logs/ihp-sg13g2/jsf/eco_count $(ECO_COUNT_REPORTS)
 	JSF_ECO_FROM=$(ECO_COUNT_START) JSF_ECO_PATCH=$(ECO_COUNT)/patch.json JSF_ECO_TO=$(ECO_COUNT) \
@@ -236,22 +247,32 @@ $(ECO_COUNT)/6_final.gds: $(ECO_COUNT)/patch.json $(ECO_COUNT_START) flow/eco_co
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
 		WORK_HOME=$(WORK) FLOW_VARIANT=eco_count NUM_CORES=$(NUM_CORES) do-6_report do-gds
 
-# Repair round eco_count2: only where sign-off finds a miss on the ECO layout, and otherwise
-# a copy of it. A routing fault on the ECO layout stops the build, since this round does not
-# route nets at fault.
+# Repair round eco_count2: only where sign-off finds a timing or electrical miss on the ECO
+# layout, and otherwise a copy of it. A routing fault or an antenna violation that sign-off
+# finds on the ECO layout stops the build, since this round repairs neither.
 ECO_COUNT2 := $(WORK)/results/ihp-sg13g2/jsf/eco_count2
-$(eval $(call routing_check,eco_count,$(ECO_COUNT)/6_final.gds))
+build/signoff-routing-eco_count/routing/violations.txt: $(ECO_COUNT)/6_final.gds
+	rm -rf build/signoff-routing-eco_count
+	signoff run signoff/jsf.toml -D layout=eco_count --only routing,antenna,parasitics,slack,electrical --out build/signoff-routing-eco_count -j $(NUM_CORES) || true
+	test -f $@
+	ls build/signoff-routing-eco_count/parasitics/slow_*.spef build/signoff-routing-eco_count/parasitics/fast_*.spef
+$(WORK)/keys/eco_count/repair: flow/eco_count_repair.tcl flow/eco_count_route.tcl flow/eco_misses.py FORCE
+	$(key)
 $(ECO_COUNT2)/6_final.gds: $(ECO_COUNT)/6_final.gds build/signoff-routing-eco_count/routing/violations.txt \
-		flow/eco_count_repair.tcl flow/eco_count_route.tcl flow/eco_misses.py
+		$(WORK)/keys/eco_count/repair
 	mkdir -p $(ECO_COUNT2) $(WORK)/logs/ihp-sg13g2/jsf/eco_count2 $(WORK)/reports/ihp-sg13g2/jsf/eco_count2
 	rm -f $(ECO_COUNT2)/*
 	cp $(ECO_COUNT)/1_synth.odb $(ECO_COUNT2)/
 	if [ -s build/signoff-routing-eco_count/routing/violations.txt ]; then \
 		echo "FAIL  ECO repair: sign-off finds routing faults on the ECO layout (build/signoff-routing-eco_count/routing/violations.txt)"; exit 1; \
 	fi
+	antenna="$$($(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["checks"]["antenna"]["status"])' build/signoff-routing-eco_count/report.json)"; \
+	if [ "$$antenna" != pass ]; then \
+		echo "FAIL  ECO repair: sign-off's antenna check on the ECO layout: $$antenna"; exit 1; \
+	fi; \
 	misses="$$($(PYTHON) flow/eco_misses.py build/signoff-routing-eco_count/report.json)"; \
-	if [ "$$misses" = "0 0 0" ] && ! grep -q VIOLATED $(ECO_COUNT)/eco_antennas.rpt; then \
-		echo "ECO repair: sign-off finds no timing or electrical miss on the ECO layout, nor the antenna check a violation; its layout passes on"; \
+	if [ "$$misses" = "0 0 0" ]; then \
+		echo "ECO repair: sign-off finds no timing or electrical miss on the ECO layout; its layout passes on"; \
 		cp $(ECO_COUNT)/6_final.* $(ECO_COUNT)/clock_period.txt $(ECO_COUNT2)/; \
 		echo "no repair round: sign-off found no miss on the ECO layout" > $(ECO_COUNT2)/eco_count_repair.txt; \
 	else \

@@ -298,12 +298,12 @@ foreach inst [$block getInsts] {
     dict set placed $inst [centre $inst]
   }
 }
-# A new register stands halfway between its data input's neighbours and its output's loads,
-# so that neither side takes the whole distance
+# A new register stands beside the cells that drive its data input, since that input comes
+# late out of the blender's multipliers, while its output has a whole cycle to cross the die
 proc register_place {inst} {
   global placed
   set sides {}
-  foreach pin {D Q} {
+  foreach pin {D} {
     set net [[$inst findITerm $pin] getNet]
     set places {}
     foreach other [$net getITerms] {
@@ -530,6 +530,69 @@ dict for {chain flops} $chains {
   }
 }
 close $file
+
+# Timing of the new logic: sizes and buffers on new cells and their nets only
+# Every start cell, and every net without a new cell, is dont_touch for the resizer, so that
+# it neither resizes, moves nor removes a start cell. Placement parasitics read setup about
+# 0.6 ns worse than the routed layout, which the margin leaves in place.
+estimate_parasitics -placement
+set flags {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]]} {
+    dict set flags inst [$inst getName] [$inst isDoNotTouch]
+    $inst setDoNotTouch 1
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set new 0
+  foreach iterm [$net getITerms] {
+    if {![dict exists $before [[$iterm getInst] getName]]} {
+      set new 1
+      break
+    }
+  }
+  if {!$new} {
+    dict set flags net [$net getName] [$net isDoNotTouch]
+    $net setDoNotTouch 1
+  }
+}
+set kept {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_buf_1 sg13g2_buf_2
+  sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1 sg13g2_dfrbpq_2 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_2}
+set_dont_use $kept
+repair_timing -setup -setup_margin 0.3 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+unset_dont_use $kept
+dict for {name flag} [dict get $flags inst] {
+  [$block findInst $name] setDoNotTouch $flag
+}
+dict for {name flag} [dict get $flags net] {
+  [$block findNet $name] setDoNotTouch $flag
+}
+
+# New cells of the repair, legalised like the others
+set new_cells {}
+set new_set {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    lappend new_cells $inst
+    dict set new_set $inst 1
+  } elseif {[dict get $before $name] ne [[$inst getMaster] getName]} {
+    error "ECO: timing repair resized the start cell $name"
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set_placement_padding -instances [get_cells [lmap inst $new_cells {string map {\\ ""} [$inst getName]}]] -left 1 -right 1
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+puts $record "cells after timing repair of the new logic: [llength $new_cells] new"
+report_worst_slack -max
 
 # Power pins of the new cells
 global_connect

@@ -131,3 +131,15 @@ reason = "the ECO removes the 75 cells of release 1.1's frame count adder and it
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 460
+
+[[goal]]
+figure = "cells_removed"
+max = 150
+
+[[goal]]
+figure = "nets_rerouted"
+max = 30400
