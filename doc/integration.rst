@@ -319,3 +319,96 @@ Limits of the views
   differ by up to 0.126 ns (Liberty revision, above).
 * The slow and fast SPEFs are scaled, not extracted with rules of their
   own.
+
+Known limitations
+-----------------
+
+These are the open items and weaknesses of release 1.1. Each starts with its
+line under Open items in *Revelstoke-JSF* (``README.rst``). Figures are from
+run 24 (commit f612484, record *Release 1.1*, ``runs/release-1.1.rst``)
+unless the item names another run. "The flow's layout" is run 24's layout
+before the ECO, as sign-off's checks judged it in
+``build/signoff-routing-base``.
+
+* ECO rounds route the clock nets with a non-default rule whole, and a miss
+  that the last round's routing makes stays. An ECO round that routes at all
+  routes the 312 clock nets that carry a non-default rule whole
+  (``doc/plan.rst``, Routing and ECO), since the router misreads their wires
+  otherwise. With the in-place upsizing of run 20 (as in run 18), a round
+  gave new wires to 407 nets, 175 of them clock nets, and moved hold at fast
+  by 0.001 ns. Run 16's rounds, which added 36 and 53 cells, moved 12,394
+  and 11,564 nets and made new small misses.
+
+* Release 1.1 is signed off on Liberty revision 0.1.4 alone, and revision
+  0.1.3 gives other margins. Every step that times the block reads one set
+  of Liberty files, the kit's (standard cells at revision 0.1.4 and the
+  SRAM's views beside them, ``doc/plan.rst``, Timing libraries): the flow,
+  the ECO, the views and sign-off, which in release 1.0 read the flow
+  platform's revision 0.1.3. ``make liberty-check`` compares the sets in CI.
+  With revision 0.1.3, release 1.1's layout reads setup +0.340, +2.068 and
+  +3.034 ns in ``func`` at slow, typ and fast, and hold +0.227, +0.119 and
+  +0.052 ns in both modes (``make other-revision``, run 24). These figures
+  are not signed off (Liberty revision, above). The views check failed on a
+  model written from revision 0.1.3 (``make views-revision``, run 24).
+  Release 1.0 was signed off on revision 0.1.3 (run 20), and with 0.1.4 its
+  layout reads hold at fast -0.005 ns (record *Release 1.1*, What moved, and
+  why).
+
+* The BIST hold margin took setup at slow to +0.262 ns and clk insertion at
+  slow to 2.641 ns. The new hold margin on the BIST inputs took setup at
+  slow from +0.702 ns (release 1.0, run 20) to +0.262 ns, on
+  ``bist_addr[6]`` into SRAM 0. Clock insertion of ``clk`` at slow rose from
+  2.545 ns to 2.641 ns against the 2.7 ns limit (``make check-clock``),
+  which leaves 0.059 ns to spare (record *Release 1.1*, What moved, and
+  why). With the larger hold repair after the tree and the ECO's new cells,
+  release 1.1 has 49,156 cells with signal pins and 1.025 mm2 of standard
+  cells after the ECO, against 48,885 and 1.022 mm2 in release 1.0 (run 20).
+
+* Hold at fast is +0.021 ns, and the flow's layout left 46 hold misses to
+  the ECO. Release 1.1's worst hold at fast is the same in both modes, on a
+  register path inside ``u_edge``. The flow's layout read hold at fast
+  -0.066 ns and setup at slow +0.078 ns in ``func``, and the ECO repaired
+  its 46 hold misses.
+
+* The router can leave a net without wires and report no violation. In runs
+  23 and 24 the second ECO round's routing left the port net ``scan_in[4]``
+  without wires, and the router reported no violation. The ECO looks for
+  such nets after each routing and routes again (``doc/plan.rst``, Routing
+  and ECO), which routed the net in run 24, and stops if one is left. We did
+  not find why the router leaves the net.
+
+* The flow's own repair left slew and capacitance misses on its layout. The
+  flow's layout of release 1.1 had 6 slew and 5 capacitance misses at slow
+  in sign-off's checks (worst ``place21652`` at 431.1 fF against 300 fF),
+  although the flow repairs capacitance to 45% inside the limit. The first
+  ECO round upsized five drivers and buffered the one that no size covered
+  (36 buffers in 29 nets, for 2 slew and 27 fanout violations, as
+  repair_design counts fanout with the antenna diodes). The ECO layout has
+  no electrical miss. We did not find why the repair after global routing
+  left them.
+
+* The flow's detailed routing ends with Metal5 shorts over the SRAM strip,
+  which the ECO routes again. The router's own check reports them (release
+  1.1: 6 markers on 3 net pairs after the antenna rounds). Sign-off's
+  routing check on the flow's layout found one of those pairs as one Metal5
+  short, and the ECO routed those two nets again.
+
+* Sign-off lists a mutant as a survivor that our own proof shows equivalent.
+  The surviving mutant ``!slot_last`` stuck at 1 in ``jsf_pixsched`` is
+  equivalent by our own proof (``make proof``, abc pdr, from reset and from
+  all-zero registers, with a control mutation that must fail). Sign-off's
+  own prover does not decide it, so sign-off lists it as a survivor. The
+  proof does not cover states before the first reset.
+
+* The saturation branch of the line period counter is not covered. Beyond
+  the longest supported line period of 65,535 cycles, virtual lines start
+  early (``doc/plan.rst``, Frame start, frame end and settings). The
+  saturation branch of the counter is not covered by sign-off's bench runs.
+
+* The scan flush bench does not simulate capture or the reset state. It
+  checks chain lengths, data and order. Its self-test, the netlist with
+  chain 3 one flop short, failed on chain 3 alone (run 24).
+
+* No top level was built with the views. The LEF's pin access, the antenna
+  note and the models against flat timing of a top are therefore untested
+  (Limits of the views, above).

@@ -271,8 +271,10 @@ foreach net $removed {
 }
 
 # Places of new cells: the mean of their connected pins, a few passes over the new cells
+# A start register's output is left out, since it comes early in the cycle and may travel: the
+# moved flags then meet the weighted lanes beside the blender, where the flags come from.
 proc pin_places {inst} {
-  global placed
+  global placed before
   set places {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -280,6 +282,7 @@ proc pin_places {inst} {
     foreach other [$net getITerms] {
       set neighbour [$other getInst]
       if {$neighbour eq $inst} continue
+      if {[$other isOutputSignal] && [dict exists $before [$neighbour getName]] && [sequential $neighbour]} continue
       if {[dict exists $placed $neighbour]} {
         lappend places [dict get $placed $neighbour]
       }
