@@ -13,6 +13,7 @@
 #   make views-revision                    the views check against a model from the other Liberty revision
 #   make other-revision                    timing of the signed-off layout with the other Liberty revision
 #   make eco-count                         release 1.2: the frame count's functional ECO on the built release 1.1 database
+#   make eco-count-hold                    the ECO's nets routed with every other net's wires held, a trial
 #   make signoff                           the flow to GDS, the sign-off command and our own checks, then the same for the ECO
 #   make liberty-check                     one set of Liberty files in the flow, the ECO, the views and sign-off
 #   make ci                                what .ci/run runs
@@ -59,7 +60,7 @@ define key
 endef
 
 .PHONY: all synth floorplan gp place cts route final early check-floorplan check-slices slice-plan check-clock scan-flush ci liberty-check views-revision other-revision proof xcheck reach signoff eco views clean FORCE \
-	eco-count-source eco-count eco-count-start eco-count-checks
+	eco-count-source eco-count eco-count-start eco-count-checks eco-count-hold
 all: place
 
 # Synthesis
@@ -292,6 +293,17 @@ $(ECO_COUNT2)/6_final.gds: $(ECO_COUNT)/6_final.gds build/signoff-routing-eco_co
 			WORK_HOME=$(WORK) FLOW_VARIANT=eco_count2 NUM_CORES=$(NUM_CORES) do-6_report do-gds; \
 	fi
 eco-count: $(ECO_COUNT2)/6_final.gds
+
+# The routing that holds every untouched net's wires (flow/eco_hold_route.tcl), tried on the
+# ECO's database before routing with the nets that the ECO routes again. It does not route
+# clean on this block (doc/plan.rst, ECO: frame count), so the ECO does not use it.
+ECO_COUNT_HOLD := build/eco_count_hold
+eco-count-hold: $(ECO_COUNT)/6_final.gds
+	mkdir -p $(ECO_COUNT_HOLD)
+	grep '^net routed again ' $(ECO_COUNT)/eco_count.txt | cut -d' ' -f4- > $(ECO_COUNT_HOLD)/nets.txt
+	JSF_HOLD_IN=$(ECO_COUNT)/6_0_eco_edit.odb JSF_HOLD_NETS=$(ECO_COUNT_HOLD)/nets.txt \
+		JSF_HOLD_OUT=$(ECO_COUNT_HOLD)/out.odb JSF_HOLD_DIR=$(ECO_COUNT_HOLD)/work JSF_HOLD_RELEASE=250 JSF_HOLD_THREADS=4 \
+		openroad -exit -no_init -no_splash -threads 4 flow/eco_hold_route.tcl
 
 # Our own checks on the ECO layout, and its views
 eco-count-checks: $(ECO_COUNT2)/6_final.gds

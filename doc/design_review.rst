@@ -153,6 +153,54 @@ fixed in the specification before the RTL was written.
        set that crosses.
      - A frame boundary between the two width bytes without COMMIT changes
        nothing (``test=ring``).
+   * - 14
+     - The frame count counted every pixel with a nonzero weight. On an edge
+       of contrast 1 no pixel moves, since ``(w * 1 + 32) >> 6`` is 0 for
+       every weight up to 31, yet the count of the 64x12 frame ``count rule
+       contrast 1 along rows`` read 150 with release 1.1's RTL.
+     - high
+     - Release 1.2 counts the pixels whose luma step is not zero (ECO:
+       frame count).
+     - ``test=edges``: frames of contrast 1 along rows and columns must count
+       0, and frames of contrast 2 hold pixels with ``w`` = 15 and 16 on a
+       rising step and 16 and 17 on a falling one; each frame fails if its
+       content lacks the case it is built for. The patched bench fails on
+       release 1.1's RTL in all twelve runs, and the ``faults`` entry of
+       ``signoff/jsf_eco_count.toml`` repeats that on every sign-off run.
+   * - 15
+     - Where a sample and its moved value lie beyond the same clip limit,
+       the clip cancels the step and the output does not change, so the
+       rule must say whether such a pixel counts.
+     - low
+     - It counts, since the rule takes the step before clipping
+       (Revelstoke-JSF interface, Registers).
+     - ``test=edges``, frame ``count rule beyond the clip limits``: Y 240
+       with a partner of 252 and ``w = 16``, steps cancelled at 235 and at 16.
+   * - 16
+     - Each routing of an ECO on the routed database moves wires of nets far
+       from the change.
+     - medium
+     - Holding every untouched net's wires did not route clean on this block
+       (ECO: frame count, Routing). The project's routine is used, and the
+       clock tree is checked again on the ECO layout.
+     - ``nets_rerouted`` of ``signoff/jsf_eco_count.toml`` against its goal,
+       and ``make check-clock`` on the ECO layout (``runs/release-1.2.rst``).
+   * - 17
+     - A repair round after the ECO could resize or remove start cells.
+     - medium
+     - The round runs only on sign-off's misses, resizes only where the
+       larger cell fits at the same origin, and never calls
+       ``repair_design``.
+     - The record lists the round's cells apart from the ECO's
+       (``runs/release-1.2.rst``), and ``frozen`` holds every start cell in
+       place.
+   * - 18
+     - The bench holds twelve runs, the most that sign-off allows, so new
+       cases cannot have runs of their own.
+     - low
+     - The count cases join ``test=edges`` and ``test=control``.
+     - The design and bench checks of ``signoff/jsf_eco_count.toml`` on the
+       patched copy (``make ci``).
 
 Budgets
 -------
