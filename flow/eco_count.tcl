@@ -271,18 +271,26 @@ foreach net $removed {
 }
 
 # Places of new cells: the mean of their connected pins, a few passes over the new cells
-# A start register's output is left out, since it comes early in the cycle and may travel: the
-# moved flags then meet the weighted lanes beside the blender, where the flags come from.
+# A net that a start register drives is left out, since it comes early in the cycle and may
+# travel: the moved flags then meet the weighted lanes beside the blender, where the flags
+# come from.
 proc pin_places {inst} {
   global placed before
   set places {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    set early 0
+    foreach other [$net getITerms] {
+      set neighbour [$other getInst]
+      if {[$other isOutputSignal] && [dict exists $before [$neighbour getName]] && [sequential $neighbour]} {
+        set early 1
+      }
+    }
+    if {$early} continue
     foreach other [$net getITerms] {
       set neighbour [$other getInst]
       if {$neighbour eq $inst} continue
-      if {[$other isOutputSignal] && [dict exists $before [$neighbour getName]] && [sequential $neighbour]} continue
       if {[dict exists $placed $neighbour]} {
         lappend places [dict get $placed $neighbour]
       }
@@ -444,6 +452,108 @@ foreach item $deferred {
   }
   [$inst findITerm $pin] connect $best
   puts $record "pin joined [$inst getName]/$pin to [$best getName], the nearest reader's net"
+}
+
+# Fanout of start nets: the kit's Liberty allows 8 loads
+# A new load on a start net that then has more moves to the nearest net of the same signal
+# with room, a leaf of the start net's buffer tree, and otherwise the new loads share new
+# buffers, up to 7 a buffer.
+proc signal_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getInst] getMaster] ne [[ord::get_db] findMaster sg13g2_antennanp]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+set fanout_buffers 0
+foreach {kind} {cells registers} {
+  dict for {name cell} [dict get $patch $kind] {
+    set inst [dict get $cell_names $name]
+    dict for {pin source} [dict get $cell pins] {
+      if {![dict exists $source start]} continue
+      set iterm [$inst findITerm $pin]
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [llength [signal_loads $net]] <= 8} continue
+      set best NULL
+      set best_distance 0
+      foreach reader [dict get $source start readers] {
+        set other [find_inst [lindex $reader 0]]
+        if {$other eq "NULL"} continue
+        set candidate [[$other findITerm [lindex $reader 1]] getNet]
+        if {$candidate eq "NULL" || $candidate eq $net || [llength [signal_loads $candidate]] >= 8} continue
+        set gap [distance [centre $inst] [centre $other]]
+        if {$best eq "NULL" || $gap < $best_distance} {
+          set best $candidate
+          set best_distance $gap
+        }
+      }
+      if {$best ne "NULL"} {
+        $iterm disconnect
+        $iterm connect $best
+        puts $record "pin moved for fanout [$inst getName]/$pin from [$net getName] to [$best getName]"
+      }
+    }
+  }
+}
+set start_nets {}
+foreach inst $new_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$iterm isInputSignal] && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
+      dict set start_nets [$net getName] 1
+    }
+  }
+}
+foreach name [dict keys $start_nets] {
+  set net [$block findNet $name]
+  if {[llength [signal_loads $net]] <= 8} continue
+  set loads {}
+  foreach iterm [signal_loads $net] {
+    if {[dict exists $new_set [$iterm getInst]]} {
+      lappend loads $iterm
+    }
+  }
+  for {set first 0} {$first < [llength $loads] && [llength [signal_loads $net]] > 8} {incr first 7} {
+    set group [lrange $loads $first [expr {$first + 6}]]
+    set places [lmap iterm $group {centre [$iterm getInst]}]
+    lassign [mean $places] x y
+    incr fanout_buffers
+
+    # By odb: insert_buffer -load_pins crashed here (insertBufferBeforeLoads)
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] eco_count_fanout$fanout_buffers]
+    set output [odb::dbNet_create $block eco_count_fanout${fanout_buffers}_X]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts $record "buffer eco_count_fanout$fanout_buffers on $name for [llength $group] new loads"
+  }
+}
+if {$fanout_buffers} {
+  set new_cells {}
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+      lappend new_cells $inst
+      dict set new_set $inst 1
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set_placement_padding -instances [get_cells [lmap inst $new_cells {string map {\\ ""} [$inst getName]}]] -left 1 -right 1
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
 }
 
 # Clock leaf nets: nets of the start flops on the same clock with fewer than eight sinks
