@@ -791,6 +791,235 @@ which brings that ratio to about 90. Jumpers (``repair_antennas
 -jumper_only``) inserted nothing on the detailed wires in a scratch run on
 that database.
 
+ECO: frame count
+----------------
+
+Release 1.2 changes the meaning of the frame count (Blending) by a functional
+ECO on release 1.1's routed database, the second repair round's
+``6_final.odb`` that ``make signoff`` builds. The committed RTL, constraints
+and flow of release 1.1 stay as they are. ``eco/count/count.patch`` changes the
+RTL, the model and the bench of a copy under ``build/eco_count``, and ``make
+eco-count`` runs the ECO on that copy.
+
+Change
+~~~~~~
+
+The blender's stage 2 already forms ``w * (b - a)`` for each luma lane. The
+step ``(w * (b - a) + 32) >> 6`` is zero exactly when that product lies in
+-32 to 31, that is when its bits 13 to 5 are all equal, so ``jsf_blend`` gets
+an output ``moved`` with one flag a lane. ``jsf_out`` registered the lanes with
+a weight (``weighted_q``) one cycle after each advance, and in that cycle the
+blender's stage 2 holds the same beat, since both advance on copies of one
+enable. The new count takes ``weighted_q & moved`` into two new registers
+``counted`` and adds those. The frame's last beat is delayed by one more
+register, ``final_beat_counted``, so that the frame result still takes the
+whole frame. Video, latency, throughput and every register are unchanged,
+and the frame result is latched one cycle later than in release 1.1.
+
+The second register stage is needed for timing. On release 1.1's layout the
+multiplier's outputs arrive at up to 5.91 ns at the slow corner (to
+``u_blend.product[0]``, slack +4.00 ns), and the count's adder takes 4.52 ns
+from ``weighted_q`` to ``total[21]`` (slack +2.40 ns). In one cycle the two
+would need about 10.4 ns of the 9.87 ns that the capture allows, with the
+blender and the count 1.2 to 1.6 mm apart.
+
+Cells and nets
+~~~~~~~~~~~~~~
+
+``flow/eco_count_cone.py`` compares the synthesised netlists of release 1.1
+and of the patched copy. Both are simulated on the same 8,192 random patterns,
+with ports, register outputs and SRAM outputs as inputs, so that each net gets
+a signature. An input pin of a register, clock gate or SRAM, or an output port,
+whose signature differs between the two, is a changed endpoint. Its cone is
+walked back to nets that release 1.1 already has, and the cells between are
+copied, buffers aside. Equal signatures are no proof: sign-off's equivalence
+check compares the ECO layout with the patched netlist.
+
+The trial of the ECO on run 24's database (run 26, the database of release
+1.1) gave these changes, which the plan takes as its estimates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - unit
+     - cells
+   * - moved flags: copies of the blender's product logic up to nets that
+       release 1.1 has, the zero-step test and the AND with ``weighted_q``
+     - ``jsf_blend``, ``jsf_out``
+     - 120 added (``eco_count*``)
+   * - count adder ``total + counted[0] + counted[1]``, its clear and the
+       frame result's inputs
+     - ``jsf_out``
+     - 70 added (``eco_count*``)
+   * - registers ``u_out.counted[0]``, ``u_out.counted[1]``,
+       ``u_out.final_beat_counted``
+     - ``jsf_out``
+     - 3 added (sg13g2_sdfrbpq_1)
+   * - buffers on new nets over 400 um
+     - ``jsf_out``
+     - 33 added (sg13g2_buf_4)
+   * - timing repair of the new logic
+     - ``jsf_out``
+     - 10 buffers added, 10 new cells resized
+   * - release 1.1's count adder and its buffers, which nothing reads any
+       more
+     - ``jsf_out``
+     - 75 removed (``_31287_`` to ``_31379_``, ``_42439_``, ``_42440_``,
+       ``_50088_``, ``place22628`` to ``place22631``, ``wire27964``)
+
+The changed pins are the D pins of ``u_out.total[0..21]`` and of
+``frame_result[0..21]``, the D pin of ``frame_result_load`` and the GATE pin
+of the frame result's clock gate ``_56344_``. The new logic reads the nets of
+the blender's multipliers, ``u_out.weighted_q[1:0]``, ``u_out.final_beat_q``,
+``u_out.total[21:0]``, the frame's clear and the reset.
+
+Placement and routing
+~~~~~~~~~~~~~~~~~~~~~
+
+``flow/eco_count.tcl`` copies the cones into the database, moves the changed
+pins onto them and removes the cells that nothing reads, with their diodes. A
+new cell starts at the mean of its connected pins, a new register halfway
+between its data input and its loads, and a new net that reaches over 400 um
+gets an sg13g2_buf_4 every 400 um. Legalisation then places the new cells on
+free sites with one site free on each side, while every start cell is
+LOCKED, so no start cell moves. New registers take the reset net of the
+nearest register that reads the same reset, and the clock from the nearest
+leaf net of ``clk`` with fewer than eight sinks, the kit's fanout limit. Each
+is stitched into the scan chain after the nearest flop of ``jsf_out`` on
+``clk``, which keeps the chains away from the synchronisers. None of them
+belongs to a sliced group of ``doc/slices.rst``: the slices hold the pixel
+window, the code window and the blender's registers, and the new registers are
+``jsf_out``'s.
+
+In the trial the new registers hang on the ``clk`` leaf nets
+``clknet_1_0__leaf_clock_tap_3_east_net`` (``counted[0]``, 3 sinks afterwards),
+``clknet_3_0_0_clock_tap_3_west_net`` (``counted[1]``, 5 sinks) and
+``clknet_5_10__leaf_clock_tap_2_east_net`` (``final_beat_counted``, 6 sinks).
+All three join scan chain 6 after ``u_out.final_beat_q``, in the order
+``final_beat_counted``, ``counted[1]``, ``counted[0]``, which makes that chain
+three flops longer.
+
+Routing
+~~~~~~~
+
+We first tried to hold every untouched net's wires: ``flow/eco_hold_route.tcl``
+(``doc/eco_hold_route.rst``) routes the listed nets in a scratch session
+from the DEF, with every other net made special with its wires as special
+wiring, and splices the result back. On this block it did not route clean, in three trials on the
+ECO's database before routing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - nets listed
+     - violations after scratch routing
+     - result
+   * - first script, no release of held nets
+     - 292
+     - 166 (130 shorts, 36 spacing), 51 held nets involved
+     - fails
+   * - first script, up to 250 held nets released
+     - 292
+     - 166
+     - stops: a clock net with a non-default rule (``clknet_0__27485_``) is
+       in violation and cannot be released
+   * - nets over new cells released beforehand, up to 250 held nets
+       released
+     - 543
+     - 23, then 6 after releasing 14 held nets (Metal2 spacing between
+       nets that the router could not separate in 20 iterations)
+     - fails
+
+Each trial took 10 to 25 minutes on 4 threads, most of it in the scratch
+session's pin access and routing over the whole die.
+
+The ECO therefore routes with the project's routine (Routing and ECO): the
+nets of new and moved pins lose their wires, and so do the nets whose Metal1
+or Metal2 wires or Via1 or Via2 cuts lie over a new cell, since the router
+takes a routed net's wires as fixed when it looks for a pin's access points
+and stopped on new cells under them (DRT-1231) in the first trials. Global
+routing is incremental, and the detailed router routes those nets and the
+clock nets with a non-default rule again. Antenna repair, fill, the final
+report and GDS follow as in an ECO round, as the flow variant ``eco_count``.
+
+In the trials on run 24's database the ECO routed about 600 nets again
+before detailed routing (those of new cells and moved pins, and some 200 to
+245 whose wires lay over a new cell), and the router routed the 314 clock
+nets with a non-default rule again. It stopped once on a pin without an
+access point (DRT-1231) and routed again, as the routine does. Antenna
+repair then took two to four more detailed routings. Sign-off counted 15,169
+nets with changed wires on an earlier trial's routed database, 189 of them
+with a non-default rule by ``scripts/wire_changes.py``. The plan's estimate
+of ``nets_rerouted`` is 15,200.
+
+Repair round
+~~~~~~~~~~~~
+
+Sign-off's routing, parasitics, slack and electrical checks then run on the
+ECO layout. A repair round (variant ``eco_count2``, ``flow/eco_count_repair.tcl``)
+runs only where they find a miss, and otherwise the ECO layout passes on
+unchanged. It gives a driver over a limit the next size where that size fits
+at the same origin, and otherwise a buffer beside its loads, and it mends
+hold misses with the resizer's delay buffers. A setup miss stops it, since
+its usual repair resizes and moves cells, and it does not call
+``repair_design``, which can remove cells. A routing fault on the ECO layout
+stops the build.
+
+Expected slack
+~~~~~~~~~~~~~~
+
+The new paths and their slack in the trials, at slow for setup and at fast
+for hold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - setup, slow (ns)
+     - hold, fast (ns)
+   * - blender multipliers to ``u_out.counted[0..1]`` (moved flags)
+     - -0.285 in sign-off before the new cells were placed beside the
+       multiplier output they read, -0.04 with placement parasitics after
+       (about 0.5 ns pessimistic); expected +0.3 to +0.5
+     - +0.66 to +0.82 (placement parasitics)
+   * - ``u_out.counted`` to ``u_out.total[21]`` (count adder)
+     - +0.04 to +0.16 with placement parasitics; expected +0.5
+     - +0.59 to +0.64
+   * - ``u_out.final_beat_q`` to ``u_out.final_beat_counted``
+     - +7.3
+     - +0.26
+   * - ``u_out.final_beat_counted`` to ``frame_result_load`` and the clock
+       gate ``_56344_``
+     - +5.7 to +6.1
+     - +0.34, +0.64
+   * - scan links into and out of the new registers (``shift``)
+     - +6.3 to +7.3
+     - +0.24 to +0.31
+
+A miss that sign-off finds after routing goes to the repair round, which
+stops on a setup miss.
+
+Sign-off of the ECO
+~~~~~~~~~~~~~~~~~~~
+
+``signoff/jsf_eco_count.toml`` judges the layout of ``eco_count2`` with the
+limits, modes, port budgets, corners and Liberty files of ``signoff/jsf.toml``.
+Its design is the patched copy, and its ``files.synth`` the patched copy
+synthesised with the project's script. Its ``[frozen]`` table has release
+1.1's database as the start and keeps ports, pins, pin order, outline,
+placement and clock tree, except for the start cells that the ECO removes and
+the three registers that it adds. Its goals hold ``cells_moved`` at 0 and
+``cells_added``, ``cells_removed`` and ``nets_rerouted`` at twice the
+estimates below, and a fault puts release 1.1's RTL back into the copy, on
+which the bench must fail.
+
+The estimates for the goals come from the trials: 250 cells added, 75
+removed, none resized or moved, and 15,200 nets routed again. The goals are
+twice these, counting any repair round: ``cells_added`` at most 500,
+``cells_removed`` at most 150 and ``nets_rerouted`` at most 30,400.
+
 Bit slices
 ----------
 

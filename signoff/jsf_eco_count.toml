@@ -134,7 +134,7 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 460
+max = 500
 
 [[goal]]
 figure = "cells_removed"
