@@ -7,6 +7,26 @@ hand-off views contain, how the macro is supplied, clocked and reached, and
 what the top must add. The function and the port protocols are in the
 specification (``doc/plan.rst``) and the interface (``doc/interface.rst``).
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1's layout with one functional ECO (specification,
+ECO: frame count). For the chip team three things change.
+
+* The frame count. COUNT0 to COUNT2 now give the pixels whose luma step is
+  not zero, where releases 1.0 and 1.1 gave the pixels with a nonzero
+  weight (interface, Registers). Firmware that sets EDGE_THRESHOLD from the
+  count reads fewer pixels on low-contrast content: an edge of contrast 1
+  now counts 0. The count is latched one ``clk`` cycle later after the
+  frame's drain, well within the crossing's round trip. Video, latency,
+  throughput and every other register are unchanged.
+* The scan chains. The ECO adds three scan flops, ``u_out.final_beat_counted``,
+  ``u_out.counted[1]`` and ``u_out.counted[0]``, in that order into chain 6
+  after ``u_out.final_beat_q``, so chain 6 has 1,191 flops where it had
+  1,188. ``jsf_scan_chains.txt`` lists them. The other chains are
+  unchanged.
+* The views. ``views/`` holds release 1.2's views. LEF_COMPARISON
+
 Views
 -----
 

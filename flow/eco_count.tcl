@@ -271,23 +271,39 @@ foreach net $removed {
 }
 
 # Places of new cells: the mean of their connected pins, a few passes over the new cells
-# A net that a start register drives is left out, since it comes early in the cycle and may
-# travel: the moved flags then meet the weighted lanes beside the blender, where the flags
-# come from.
+# A cell that also reads start logic leaves out the nets that start registers drive, since
+# those come early in the cycle and may travel while the logic's outputs come late: the moved
+# flags then meet the weighted lanes beside the blender. The count adder, which reads only
+# registers, stays beside its registers, since in run 27 an adder drawn away from them
+# missed setup by 1.354 ns.
+proc driver_kind {net} {
+  global before
+  foreach other [$net getITerms] {
+    set neighbour [$other getInst]
+    if {[$other isOutputSignal]} {
+      if {![dict exists $before [$neighbour getName]]} {
+        return new
+      }
+      return [expr {[sequential $neighbour] ? "register" : "logic"}]
+    }
+  }
+  return none
+}
+
 proc pin_places {inst} {
   global placed before
   set places {}
+  set reads_logic 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$iterm isInputSignal] && ![$net isSpecial] && [driver_kind $net] eq "logic"} {
+      set reads_logic 1
+    }
+  }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} continue
-    set early 0
-    foreach other [$net getITerms] {
-      set neighbour [$other getInst]
-      if {[$other isOutputSignal] && [dict exists $before [$neighbour getName]] && [sequential $neighbour]} {
-        set early 1
-      }
-    }
-    if {$early} continue
+    if {$reads_logic && [driver_kind $net] eq "register"} continue
     foreach other [$net getITerms] {
       set neighbour [$other getInst]
       if {$neighbour eq $inst} continue
