@@ -184,7 +184,7 @@ fixed in the specification before the RTL was written.
        (ECO: frame count, Routing). The project's routine is used, and the
        clock tree is checked again on the ECO layout.
      - ``nets_rerouted`` of ``signoff/jsf_eco_count.toml`` against its goal,
-       and ``make check-clock`` on the ECO layout (``runs/release-1.2.rst``).
+       and ``make check-clock`` on the ECO layout (``runs/eco-count-27.rst``).
    * - 17
      - A repair round after the ECO could resize or remove start cells.
      - medium
@@ -192,7 +192,7 @@ fixed in the specification before the RTL was written.
        larger cell fits at the same origin, and never calls
        ``repair_design``.
      - The record lists the round's cells apart from the ECO's
-       (``runs/release-1.2.rst``), and ``frozen`` holds every start cell in
+       (``runs/eco-count-27.rst``), and ``frozen`` holds every start cell in
        place.
    * - 18
      - The bench holds twelve runs, the most that sign-off allows, so new

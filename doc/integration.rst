@@ -10,22 +10,26 @@ specification (``doc/plan.rst``) and the interface (``doc/interface.rst``).
 Release 1.2
 -----------
 
-Release 1.2 is release 1.1's layout with one functional ECO (specification,
-ECO: frame count). For the chip team three things change.
+Release 1.2 will be release 1.1's layout with one functional ECO
+(specification, ECO: frame count). It is not signed off yet (run 27,
+``runs/eco-count-27.rst``), and ``views/`` still holds release 1.1's views.
+For the chip team three things will change.
 
-* The frame count. COUNT0 to COUNT2 now give the pixels whose luma step is
-  not zero, where releases 1.0 and 1.1 gave the pixels with a nonzero
-  weight (interface, Registers). Firmware that sets EDGE_THRESHOLD from the
-  count reads fewer pixels on low-contrast content: an edge of contrast 1
-  now counts 0. The count is latched one ``clk`` cycle later after the
-  frame's drain, well within the crossing's round trip. Video, latency,
-  throughput and every other register are unchanged.
-* The scan chains. The ECO adds three scan flops, ``u_out.final_beat_counted``,
-  ``u_out.counted[1]`` and ``u_out.counted[0]``, in that order into chain 6
-  after ``u_out.final_beat_q``, so chain 6 has 1,191 flops where it had
-  1,188. ``jsf_scan_chains.txt`` lists them. The other chains are
-  unchanged.
-* The views. ``views/`` holds release 1.2's views. LEF_COMPARISON
+* The frame count. COUNT0 to COUNT2 will give the pixels whose luma step is
+  not zero, where releases 1.0 and 1.1 give the pixels with a nonzero weight
+  (interface, Registers). Firmware that sets EDGE_THRESHOLD from the count
+  reads fewer pixels on low-contrast content: an edge of contrast 1 counts 0.
+  The count is latched one ``clk`` cycle later after the frame's drain,
+  within the crossing's round trip. Video, latency, throughput and every
+  other register are unchanged.
+* The scan chains. The ECO adds three scan flops,
+  ``u_out.final_beat_counted``, ``u_out.counted[1]`` and ``u_out.counted[0]``,
+  in that order into chain 6 after ``u_out.final_beat_q``, so chain 6 will
+  have 1,191 flops where it has 1,188 (run 27's ECO layout). The other
+  chains are unchanged.
+* The views. The pins and outline stay (sign-off's ``frozen`` check keeps
+  ports, pins, pin order and outline), and the models will be written again
+  from the ECO layout.
 
 Views
 -----
@@ -343,8 +347,9 @@ Limits of the views
 Known limitations
 -----------------
 
-These are the open items and weaknesses of release 1.1. Each starts with its
-line under Open items in *Revelstoke-JSF* (``README.rst``). Figures are from
+These are the open items and weaknesses of release 1.1 and of release 1.2's
+ECO. Each line under Open items in *Revelstoke-JSF* (``README.rst``) points
+to one of them. Figures are from
 run 24 (commit f612484, record *Release 1.1*, ``runs/release-1.1.rst``)
 unless the item names another run. "The flow's layout" is run 24's layout
 before the ECO, as sign-off's checks judged it in
@@ -390,7 +395,7 @@ before the ECO, as sign-off's checks judged it in
   -0.066 ns and setup at slow +0.078 ns in ``func``, and the ECO repaired
   its 46 hold misses.
 
-* The router can leave a net without wires and report no violation. In runs
+* The router can leave a net without wires unreported. In runs
   23 and 24 the second ECO round's routing left the port net ``scan_in[4]``
   without wires, and the router reported no violation. The ECO looks for
   such nets after each routing and routes again (``doc/plan.rst``, Routing
@@ -425,10 +430,38 @@ before the ECO, as sign-off's checks judged it in
   early (``doc/plan.rst``, Frame start, frame end and settings). The
   saturation branch of the counter is not covered by sign-off's bench runs.
 
-* The scan flush bench does not simulate capture or the reset state. It
+* The scan flush bench simulates no capture, nor the reset state. It
   checks chain lengths, data and order. Its self-test, the netlist with
   chain 3 one flop short, failed on chain 3 alone (run 24).
 
 * No top level was built with the views. The LEF's pin access, the antenna
   note and the models against flat timing of a top are therefore untested
   (Limits of the views, above).
+
+* Release 1.2's ECO missed setup in run 27, and its fix is not yet run. On
+  the ECO layout of run 27 (``runs/eco-count-27.rst``) sign-off found setup
+  -1.354 ns at slow from ``u_out.counted[0]`` to ``u_out.total[21]``, 12
+  endpoints, since the count adder's cells were placed away from their
+  registers. Routing, antennas, electrical limits and hold (+0.023 ns at
+  fast) passed there. The repair round stops on a setup miss, so no ECO
+  layout reached sign-off. Commit 3c99acb keeps the adder beside its
+  registers and has not been through ``make signoff``.
+
+* An ECO routing moves some 15,000 nets' wires. The project's routine
+  routes the changed nets, the nets over new cells and the 314 clock nets
+  with a non-default rule, and the router moves many more: sign-off counted
+  15,169 rerouted nets on a trial of the frame count's ECO. Holding every
+  untouched net's wires (``make eco-count-hold``) ended with 6 Metal2
+  spacing violations after releasing 14 held nets (``doc/plan.rst``, ECO:
+  frame count).
+
+* The frame count's bench cases have gaps. The falling step at ``w`` = 16
+  and 17 is tested along rows only, since no vertical run reaches ``w`` = 17,
+  and no new frame is sent across a reset or BIST. A count latched one
+  cycle earlier than the patched RTL does is not observable, since the
+  frame's last beat lies in a border row whose weights are 0; a hand-made
+  mutant of that kind survived the bench in a scratch copy.
+
+* ``make ci`` took 20 minutes 39 seconds at e7cb5ca beside a flow run,
+  over the 20-minute aim, with the patched copy's lock, design, bench,
+  coverage and mutant checks added.

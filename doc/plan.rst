@@ -879,9 +879,13 @@ Placement and routing
 
 ``flow/eco_count.tcl`` copies the cones into the database, moves the changed
 pins onto them and removes the cells that nothing reads, with their diodes. A
-new cell starts at the mean of its connected pins, a new register halfway
-between its data input and its loads, and a new net that reaches over 400 um
-gets an sg13g2_buf_4 every 400 um. Legalisation then places the new cells on
+new cell starts at the mean of its connected pins, leaving out the nets of
+start registers where it also reads start logic. A new register starts
+beside the cells that drive its data input, and a new net that reaches over
+400 um gets an sg13g2_buf_4 every 400 um. New loads that take a start net
+over the kit's fanout of 8 move to a leaf of its buffer tree or share new
+buffers. The new logic alone is then repaired for setup on placement
+parasitics, with every start cell dont_touch. Legalisation then places the new cells on
 free sites with one site free on each side, while every start cell is
 LOCKED, so no start cell moves. New registers take the reset net of the
 nearest register that reads the same reset, and the clock from the nearest
@@ -1019,6 +1023,15 @@ The estimates for the goals come from the trials: 250 cells added, 75
 removed, none resized or moved, and 15,200 nets routed again. The goals are
 twice these, counting any repair round: ``cells_added`` at most 500,
 ``cells_removed`` at most 150 and ``nets_rerouted`` at most 30,400.
+
+Run 27 (``runs/eco-count-27.rst``) built the ECO layout with these scripts:
+242 cells added, 75 removed, none moved, routing and antennas clean in
+sign-off, hold +0.023 ns at fast. Setup at slow missed by 1.354 ns from
+``u_out.counted[0]`` to ``u_out.total[21]``, since the placement rule above
+drew the count adder's cells away from ``u_out.total`` and spread them over
+about 1.3 mm. Only a cell that also reads start logic now leaves out the
+nets of start registers, which keeps the adder beside its registers. That
+change has not been run through ``make signoff``.
 
 Bit slices
 ----------

@@ -277,6 +277,41 @@ area without macros.
      - 1 open in sign-off (routing, LVS, parasitics); DRC and antenna clean
      - 1.025
      - ``release-1.1.rst``
+   * - 25
+     - ea1a0d1, ``make eco`` on a fresh clone in an empty folder
+     - release 1.1's ECO layout rebuilt: ``eco2/6_final.odb`` equal to run
+       24's by SHA-256
+     - not judged
+     - not judged
+     - not judged
+     - 0
+     - not judged
+     - 1.025
+     - ``eco-count-27.rst``
+   * - 26
+     - ECO trials of the frame count on run 24's database (f42ac75 to
+       474146e)
+     - ECO edit, routing and sign-off's routing checks; frozen and equiv
+       passed on a trial
+     - -0.285 (func, slow, sign-off, fourth trial)
+     - not kept
+     - not kept
+     - 0
+     - 0 in sign-off (routing)
+     - not kept
+     - ``eco-count-27.rst``
+   * - 27
+     - f7d3358, ``make signoff`` on a fresh clone with run 25's flow
+     - release 1.1 SIGNOFF PASS (29, figures of run 24); ECO layout routed,
+       antenna clean; repair round stopped on setup, no ECO sign-off
+     - -1.354 on the ECO layout (func, slow, ``u_out.counted[0]`` to
+       ``u_out.total[21]``)
+     - -7.283
+     - +0.023 (fast) on the ECO layout
+     - 0
+     - 0 in sign-off (routing, antenna)
+     - not judged
+     - ``eco-count-27.rst``
    * - 24
      - f612484 (ECO routes again where a net is left without wires),
        ``make signoff`` on a fresh clone: release 1.1
@@ -290,3 +325,38 @@ area without macros.
      - 0 in sign-off (DRC, LVS, routing, antenna)
      - 1.025
      - ``release-1.1.rst``
+   * - 25
+     - ea1a0d1, ``make eco`` on a fresh clone in an empty folder
+     - release 1.1's ECO layout rebuilt: ``eco2/6_final.odb`` equal to run
+       24's by SHA-256
+     - not judged
+     - not judged
+     - not judged
+     - 0
+     - not judged
+     - 1.025
+     - ``eco-count-27.rst``
+   * - 26
+     - ECO trials of the frame count on run 24's database (f42ac75 to
+       474146e)
+     - ECO edit, routing and sign-off's routing checks; frozen and equiv
+       passed on a trial
+     - -0.285 (func, slow, sign-off, fourth trial)
+     - not kept
+     - not kept
+     - 0
+     - 0 in sign-off (routing)
+     - not kept
+     - ``eco-count-27.rst``
+   * - 27
+     - f7d3358, ``make signoff`` on a fresh clone with run 25's flow
+     - release 1.1 SIGNOFF PASS (29, figures of run 24); ECO layout routed,
+       antenna clean; repair round stopped on setup, no ECO sign-off
+     - -1.354 on the ECO layout (func, slow, ``u_out.counted[0]`` to
+       ``u_out.total[21]``)
+     - -7.283
+     - +0.023 (fast) on the ECO layout
+     - 0
+     - 0 in sign-off (routing, antenna)
+     - not judged
+     - ``eco-count-27.rst``
