@@ -68,6 +68,13 @@ again before detailed routing, 192 of them because their wires lay over a
 new cell, and the router routed the 314 clock nets with a non-default rule
 again. With placement parasitics the session's worst setup slack was -0.04 ns.
 
+.. image:: eco-count-27.png
+   :width: 600
+   :alt: run 27's ECO layout by unit
+
+The picture is run 27's ECO layout (``scripts/layout_picture.py`` on
+``eco_count/6_final.odb``).
+
 Sign-off's routing, antenna, parasitics, slack and electrical checks on the
 ECO layout (``build/signoff-routing-eco_count``):
 
