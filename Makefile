@@ -219,13 +219,13 @@ $(ECO_COUNT)/1_2_yosys.v: $(WORK)/keys/eco_count/synth
 define eco_count_json
 	yosys -q -p "read_liberty -lib $(firstword $(LIBS_typ)); read_liberty -lib $(lastword $(LIBS_typ)); read_verilog $(1); write_json $(2)"
 endef
-$(WORK)/keys/eco_count/patch: flow/eco_count_cone.py FORCE
+$(WORK)/keys/eco_count/patch: flow/eco_count_cone.py eco/count/handover.txt FORCE
 	$(key)
 $(ECO_COUNT)/patch.json: $(ECO_COUNT)/1_2_yosys.v $(RESULTS)/1_2_yosys.v $(WORK)/keys/eco_count/patch
 	$(call eco_count_json,$(RESULTS)/1_2_yosys.v,$(ECO_COUNT)/start.json)
 	$(call eco_count_json,$(ECO_COUNT)/1_2_yosys.v,$(ECO_COUNT)/patched.json)
 	$(PYTHON) flow/eco_count_cone.py $(ECO_COUNT)/start.json $(ECO_COUNT)/patched.json $(firstword $(LIBS_typ)) $@ \
-		| tee $(ECO_COUNT)/patch.txt
+		eco/count/handover.txt | tee $(ECO_COUNT)/patch.txt
 
 $(WORK)/keys/eco_count/layout: flow/eco_count.tcl flow/eco_count_route.tcl flow/eco_antenna.tcl flow/eco_unroute.tcl \
 		flow/grt_open.tcl flow/grt_close.tcl flow/fastroute.tcl flow/drt_pre.tcl flow/drt_post.tcl FORCE

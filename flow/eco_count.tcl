@@ -5,8 +5,9 @@
 #   JSF_LIBS_slow=<Liberty files> JSF_LIBS_fast=<Liberty files> JSF_SDC=<constraints> \
 #     openroad -exit -no_init -no_splash -threads N flow/eco_count.tcl
 #
-# Copies the patched netlist's cones into the database, moves the changed pins onto them and
-# removes the cells that nothing reads. New cells go on free sites while every start cell is
+# Copies the patched netlist's cones into the database, hands the readers of a replaced start
+# register over to its new register, moves the changed pins onto the cones and removes the
+# cells that nothing reads. New cells go on free sites while every start cell is
 # LOCKED. New registers are scan flops on a leaf net of their clock, stitched into the chain of
 # their nearest scan flop. The changed nets are routed by the project's ECO routine. Writes
 # 6_0_eco_route.odb and 6_1_fill.sdc into JSF_ECO_TO, and eco_count.txt with every cell added,
@@ -165,6 +166,25 @@ proc source_net {source inst pin} {
   return NULL
 }
 
+# Handovers: the readers of a start register move to the new register that replaces it there
+# The start logic behind those readers then stays as it was placed and routed for release 1.1.
+# A scan data input stays, so that the start register keeps its place in its scan chain.
+foreach handover [dict get $patch handovers] {
+  set inst [find_inst [dict get $handover start]]
+  if {$inst eq "NULL"} {
+    error "ECO: handover register [dict get $handover start] is not in the database"
+  }
+  set net [[$inst findITerm Q] getNet]
+  set target [new_net [dict get $handover new] Q]
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    if {[[$iterm getMTerm] getName] eq "SCD"} continue
+    $iterm disconnect
+    $iterm connect $target
+    puts $record "pin moved [[$iterm getInst] getName]/[[$iterm getMTerm] getName] from [$net getName] to [$target getName]"
+  }
+}
+
 # Inputs of new cells
 foreach {kind} {cells registers} {
   dict for {name cell} [dict get $patch $kind] {
@@ -271,11 +291,10 @@ foreach net $removed {
 }
 
 # Places of new cells: the mean of their connected pins, a few passes over the new cells
-# A cell that also reads start logic leaves out the nets that start registers drive, since
-# those come early in the cycle and may travel while the logic's outputs come late: the moved
-# flags then meet the weighted lanes beside the blender. The count adder, which reads only
-# registers, stays beside its registers, since in run 27 an adder drawn away from them
-# missed setup by 1.354 ns.
+# A cell that also reads logic, start or new, leaves out the nets that start registers drive,
+# since those come early in the cycle and may travel while the logic's outputs come late: the
+# moved flags then meet the weighted lanes beside the blender. A new cell that reads only
+# registers stays beside them.
 proc driver_kind {net} {
   global before
   foreach other [$net getITerms] {
@@ -296,7 +315,7 @@ proc pin_places {inst} {
   set reads_logic 0
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$iterm isInputSignal] && ![$net isSpecial] && [driver_kind $net] eq "logic"} {
+    if {$net ne "NULL" && [$iterm isInputSignal] && ![$net isSpecial] && [driver_kind $net] in {logic new}} {
       set reads_logic 1
     }
   }
@@ -662,8 +681,8 @@ close $file
 
 # Timing of the new logic: sizes and buffers on new cells and their nets only
 # Every start cell, and every net without a new cell, is dont_touch for the resizer, so that
-# it neither resizes, moves nor removes a start cell. Placement parasitics read setup about
-# 0.6 ns worse than the routed layout, which the margin leaves in place.
+# it neither resizes, moves nor removes a start cell. The margin is 0.8 ns, since run 27's
+# routed layout read setup 1.3 ns worse than its placement estimate on long new nets.
 estimate_parasitics -placement
 set flags {}
 foreach inst [$block getInsts] {
@@ -689,7 +708,7 @@ foreach net [$block getNets] {
 set kept {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_buf_1 sg13g2_buf_2
   sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1 sg13g2_dfrbpq_2 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_2}
 set_dont_use $kept
-repair_timing -setup -setup_margin 0.3 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+repair_timing -setup -setup_margin 0.8 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 unset_dont_use $kept
 dict for {name flag} [dict get $flags inst] {
   [$block findInst $name] setDoNotTouch $flag

@@ -1,6 +1,6 @@
 """Cones of a functional ECO: what the patched netlist adds to the start netlist.
 
-    python3 flow/eco_count_cone.py START.json PATCHED.json LIBERTY PATCH.json
+    python3 flow/eco_count_cone.py START.json PATCHED.json LIBERTY PATCH.json [HANDOVER]
 
 START.json and PATCHED.json are Yosys JSON netlists of the start and the patched synthesis.
 Both netlists are simulated on the same random patterns, with register outputs, macro outputs
@@ -9,6 +9,11 @@ output port of the patched netlist whose signature differs from the start's is a
 that changed. Its cone is walked back to nets whose signature a start net has, and the cells
 in between are copied. Buffers are not copied. Equal signatures are no proof: sign-off's equivalence check proves the
 patched layout against the patched netlist.
+
+HANDOVER lists pairs of a start register and a patched register, one pair a line. The readers
+of the start register move to the patched register, which takes its place at their inputs. The
+start netlist is simulated with the patched register's value at the start register's outputs, so
+that logic which reads the new register through unchanged gates is kept and not copied.
 """
 
 import hashlib
@@ -147,15 +152,18 @@ class Netlist:
     def combinational(self, name):
         return self.functions.get(self.cells[name]['type']) is not None
 
-    def simulate(self):
+    def simulate(self, handover=None):
         """Signature of every bit: ports, sequential and macro outputs are inputs."""
+        handover = handover or {}
         self.value = {}
+        self.own = {}
         compiled = {}
         for bit, source in self.driver.items():
             if source[0] == 'port':
                 self.value[bit] = pattern('port:%s[%d]' % (source[1], source[2]))
             elif not self.combinational(source[1]):
-                self.value[bit] = pattern('cell:%s/%s' % (source[1], source[2]))
+                self.own[bit] = pattern('cell:%s/%s' % (source[1], source[2]))
+                self.value[bit] = pattern('cell:%s/%s' % (handover.get(source[1], source[1]), source[2]))
         pending = [name for name in self.cells if self.combinational(name)]
         waiting = {}
         for name in pending:
@@ -217,9 +225,23 @@ def clock_gates_by_registers(netlist):
 def main():
     start_path, patched_path, liberty_path, out_path = sys.argv[1:5]
     functions = liberty_functions(liberty_path)
+    handover = {}
+    if len(sys.argv) > 5:
+        for line in open(sys.argv[5]):
+            fields = line.split('#')[0].split()
+            if not fields:
+                continue
+            if len(fields) != 2:
+                raise SystemExit('FAIL  eco cone: handover line %r is not a pair of registers' % line)
+            handover[fields[0]] = fields[1]
     start = Netlist(start_path, functions)
     patched = Netlist(patched_path, functions)
-    start.simulate()
+    for name, new in handover.items():
+        if name not in start.cells or start.combinational(name):
+            raise SystemExit('FAIL  eco cone: handover register %s is not a start register' % name)
+        if new not in patched.cells or new in start.cells:
+            raise SystemExit('FAIL  eco cone: handover register %s is not a new register of the patched netlist' % new)
+    start.simulate(handover)
     patched.simulate()
 
     # Start nets by signature: drivers that are not buffers, and the pins that read them
@@ -234,6 +256,11 @@ def main():
             entry['drivers'].append(list(source))
         entry['readers'].extend([name, pin] for name, pin in start.readers.get(bit, [])
                                 if not start.cells[name]['type'].startswith('sg13g2_buf_'))
+    # A handed-over register keeps its own value, read now only by new cells
+    for bit, source in start.driver.items():
+        if source[0] == 'cell' and source[1] in handover:
+            entry = by_signature.setdefault(start.own[bit], {'drivers': [], 'readers': []})
+            entry['drivers'].append(list(source))
     for entry in by_signature.values():
         entry['drivers'].sort()
         entry['readers'].sort()
@@ -326,8 +353,12 @@ def main():
         clock_registers[clock] = sorted(name for name, pin in start.readers.get(bit, [])
                                         if pin == 'CLK' and 'GCLK' not in start.cells[name]['connections'])
 
+    for name, new in handover.items():
+        if new not in registers:
+            raise SystemExit('FAIL  eco cone: handover register %s is not added by the patch' % new)
     patch = {'endpoints': endpoints, 'cells': copies, 'registers': registers, 'removed_registers': removed,
-             'clock_registers': clock_registers}
+             'clock_registers': clock_registers,
+             'handovers': [{'start': name, 'new': new} for name, new in sorted(handover.items())]}
     json.dump(patch, open(out_path, 'w'), indent=1, sort_keys=True)
     print('eco cone: %d changed endpoints, %d cells copied, %d registers added, %d removed'
           % (len(endpoints), len(copies), len(registers), len(removed)))
@@ -335,6 +366,8 @@ def main():
         print('  endpoint %s' % (endpoint.get('port') or endpoint['instance'] + '/' + endpoint['pin']))
     for name in sorted(registers):
         print('  register added %s' % name)
+    for name, new in sorted(handover.items()):
+        print('  readers of %s move to %s' % (name, new))
     for name in sorted(removed):
         print('  register removed %s' % name)
 

@@ -112,19 +112,9 @@ fails = "bench"
 start = "build/flow/results/ihp-sg13g2/jsf/eco2/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
-  "_31287_", "_31293_", "_31296_", "_31298_", "_31299_", "_31301_", "_31303_", "_31305_",
-  "_31307_", "_31309_", "_31311_", "_31313_", "_31315_", "_31317_", "_31319_", "_31321_",
-  "_31326_", "_31327_", "_31328_", "_31330_", "_31331_", "_31332_", "_31333_", "_31334_",
-  "_31335_", "_31336_", "_31337_", "_31338_", "_31339_", "_31340_", "_31341_", "_31342_",
-  "_31343_", "_31345_", "_31346_", "_31347_", "_31348_", "_31349_", "_31350_", "_31351_",
-  "_31352_", "_31353_", "_31354_", "_31355_", "_31356_", "_31357_", "_31358_", "_31359_",
-  "_31360_", "_31361_", "_31362_", "_31363_", "_31364_", "_31365_", "_31366_", "_31367_",
-  "_31368_", "_31369_", "_31370_", "_31371_", "_31372_", "_31373_", "_31374_", "_31376_",
-  "_31377_", "_31378_", "_31379_", "_42439_", "_42440_", "_50088_", "place22628", "place22629",
-  "place22630", "place22631", "wire27964",
   "u_out.counted[0]$_DFF_PN0_", "u_out.counted[1]$_DFF_PN0_", "u_out.final_beat_counted$_DFF_PN0_",
 ]
-reason = "the ECO removes the 75 cells of release 1.1's frame count adder and its buffers that nothing reads once the count takes the new adder (flow/eco_count.tcl, record eco_count.txt), and adds the registers u_out.counted[0], u_out.counted[1] and u_out.final_beat_counted on clk leaf nets"
+reason = "the ECO adds the registers u_out.counted[0], u_out.counted[1] and u_out.final_beat_counted on clk leaf nets, which take over the count's readers of u_out.weighted_q[0], u_out.weighted_q[1] and u_out.final_beat_q (flow/eco_count.tcl, record eco_count.txt); it removes no start cell"
 
 # The ECO's own goals: no start cell moves, and cells and rerouted nets stay within twice the
 # plan's estimate
@@ -134,11 +124,11 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 500
+max = 300
 
 [[goal]]
 figure = "cells_removed"
-max = 150
+max = 0
 
 [[goal]]
 figure = "nets_rerouted"
