@@ -835,8 +835,21 @@ walked back to nets that release 1.1 already has, and the cells between are
 copied, buffers aside. Equal signatures are no proof: sign-off's equivalence
 check compares the ECO layout with the patched netlist.
 
-The trial of the ECO on run 24's database (run 26, the database of release
-1.1) gave these changes, which the plan takes as its estimates:
+The count's adder and the frame result's logic read ``weighted_q`` and
+``final_beat_q`` in release 1.1 and the new registers in the same way in the
+patch. ``eco/count/handover.txt`` therefore names three handovers: the
+readers of ``u_out.weighted_q[0]``, ``u_out.weighted_q[1]`` and
+``u_out.final_beat_q`` move to ``u_out.counted[0]``, ``u_out.counted[1]``
+and ``u_out.final_beat_counted``. The cone script simulates release 1.1 with
+the new registers' values at those outputs, and then no start endpoint
+changes, so that the adder and the frame result's logic stay as release 1.1
+placed and routed them. Run 27 copied a new adder instead, and its cells,
+spread over about 1.3 mm, missed setup at slow by 1.354 ns. The handed-over
+registers keep their scan links and now feed only the new logic.
+
+The trial of the ECO on release 1.1's database (run 28's trial, ``make
+eco-count`` steps up to placement) gave these changes, which the plan takes
+as its estimates:
 
 .. list-table::
    :header-rows: 1
@@ -848,57 +861,60 @@ The trial of the ECO on run 24's database (run 26, the database of release
        release 1.1 has, the zero-step test and the AND with ``weighted_q``
      - ``jsf_blend``, ``jsf_out``
      - 120 added (``eco_count*``)
-   * - count adder ``total + counted[0] + counted[1]``, its clear and the
-       frame result's inputs
-     - ``jsf_out``
-     - 70 added (``eco_count*``)
    * - registers ``u_out.counted[0]``, ``u_out.counted[1]``,
        ``u_out.final_beat_counted``
      - ``jsf_out``
      - 3 added (sg13g2_sdfrbpq_1)
-   * - buffers on new nets over 400 um
+   * - buffers on new nets over 400 um, ``u_out.counted[1:0]`` to the adder
      - ``jsf_out``
-     - 33 added (sg13g2_buf_4)
+     - 6 added (sg13g2_buf_4)
+   * - buffers for start nets that the new loads take over the kit's fanout
+       of 8
+     - ``jsf_blend``
+     - 2 added (sg13g2_buf_4)
    * - timing repair of the new logic
-     - ``jsf_out``
-     - 10 buffers added, 10 new cells resized
-   * - release 1.1's count adder and its buffers, which nothing reads any
-       more
-     - ``jsf_out``
-     - 75 removed (``_31287_`` to ``_31379_``, ``_42439_``, ``_42440_``,
-       ``_50088_``, ``place22628`` to ``place22631``, ``wire27964``)
+     - ``jsf_blend``, ``jsf_out``
+     - 1 to 3 buffers or resized new cells
+   * - start cells
+     - none
+     - none removed, resized or moved
 
-The changed pins are the D pins of ``u_out.total[0..21]`` and of
-``frame_result[0..21]``, the D pin of ``frame_result_load`` and the GATE pin
-of the frame result's clock gate ``_56344_``. The new logic reads the nets of
-the blender's multipliers, ``u_out.weighted_q[1:0]``, ``u_out.final_beat_q``,
-``u_out.total[21:0]``, the frame's clear and the reset.
+The handovers move the pins ``_31296_/B``, ``_31298_/A2`` and ``_31377_/B``
+from ``u_out.weighted_q[0]`` to ``u_out.counted[0]``, ``_31298_/B1`` and
+``_31378_/A`` from ``u_out.weighted_q[1]`` to ``u_out.counted[1]``, and
+``wire27964/A`` (the buffer before the frame result's clock gate and
+``frame_result_load``) from ``u_out.final_beat_q`` to
+``u_out.final_beat_counted``. The new logic reads the nets of the blender's
+multipliers and differences, ``u_out.weighted_q[1:0]``, ``u_out.final_beat_q``
+and the reset.
 
 Placement and routing
 ~~~~~~~~~~~~~~~~~~~~~
 
-``flow/eco_count.tcl`` copies the cones into the database, moves the changed
-pins onto them and removes the cells that nothing reads, with their diodes. A
-new cell starts at the mean of its connected pins, leaving out the nets of
-start registers where it also reads start logic. A new register starts
-beside the cells that drive its data input, and a new net that reaches over
-400 um gets an sg13g2_buf_4 every 400 um. New loads that take a start net
-over the kit's fanout of 8 move to a leaf of its buffer tree or share new
-buffers. The new logic alone is then repaired for setup on placement
-parasitics, with every start cell dont_touch. Legalisation then places the new cells on
-free sites with one site free on each side, while every start cell is
-LOCKED, so no start cell moves. New registers take the reset net of the
-nearest register that reads the same reset, and the clock from the nearest
-leaf net of ``clk`` with fewer than eight sinks, the kit's fanout limit. Each
-is stitched into the scan chain after the nearest flop of ``jsf_out`` on
-``clk``, which keeps the chains away from the synchronisers. None of them
-belongs to a sliced group of ``doc/slices.rst``: the slices hold the pixel
-window, the code window and the blender's registers, and the new registers are
-``jsf_out``'s.
+``flow/eco_count.tcl`` copies the cones into the database, hands the readers
+over, moves any changed pins onto the cones and removes the cells that
+nothing reads, with their diodes. A new cell starts at the mean of its
+connected pins, leaving out the nets of start registers where it also reads
+logic, start or new. A new register starts beside the cells that drive its
+data input, so the moved flags and the new registers stand beside the
+blender's multipliers, and ``counted[1:0]`` travel to the adder in the next
+cycle. A new net that reaches over 400 um gets an sg13g2_buf_4 every 400 um.
+New loads that take a start net over the kit's fanout of 8 move to a leaf of
+its buffer tree or share new buffers. The new logic alone is then repaired
+for setup on placement parasitics to a margin of 0.8 ns, with every start
+cell dont_touch. Legalisation then places the new cells on free sites with
+one site free on each side, while every start cell is LOCKED, so no start
+cell moves. New registers take the reset net of the nearest register that
+reads the same reset, and the clock from the nearest leaf net of ``clk`` with
+fewer than eight sinks, the kit's fanout limit. Each is stitched into the scan
+chain after the nearest flop of ``jsf_out`` on ``clk``, which keeps the chains
+away from the synchronisers. None of them belongs to a sliced group of
+``doc/slices.rst``: the slices hold the pixel window, the code window and the
+blender's registers, and the new registers are ``jsf_out``'s.
 
 In the trial the new registers hang on the ``clk`` leaf nets
-``clknet_1_0__leaf_clock_tap_3_east_net`` (``counted[0]``, 3 sinks afterwards),
-``clknet_3_0_0_clock_tap_3_west_net`` (``counted[1]``, 5 sinks) and
+``clknet_1_0__leaf_clock_tap_3_east_net`` (``counted[0]`` and
+``counted[1]``, 4 sinks afterwards) and
 ``clknet_5_10__leaf_clock_tap_2_east_net`` (``final_beat_counted``, 6 sinks).
 All three join scan chain 6 after ``u_out.final_beat_q``, in the order
 ``final_beat_counted``, ``counted[1]``, ``counted[0]``, which makes that chain
@@ -948,9 +964,11 @@ routing is incremental, and the detailed router routes those nets and the
 clock nets with a non-default rule again. Antenna repair, fill, the final
 report and GDS follow as in an ECO round, as the flow variant ``eco_count``.
 
-In the trials on run 24's database the ECO routed about 600 nets again
-before detailed routing (those of new cells and moved pins, and some 200 to
-245 whose wires lay over a new cell), and the router routed the 314 clock
+In the trials on run 24's database before the handovers, the ECO routed
+about 600 nets again before detailed routing (those of new cells and moved
+pins, and some 200 to 245 whose wires lay over a new cell); with the
+handovers the trial routes 300 again, 80 of them for wires over a new cell.
+The router routed the 314 clock
 nets with a non-default rule again. It stopped once on a pin without an
 access point (DRT-1231) and routed again, as the routine does. Antenna
 repair then took two to four more detailed routings. Sign-off counted 15,169
@@ -974,8 +992,8 @@ stops the build.
 Expected slack
 ~~~~~~~~~~~~~~
 
-The new paths and their slack in the trials, at slow for setup and at fast
-for hold:
+The new paths and their slack in the trial with placement parasitics, at
+slow for setup and at fast for hold:
 
 .. list-table::
    :header-rows: 1
@@ -984,26 +1002,29 @@ for hold:
      - setup, slow (ns)
      - hold, fast (ns)
    * - blender multipliers to ``u_out.counted[0..1]`` (moved flags)
-     - -0.285 in sign-off before the new cells were placed beside the
-       multiplier output they read, -0.04 with placement parasitics after
-       (about 0.5 ns pessimistic); expected +0.3 to +0.5
-     - +0.66 to +0.82 (placement parasitics)
-   * - ``u_out.counted`` to ``u_out.total[21]`` (count adder)
-     - +0.04 to +0.16 with placement parasitics; expected +0.5
-     - +0.59 to +0.64
+     - +0.63 and +2.15
+     - +0.51, +0.52
+   * - ``u_out.counted`` to ``u_out.total[21]`` and ``frame_result[21]``
+       (release 1.1's count adder)
+     - +1.44 to +1.58
+     - +0.56 to +0.62
    * - ``u_out.final_beat_q`` to ``u_out.final_beat_counted``
      - +7.3
-     - +0.26
+     - +0.21
    * - ``u_out.final_beat_counted`` to ``frame_result_load`` and the clock
        gate ``_56344_``
-     - +5.7 to +6.1
-     - +0.34, +0.64
-   * - scan links into and out of the new registers (``shift``)
-     - +6.3 to +7.3
-     - +0.24 to +0.31
+     - +5.6 to +6.0
+     - +0.48
+   * - scan links into and out of the new registers
+     - +6.3
+     - +0.21 to +0.40
 
-A miss that sign-off finds after routing goes to the repair round, which
-stops on a setup miss.
+The path to ``counted[0]`` runs through release 1.1's multiplier to 9.07 ns
+and then through two new gates beside it. In run 27 the routed layout read
+up to 1.3 ns worse than placement parasitics on long new nets, which is why
+the new logic is repaired to 0.8 ns and the long nets of this ECO carry
+registered values with about 1.4 ns to spare. A miss that sign-off finds
+after routing goes to the repair round, which stops on a setup miss.
 
 Sign-off of the ECO
 ~~~~~~~~~~~~~~~~~~~
@@ -1013,25 +1034,24 @@ limits, modes, port budgets, corners and Liberty files of ``signoff/jsf.toml``.
 Its design is the patched copy, and its ``files.synth`` the patched copy
 synthesised with the project's script. Its ``[frozen]`` table has release
 1.1's database as the start and keeps ports, pins, pin order, outline,
-placement and clock tree, except for the start cells that the ECO removes and
-the three registers that it adds. Its goals hold ``cells_moved`` at 0 and
+placement and clock tree, except for the three registers that the ECO adds,
+since it removes no start cell. Its goals hold ``cells_moved`` at 0 and
 ``cells_added``, ``cells_removed`` and ``nets_rerouted`` at twice the
 estimates below, and a fault puts release 1.1's RTL back into the copy, on
 which the bench must fail.
 
-The estimates for the goals come from the trials: 250 cells added, 75
-removed, none resized or moved, and 15,200 nets routed again. The goals are
-twice these, counting any repair round: ``cells_added`` at most 500,
-``cells_removed`` at most 150 and ``nets_rerouted`` at most 30,400.
+The estimates for the goals come from the trial with the handovers: 150
+cells added (132 before routing, and antenna diodes), none removed, resized
+or moved, and 15,200 nets routed again, as before the handovers. The goals
+are twice these, counting any repair round: ``cells_added`` at most 300,
+``cells_removed`` at most 0 and ``nets_rerouted`` at most 30,400.
 
-Run 27 (``runs/eco-count-27.rst``) built the ECO layout with these scripts:
-242 cells added, 75 removed, none moved, routing and antennas clean in
+Run 27 (``runs/eco-count-27.rst``) built the ECO layout with a copied count
+adder: 242 cells added, 75 removed, none moved, routing and antennas clean in
 sign-off, hold +0.023 ns at fast. Setup at slow missed by 1.354 ns from
-``u_out.counted[0]`` to ``u_out.total[21]``, since the placement rule above
-drew the count adder's cells away from ``u_out.total`` and spread them over
-about 1.3 mm. Only a cell that also reads start logic now leaves out the
-nets of start registers, which keeps the adder beside its registers. That
-change has not been run through ``make signoff``.
+``u_out.counted[0]`` to ``u_out.total[21]``, since the placement rule of that
+run drew the adder's cells away from ``u_out.total`` and spread them over
+about 1.3 mm. The handovers above replace the copied adder.
 
 Bit slices
 ----------
