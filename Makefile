@@ -60,7 +60,7 @@ define key
 endef
 
 .PHONY: all synth floorplan gp place cts route final early check-floorplan check-slices slice-plan check-clock scan-flush ci liberty-check views-revision other-revision proof xcheck reach signoff eco views clean FORCE \
-	eco-count-source eco-count eco-count-start eco-count-checks eco-count-hold
+	eco-count-source eco-count eco-count-start eco-count-checks eco-count-hold ci-source ci-source-eco
 all: place
 
 # Synthesis
@@ -452,18 +452,22 @@ liberty-check:
 	$(PYTHON) scripts/check_liberty.py
 	tests/liberty/run.sh
 
+# The source checks of both configurations, the proof and the placement run side by side, on
+# 4 + 4 + 8 threads of the machine's 15
 ci:
 	$(MAKE) liberty-check
-	signoff run signoff/jsf.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES)
-	$(MAKE) eco-count-source
-	signoff run signoff/jsf_eco_count.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES)
-	$(MAKE) proof
-	$(MAKE) place
+	$(MAKE) --no-print-directory -j 4 --output-sync=recurse ci-source ci-source-eco proof place
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) slice-plan
 	$(MAKE) xcheck
 	$(MAKE) reach
+
+ci-source:
+	signoff run signoff/jsf.toml --only lock,design,bench,coverage,mutants -j 4
+ci-source-eco:
+	$(MAKE) --no-print-directory eco-count-source
+	signoff run signoff/jsf_eco_count.toml --only lock,design,bench,coverage,mutants -j 4
 
 # Equivalence proof of the surviving jsf_pixsched mutant, with a control mutation that must fail
 proof:

@@ -628,8 +628,10 @@ foreach inst $new_registers {
   puts $record "clock joined $name/CLK to [$best getName] ([clock_sinks $best] sinks)"
 }
 
-# Scan: each new flop follows the nearest flop of its own unit on its clock, which is not a
-# chain's end. Its unit keeps it away from the synchronisers.
+# Scan: each new flop joins one of the shortest chains of its clock, after the nearest flop on
+# that clock's own net there, which is not a chain's end or a synchroniser's first stage. The
+# shortest chains keep the clk chains within one flop of each other (doc/plan.rst, Scan), and
+# the nearest flop keeps the scan link off the new flop's long output net.
 set chains {}
 set file [open $::env(JSF_ECO_CHAINS_IN)]
 foreach line [split [string trim [read $file]] "\n"] {
@@ -641,14 +643,30 @@ foreach inst $new_registers {
   set name [$inst getName]
   regsub -all {\\} $name "" plain
   set clock [dict get $patch registers $plain pins CLK name]
-  set unit [lindex [split $plain .] 0]
+  set shortest ""
+  set clock_chains {}
+  dict for {chain flops} $chains {
+    foreach flop $flops {
+      if {[dict exists $on_clock $clock [regsub -all {\\} $flop ""]]} {
+        lappend clock_chains $chain
+        break
+      }
+    }
+  }
+  foreach chain $clock_chains {
+    set length [llength [dict get $chains $chain]]
+    if {$shortest eq "" || $length < $shortest} {
+      set shortest $length
+    }
+  }
   set best ""
   set best_distance 0
   dict for {chain flops} $chains {
+    if {$chain ni $clock_chains || [llength $flops] != $shortest} continue
     for {set index 0} {$index < [llength $flops] - 1} {incr index} {
       set other [find_inst [lindex $flops $index]]
       if {$other eq "NULL" || ![dict exists $on_clock $clock [regsub -all {\\} [$other getName] ""]]
-          || ![string match "$unit.*" [$other getName]]} continue
+          || [string match *first_stage* [$other getName]]} continue
       set gap [distance [centre $inst] [centre $other]]
       if {$best eq "" || $gap < $best_distance} {
         set best [list $chain $index]
@@ -657,7 +675,7 @@ foreach inst $new_registers {
     }
   }
   if {$best eq ""} {
-    error "ECO: no scan flop of $clock for $name"
+    error "ECO: no scan flop of $clock in its shortest chains for $name"
   }
   lassign $best chain index
   set flops [dict get $chains $chain]

@@ -24,7 +24,13 @@ proc near {a b tolerance} {
   return [expr {abs($a - $b) <= $tolerance}]
 }
 
-# Net's loads through buffers: input pins other than buffer inputs, and ports
+# Buffers and delay cells, which the clock tree and hold repair of a routed layout add
+proc buffer {master} {
+  set name [$master getName]
+  return [expr {[string match sg13g2_buf_* $name] || [string match sg13g2_dlygate* $name]}]
+}
+
+# Net's loads through buffers: input pins other than buffer inputs and diodes, and ports
 proc loads_through_buffers {net} {
   set found {}
   set queue [list $net]
@@ -36,7 +42,8 @@ proc loads_through_buffers {net} {
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
-      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      if {[string match sg13g2_antennanp* [[$inst getMaster] getName]]} continue
+      if {[buffer [$inst getMaster]]} {
         set output [$inst findITerm X]
         if {[$output getNet] ne "NULL"} {
           lappend queue [$output getNet]
@@ -67,7 +74,7 @@ proc source_through_buffers {net} {
       return ""
     }
     set inst [$driver getInst]
-    if {![string match sg13g2_buf_* [[$inst getMaster] getName]] && ![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
+    if {![buffer [$inst getMaster]] && ![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
       return $driver
     }
     set input [expr {[string match sg13g2_slgcp_* [[$inst getMaster] getName]] ? "CLK" : "A"}]
