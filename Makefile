@@ -452,11 +452,18 @@ liberty-check:
 	$(PYTHON) scripts/check_liberty.py
 	tests/liberty/run.sh
 
-# The source checks of both configurations, the proof and the placement run side by side, on
-# 4 + 4 + 8 threads of the machine's 15
+# The placement runs beside the source checks of both configurations and the proof, on 8 + 4 + 4
+# threads of the machine's 15. It runs in a make of its own without -j, since the flow's make
+# would otherwise run its synthesis steps out of order.
 ci:
 	$(MAKE) liberty-check
-	$(MAKE) --no-print-directory -j 4 --output-sync=recurse ci-source ci-source-eco proof place
+	mkdir -p build
+	status=0; \
+	$(MAKE) --no-print-directory place > build/ci-place.log 2>&1 & place=$$!; \
+	$(MAKE) --no-print-directory -j 3 --output-sync=recurse ci-source ci-source-eco proof || status=1; \
+	wait $$place || status=1; \
+	cat build/ci-place.log; \
+	exit $$status
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) slice-plan
