@@ -184,7 +184,7 @@ fixed in the specification before the RTL was written.
        (ECO: frame count, Routing). The project's routine is used, and the
        clock tree is checked again on the ECO layout.
      - ``nets_rerouted`` of ``signoff/jsf_eco_count.toml`` against its goal,
-       and ``make check-clock`` on the ECO layout (``runs/eco-count-27.rst``).
+       and ``make check-clock`` on the ECO layout (``runs/release-1.2.rst``).
    * - 17
      - A repair round after the ECO could resize or remove start cells.
      - medium
@@ -192,7 +192,7 @@ fixed in the specification before the RTL was written.
        larger cell fits at the same origin, and never calls
        ``repair_design``.
      - The record lists the round's cells apart from the ECO's
-       (``runs/eco-count-27.rst``), and ``frozen`` holds every start cell in
+       (``runs/release-1.2.rst``), and ``frozen`` holds every start cell in
        place.
    * - 18
      - The bench holds twelve runs, the most that sign-off allows, so new
@@ -201,6 +201,30 @@ fixed in the specification before the RTL was written.
      - The count cases join ``test=edges`` and ``test=control``.
      - The design and bench checks of ``signoff/jsf_eco_count.toml`` on the
        patched copy (``make ci``).
+   * - 19
+     - An ECO that copies a new count adder places it on free sites away
+       from its registers: run 27's copied adder missed setup at slow by
+       1.354 ns.
+     - high
+     - The new registers take over the readers of ``weighted_q[1:0]`` and
+       ``final_beat_q`` (``eco/count/handover.txt``), so release 1.1's adder
+       and frame result logic stay as placed and routed, and the ECO copies
+       only the moved flags' logic (ECO: frame count, Cells and nets).
+     - Sign-off's ``slack`` on the ECO layout and the equivalence check
+       against the patched netlist (``runs/release-1.2.rst``).
+   * - 20
+     - New scan flops stitched into one chain unbalance the chains, and our
+       floorplan check could not trace chains through the delay cells of a
+       routed layout.
+     - medium
+     - Each new flop joins one of the shortest ``clk`` chains, and
+       ``scripts/check_floorplan.tcl`` follows delay cells as buffers and
+       passes antenna diodes.
+     - ``make check-floorplan`` on the ECO layout (run 28 failed its balance
+       at 1,191 flops in chain 6), and the same check on a copy of run 28's
+       layout with one scan input behind a hold cell disconnected, which
+       failed its chain, coverage and balance (``tests/floorplan/tamper.tcl``,
+       ``runs/release-1.2.rst``).
 
 Budgets
 -------

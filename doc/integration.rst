@@ -10,33 +10,36 @@ specification (``doc/plan.rst``) and the interface (``doc/interface.rst``).
 Release 1.2
 -----------
 
-Release 1.2 will be release 1.1's layout with one functional ECO
-(specification, ECO: frame count). It is not signed off yet (run 27,
-``runs/eco-count-27.rst``), and ``views/`` still holds release 1.1's views.
-For the chip team three things will change.
+Release 1.2 is release 1.1's layout with one functional ECO (specification,
+ECO: frame count), signed off in run 29 (``runs/release-1.2.rst``).
+``views/`` holds its views. For the chip team three things change.
 
-* The frame count. COUNT0 to COUNT2 will give the pixels whose luma step is
-  not zero, where releases 1.0 and 1.1 give the pixels with a nonzero weight
+* The frame count. COUNT0 to COUNT2 give the pixels whose luma step is not
+  zero, where releases 1.0 and 1.1 give the pixels with a nonzero weight
   (interface, Registers). Firmware that sets EDGE_THRESHOLD from the count
   reads fewer pixels on low-contrast content: an edge of contrast 1 counts 0.
   The count is latched one ``clk`` cycle later after the frame's drain,
   within the crossing's round trip. Video, latency, throughput and every
   other register are unchanged.
-* The scan chains. The ECO adds three scan flops,
-  ``u_out.final_beat_counted``, ``u_out.counted[1]`` and ``u_out.counted[0]``,
-  in that order into chain 6 after ``u_out.final_beat_q``, so chain 6 will
-  have 1,191 flops where it has 1,188 (run 27's ECO layout). The other
-  chains are unchanged.
-* The views. The pins and outline stay (sign-off's ``frozen`` check keeps
-  ports, pins, pin order and outline), and the models will be written again
-  from the ECO layout.
+* The scan chains. The ECO adds three scan flops:
+  ``u_out.final_beat_counted`` joins chain 1, ``u_out.counted[1]`` chain 3
+  and ``u_out.counted[0]`` chain 5, so the ``clk`` chains hold 1,187 flops
+  (chain 0) and 1,188 (chains 1 to 6). ``jsf_scan_chains.txt`` names the
+  three new flops with a backslash before each bracket and the others
+  without one.
+* The views. ``jsf.lef`` equals release 1.1's, so pins, outline and
+  obstructions stay. The Liberty models, the netlists, the SPEF and the GDS
+  are written again from the ECO layout, and the SDCs name other reference
+  pins for the port budgets with the same delays.
 
 Views
 -----
 
 ``make views`` writes the views of the layout that sign-off judges (the
 second ECO round, variant ``eco2``) into ``build/views`` and checks them
-with ``scripts/check_views.py``. Each timing model is written in an
+with ``scripts/check_views.py``. ``make signoff`` also writes release 1.2's
+views, from the frame count's ECO layout (variant ``eco_count2``), into
+``build/views_eco_count`` and checks them the same way. Each timing model is written in an
 openroad session that holds one corner's Liberty files only, so that no
 corner's delays leak into another's model. On run 15's layout it takes 3
 minutes 38 seconds from an empty folder, 1 minute 22 seconds of them for
@@ -142,7 +145,9 @@ shift    typ      184     0.0016 ns       0.043 ns, ``ring_out_data[6]`` output
 shift    fast     180     0.0020 ns       0.019 ns, ``ring_out_data[6]`` output
 =======  =======  ======  ==============  =======================================
 
-On release 1.1's layout (run 24, ``make views`` on its ECO layout) the
+On release 1.2's layout (run 29) the largest difference was 0.0022 ns at
+every mode and corner, on 162 to 174 arcs, as on release 1.1's. On release
+1.1's layout (run 24, ``make views`` on its ECO layout) the
 largest difference was 0.0022 ns at every mode and corner, on 162 to 174
 arcs, and with the SDC's drivers the block moved up to 0.127 ns from the
 model (``pix_in_data[17]`` setup at slow). On release 1.0's layout (run 20)
@@ -287,7 +292,8 @@ fast       0.888 to 1.214 ns   0.298 to 0.389 ns
 =========  ==================  ==================
 
 These figures carry no derate. With the sign-off's 5% derates the longest
-is 2.641 ns at slow, with 0.461 ns of skew (``make check-clock``, run 24).
+is 2.641 ns at slow, with 0.461 ns of skew (``make check-clock``, run 24),
+and 2.622 ns with 0.415 ns of skew on release 1.2's layout (run 29).
 
 Since the inputs reach their first register early and its clock late, most
 input setup arcs are negative and hold arcs are large. At the slow corner
@@ -335,9 +341,9 @@ Limits of the views
 * No top level was built with these views, so the LEF's pin access through
   the blocked layers, the antenna note above and the models' figures
   against flat timing of a top are untested.
-* The views in ``views/`` are release 1.1's (run 24), whose layout
+* The views in ``views/`` are release 1.2's (run 29), whose layout
   sign-off passed (README). Its models contain its internal hold margin,
-  0.021 ns at the fast corner in sign-off, and the top's own clock
+  0.027 ns at the fast corner in sign-off, and the top's own clock
   uncertainty applies on the ports alone. They are written from revision
   0.1.4 of the kit's cells, as sign-off read it; with revision 0.1.3 they
   differ by up to 0.126 ns (Liberty revision, above).
@@ -380,7 +386,7 @@ before the ECO, as sign-off's checks judged it in
   why).
 
 * The BIST hold margin took setup at slow to +0.262 ns and clk insertion at
-  slow to 2.641 ns. The new hold margin on the BIST inputs took setup at
+  slow to 2.641 ns (release 1.2: +0.241 ns and 2.622 ns, run 29). The new hold margin on the BIST inputs took setup at
   slow from +0.702 ns (release 1.0, run 20) to +0.262 ns, on
   ``bist_addr[6]`` into SRAM 0. Clock insertion of ``clk`` at slow rose from
   2.545 ns to 2.641 ns against the 2.7 ns limit (``make check-clock``),
@@ -389,8 +395,8 @@ before the ECO, as sign-off's checks judged it in
   release 1.1 has 49,156 cells with signal pins and 1.025 mm2 of standard
   cells after the ECO, against 48,885 and 1.022 mm2 in release 1.0 (run 20).
 
-* Hold at fast is +0.021 ns, and the flow's layout left 46 hold misses to
-  the ECO. Release 1.1's worst hold at fast is the same in both modes, on a
+* Hold at fast is +0.021 ns (release 1.2: +0.027 ns, run 29), and the
+  flow's layout left 46 hold misses to the ECO. Release 1.1's worst hold at fast is the same in both modes, on a
   register path inside ``u_edge``. The flow's layout read hold at fast
   -0.066 ns and setup at slow +0.078 ns in ``func``, and the ECO repaired
   its 46 hold misses.
@@ -438,19 +444,16 @@ before the ECO, as sign-off's checks judged it in
   note and the models against flat timing of a top are therefore untested
   (Limits of the views, above).
 
-* Release 1.2's ECO missed setup in run 27, and its fix is not yet run. On
-  the ECO layout of run 27 (``runs/eco-count-27.rst``) sign-off found setup
-  -1.354 ns at slow from ``u_out.counted[0]`` to ``u_out.total[21]``, 12
-  endpoints, since the count adder's cells were placed away from their
-  registers. Routing, antennas, electrical limits and hold (+0.023 ns at
-  fast) passed there. The repair round stops on a setup miss, so no ECO
-  layout reached sign-off. Commit 3c99acb keeps the adder beside its
-  registers and has not been through ``make signoff``.
+* Release 1.2's new registers load the reset tree's root net. Their reset
+  pins read the net after the mux ``_52134_``, which went from 21.9 fF to
+  250.9 fF, against the Liberty limit of 300 fF at slow, and recovery in
+  ``shift`` at slow fell from +5.581 to +4.222 ns. Every reset path passes
+  (``runs/release-1.2.rst``).
 
-* An ECO routing moves some 15,000 nets' wires. The project's routine
+* An ECO routing moves some 14,000 nets' wires. The project's routine
   routes the changed nets, the nets over new cells and the 314 clock nets
   with a non-default rule, and the router moves many more: sign-off counted
-  15,169 rerouted nets on a trial of the frame count's ECO. Holding every
+  14,303 rerouted nets in release 1.2 (run 29). Holding every
   untouched net's wires (``make eco-count-hold``) ended with 6 Metal2
   spacing violations after releasing 14 held nets (``doc/plan.rst``, ECO:
   frame count).
@@ -462,6 +465,6 @@ before the ECO, as sign-off's checks judged it in
   frame's last beat lies in a border row whose weights are 0; a hand-made
   mutant of that kind survived the bench in a scratch copy.
 
-* ``make ci`` took 20 minutes 39 seconds at e7cb5ca beside a flow run,
-  over the 20-minute aim, with the patched copy's lock, design, bench,
-  coverage and mutant checks added.
+* ``make ci`` of release 1.2's commit 413a569 fails in its placement step,
+  which ran under ``make -j`` and started the flow's synthesis steps out of
+  order. Commit de6fd1b runs the placement in a make of its own.

@@ -904,11 +904,21 @@ its buffer tree or share new buffers. The new logic alone is then repaired
 for setup on placement parasitics to a margin of 0.8 ns, with every start
 cell dont_touch. Legalisation then places the new cells on free sites with
 one site free on each side, while every start cell is LOCKED, so no start
-cell moves. New registers take the reset net of the nearest register that
-reads the same reset, and the clock from the nearest leaf net of ``clk`` with
-fewer than eight sinks, the kit's fanout limit. Each is stitched into the scan
-chain after the nearest flop of ``jsf_out`` on ``clk``, which keeps the chains
-away from the synchronisers. None of them belongs to a sliced group of
+cell moves. New registers take their reset from the net that drives the
+reset in release 1.1's netlist, which in the layout is the root of the reset
+tree after the mux ``_52134_``, and their clock from the nearest leaf net of
+``clk`` with fewer than eight sinks, the kit's fanout limit. In run 29 the
+new reset wires took that root net to 250.9 fF of the 300 fF limit at slow
+(``runs/release-1.2.rst``); the nearest leaf of the reset tree would have
+left it as it was. Each is stitched into one of
+the shortest ``clk`` chains, after the nearest flop there that hangs on the
+clock's own net and is neither a chain's end nor a synchroniser's first
+stage. The shortest chains keep the seven ``clk`` chains within one flop of
+each other (Scan), and the nearest flop keeps the scan link short. Run 28
+stitched all three into chain 6 after the nearest flop of ``jsf_out``, which
+made that chain 1,191 flops long against 1,187 to 1,188, and ``make
+check-floorplan`` failed its balance on the ECO layout. None of the new
+registers belongs to a sliced group of
 ``doc/slices.rst``: the slices hold the pixel window, the code window and the
 blender's registers, and the new registers are ``jsf_out``'s.
 
@@ -916,9 +926,10 @@ In the trial the new registers hang on the ``clk`` leaf nets
 ``clknet_1_0__leaf_clock_tap_3_east_net`` (``counted[0]`` and
 ``counted[1]``, 4 sinks afterwards) and
 ``clknet_5_10__leaf_clock_tap_2_east_net`` (``final_beat_counted``, 6 sinks).
-All three join scan chain 6 after ``u_out.final_beat_q``, in the order
-``final_beat_counted``, ``counted[1]``, ``counted[0]``, which makes that chain
-three flops longer.
+``counted[0]`` joins chain 5 after ``u_ctrl.clock_ahead[4]``,
+``counted[1]`` chain 3 after ``u_codesched.fetch_word[10]`` and
+``final_beat_counted`` chain 1 after ``u_codesched.queued[30]``, so that six
+``clk`` chains hold 1,188 flops and chain 0 holds 1,187.
 
 Routing
 ~~~~~~~
@@ -993,7 +1004,8 @@ Expected slack
 ~~~~~~~~~~~~~~
 
 The new paths and their slack in the trial with placement parasitics, at
-slow for setup and at fast for hold:
+slow for setup and at fast for hold (the trial of ``make eco-count``'s edit
+step at commit 413a569):
 
 .. list-table::
    :header-rows: 1
@@ -1006,18 +1018,18 @@ slow for setup and at fast for hold:
      - +0.51, +0.52
    * - ``u_out.counted`` to ``u_out.total[21]`` and ``frame_result[21]``
        (release 1.1's count adder)
-     - +1.44 to +1.58
+     - +1.21 to +1.46
      - +0.56 to +0.62
    * - ``u_out.final_beat_q`` to ``u_out.final_beat_counted``
      - +7.3
      - +0.21
    * - ``u_out.final_beat_counted`` to ``frame_result_load`` and the clock
        gate ``_56344_``
-     - +5.6 to +6.0
+     - +5.3 to +5.8
      - +0.48
-   * - scan links into and out of the new registers
-     - +6.3
-     - +0.21 to +0.40
+   * - scan links into and out of the new registers (``func``)
+     - +5.9
+     - +0.30 to +0.31
 
 The path to ``counted[0]`` runs through release 1.1's multiplier to 9.07 ns
 and then through two new gates beside it. In run 27 the routed layout read
@@ -1052,6 +1064,11 @@ sign-off, hold +0.023 ns at fast. Setup at slow missed by 1.354 ns from
 ``u_out.counted[0]`` to ``u_out.total[21]``, since the placement rule of that
 run drew the adder's cells away from ``u_out.total`` and spread them over
 about 1.3 mm. The handovers above replace the copied adder.
+
+Run 29 (``runs/release-1.2.rst``) built release 1.2 with these scripts and
+signed it off: 132 cells added, none removed, resized or moved, 14,303 nets
+rerouted, setup +0.241 ns at slow and hold +0.027 ns at fast in ``func``,
++0.609 ns at ``u_out.counted[0]`` and +0.894 ns at ``u_out.total[21]``.
 
 Bit slices
 ----------

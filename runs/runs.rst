@@ -277,41 +277,6 @@ area without macros.
      - 1 open in sign-off (routing, LVS, parasitics); DRC and antenna clean
      - 1.025
      - ``release-1.1.rst``
-   * - 25
-     - ea1a0d1, ``make eco`` on a fresh clone in an empty folder
-     - release 1.1's ECO layout rebuilt: ``eco2/6_final.odb`` equal to run
-       24's by SHA-256
-     - not judged
-     - not judged
-     - not judged
-     - 0
-     - not judged
-     - 1.025
-     - ``eco-count-27.rst``
-   * - 26
-     - ECO trials of the frame count on run 24's database (f42ac75 to
-       474146e)
-     - ECO edit, routing and sign-off's routing checks; frozen and equiv
-       passed on a trial
-     - -0.285 (func, slow, sign-off, fourth trial)
-     - not kept
-     - not kept
-     - 0
-     - 0 in sign-off (routing)
-     - not kept
-     - ``eco-count-27.rst``
-   * - 27
-     - f7d3358, ``make signoff`` on a fresh clone with run 25's flow
-     - release 1.1 SIGNOFF PASS (29, figures of run 24); ECO layout routed,
-       antenna clean; repair round stopped on setup, no ECO sign-off
-     - -1.354 on the ECO layout (func, slow, ``u_out.counted[0]`` to
-       ``u_out.total[21]``)
-     - -7.283
-     - +0.023 (fast) on the ECO layout
-     - 0
-     - 0 in sign-off (routing, antenna)
-     - not judged
-     - ``eco-count-27.rst``
    * - 24
      - f612484 (ECO routes again where a net is left without wires),
        ``make signoff`` on a fresh clone: release 1.1
@@ -360,3 +325,30 @@ area without macros.
      - 0 in sign-off (routing, antenna)
      - not judged
      - ``eco-count-27.rst``
+   * - 28
+     - a1f864b (handovers to the new registers), ``make signoff`` on a fresh
+       clone with run 25's flow
+     - release 1.1 SIGNOFF PASS; ECO layout SIGNOFF PASS (31 passed, 132
+       cells added, 0 removed, 14,447 nets rerouted); ``make
+       check-floorplan`` failed on the ECO layout (chain 6 at 1,191 flops,
+       delay cells not traced), exit status 2
+     - +0.101 (func, slow, ECO layout)
+     - 0.00
+     - +0.026 (fast)
+     - 0
+     - 0 in sign-off (DRC, LVS, routing, antenna)
+     - 1.027
+     - ``release-1.2.rst``
+   * - 29
+     - 413a569, ``make signoff`` on a fresh clone with run 25's flow:
+       release 1.2
+     - release 1.1 SIGNOFF PASS (29, figures of run 24); ECO layout SIGNOFF
+       PASS (31 passed, goals met: 132 cells added, 0 removed, 0 moved,
+       14,303 nets rerouted); every own script passed on both layouts
+     - +0.241 extracted (func, slow)
+     - 0.00
+     - +0.027 (fast)
+     - 0
+     - 0 in sign-off (DRC, LVS, routing, antenna)
+     - 1.027
+     - ``release-1.2.rst``
