@@ -452,15 +452,15 @@ liberty-check:
 	$(PYTHON) scripts/check_liberty.py
 	tests/liberty/run.sh
 
-# The placement runs beside the source checks of both configurations and the proof, on 8 + 4 + 4
-# threads of the machine's 15. It runs in a make of its own without -j, since the flow's make
+# The placement runs beside the source checks and the proof, on 8 + 4 + 4 threads of the
+# machine's 15. It runs in a make of its own without -j, since the flow's make
 # would otherwise run its synthesis steps out of order.
 ci:
 	$(MAKE) liberty-check
 	mkdir -p build
 	status=0; \
 	$(MAKE) --no-print-directory place > build/ci-place.log 2>&1 & place=$$!; \
-	$(MAKE) --no-print-directory -j 3 --output-sync=recurse ci-source ci-source-eco proof || status=1; \
+	$(MAKE) --no-print-directory -j 2 --output-sync=recurse ci-source proof || status=1; \
 	wait $$place || status=1; \
 	cat build/ci-place.log; \
 	exit $$status

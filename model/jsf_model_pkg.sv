@@ -83,8 +83,13 @@ package jsf_model_pkg;
       return value;
     endfunction
 
+    // Step towards the partner before clipping; >>> rounds towards minus infinity
+    static function automatic int blend_step(int own, int partner, int weight);
+      return (weight * (partner - own) + 32) >>> 6;
+    endfunction
+
     static function automatic int blend(int own, int partner, int weight, int low, int high);
-      return clip(own + ((weight * (partner - own) + 32) >>> 6), low, high);
+      return clip(own + blend_step(own, partner, weight), low, high);
     endfunction
 
     static function automatic bit [3:0] classify(int gx, int gy, int edge_threshold);
@@ -278,13 +283,14 @@ package jsf_model_pkg;
 
           for (int l = 0; l < 2; l++) begin
             int x;
+            int partner_luma;
             x = 2 * p + l;
             index = y * frame.width + x;
-            if (frame.weight[index] != 0)
+            partner_luma = luma_at(frame, frame.partner_x[index], frame.partner_y[index]);
+            // Count rule of release 1.2: the luma step before clipping is not zero; chroma does not count
+            if (blend_step(frame.luma[index], partner_luma, frame.weight[index]) != 0)
               count++;
-            luma_out[l] = 8'(blend(frame.luma[index],
-                                   luma_at(frame, frame.partner_x[index], frame.partner_y[index]),
-                                   frame.weight[index], LUMA_MIN, LUMA_MAX));
+            luma_out[l] = 8'(blend(frame.luma[index], partner_luma, frame.weight[index], LUMA_MIN, LUMA_MAX));
           end
 
           // Chroma takes the lane with the larger weight, lane 0 on a tie

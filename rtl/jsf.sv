@@ -504,6 +504,7 @@ module jsf
   // Pixel window and blender
   logic [2:0][2:0][31:0] pixel_window;
   logic [31:0]           blended_beat;
+  logic [1:0]            luma_moved;
 
   jsf_pixwin #(
     .TRACE_REACH (TRACE_REACH)
@@ -521,10 +522,12 @@ module jsf
     .direction    (direction),
     .pixel_window (pixel_window),
     .beat         (blended_beat),
-    // The output stage counts the frame from the weights, so the blender's flag stays open
+    // The output stage counts the frame from the weights and the moved flags, so the blender's
+    // count of weighted lanes stays open
     /* verilator lint_off PINCONNECTEMPTY */
-    .blended      ()
+    .blended      (),
     /* verilator lint_on PINCONNECTEMPTY */
+    .moved        (luma_moved)
   );
 
   // Output
@@ -544,6 +547,7 @@ module jsf
     .enable        (frame_enable),
     .framing_error (framing_error),
     .weight        (weight),
+    .moved         (luma_moved),
     .beat          (blended_beat),
     .pix_out_valid (pix_out_valid),
     .pix_out_ready (pix_out_ready),

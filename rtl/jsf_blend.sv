@@ -4,7 +4,8 @@
 // chroma towards the chroma of the partner of the lane with the larger weight. Every sample is then
 // clipped to 16..235 for luma or 16..240 for chroma, and with enable clear the beat passes unchanged
 // and unclipped. Stage 1 picks the partner samples and forms the differences, stage 2 scales them by
-// the weights, and stage 3 rounds, adds and clips.
+// the weights, and stage 3 rounds, adds and clips. In stage 2 each luma lane also flags whether
+// its rounded step is not zero, for the frame count.
 
 module jsf_blend (
   input  logic                  clk,
@@ -13,7 +14,8 @@ module jsf_blend (
   input  logic [1:0][2:0]       direction,
   input  logic [2:0][2:0][31:0] pixel_window,
   output logic [31:0]           beat,
-  output logic [1:0]            blended
+  output logic [1:0]            blended,
+  output logic [1:0]            moved
 );
 
   localparam logic [2:0] DIRECTION_UP = 3'd1;
@@ -128,6 +130,13 @@ module jsf_blend (
     scaled[CHROMA_B] = weighted(difference[CHROMA_B], {1'b0, chroma_weight});
     scaled[LUMA_1] = weighted(difference[LUMA_1], {1'b0, luma_weight[1]});
     scaled[CHROMA_R] = weighted(difference[CHROMA_R], {1'b0, chroma_weight});
+  end
+
+  // Luma steps that are not zero: the step (w * d + 32) >> 6 is zero exactly when w * d lies in
+  // -32..31, that is when bits 13 to 5 of the product are all equal
+  always_comb begin
+    moved[0] = scaled[LUMA_0][13:5] != 9'h000 && scaled[LUMA_0][13:5] != 9'h1FF;
+    moved[1] = scaled[LUMA_1][13:5] != 9'h000 && scaled[LUMA_1][13:5] != 9'h1FF;
   end
 
   // Bits 4 to 0 of the product cannot reach the result

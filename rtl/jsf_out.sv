@@ -1,9 +1,10 @@
 // Output register, skid buffer of four beats and frame count
 //
 // The tag of the code window's centre travels beside the tracer, fitter and blender. At the
-// fitter's output the lanes with a weight add to the frame count and the frame's last beat
-// latches the frame result, and at the blender's output a beat of an output row enters the
-// buffer with its sof and eol. The buffer head drives the port. The pipeline stops before the
+// fitter's output the lanes with a weight are flagged, and of those the lanes whose luma step in
+// the blender is not zero add to the frame count. The frame's last beat latches the frame
+// result, and at the blender's output a beat of an output row enters the buffer with its sof
+// and eol. The buffer head drives the port. The pipeline stops before the
 // buffer is full, which covers the beats sent before backpressure, registered on entry,
 // reaches the advance.
 
@@ -25,6 +26,7 @@ module jsf_out
   input  logic        enable,
   input  logic        framing_error,
   input  logic [1:0][5:0] weight,
+  input  logic [1:0]  moved,
   input  logic [31:0] beat,
   output logic        pix_out_valid,
   input  logic        pix_out_ready,
@@ -52,6 +54,8 @@ module jsf_out
   logic [21:0]          total_next;
   logic                 final_beat;
   logic                 final_beat_q;
+  logic [1:0]           counted;
+  logic                 final_beat_counted;
   logic [3:0][33:0]     entry;
   logic                 move;
   logic [2:0]           kept;
@@ -98,29 +102,36 @@ module jsf_out
   end
 
   // Frame count: lanes with a weight at the fitter's output, while the filter is enabled. The
-  // lanes and the frame's last beat are registered before they are counted, since the weights
-  // come from the blender's slices across the die.
+  // lanes and the frame's last beat are registered, since the weights come from the blender's
+  // slices across the die. In the next cycle the blender's stage 2 holds the same beat, as the
+  // blender advances with this stage, and its moved flags keep the lanes whose luma step is not
+  // zero. Those lanes are registered again before they are counted, since the flags come late
+  // out of the blender's multipliers, and the last beat's flag is delayed to match.
   assign weighted = {weight[1] != 6'd0, weight[0] != 6'd0} & {2{enable && advance && stage_valid[FIT_STAGE]}};
   assign final_beat = advance && stage_valid[FIT_STAGE] && stage_bottom[FIT_STAGE] && stage_eol[FIT_STAGE];
-  assign total_next = total + 22'(weighted_q[0]) + 22'(weighted_q[1]);
+  assign total_next = total + 22'(counted[0]) + 22'(counted[1]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       weighted_q <= 2'd0;
       final_beat_q <= 1'b0;
+      counted <= 2'd0;
+      final_beat_counted <= 1'b0;
       total <= 22'd0;
       frame_result <= '0;
       frame_result_load <= 1'b0;
     end else begin
       weighted_q <= weighted;
       final_beat_q <= final_beat;
+      counted <= weighted_q & moved;
+      final_beat_counted <= final_beat_q;
       if (count_clear) begin
         total <= 22'd0;
       end else begin
         total <= total_next;
       end
-      frame_result_load <= final_beat_q;
-      if (final_beat_q) begin
+      frame_result_load <= final_beat_counted;
+      if (final_beat_counted) begin
         frame_result <= '{framing_error: framing_error, count: total_next};
       end
     end

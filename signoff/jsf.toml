@@ -104,3 +104,8 @@ from = ["ring_rst_n"]
 to = ["u_rst_ring.first_stage", "u_rst_ring.second_stage"]
 modes = ["func"]
 reason = "ring_rst_n is released through the two-flop reset synchroniser of the ring_clk domain"
+
+# Release 1.1's RTL, whose frame count the bench rejects
+[[fault]]
+patch = "tests/faults/release-1.1-rtl.patch"
+fails = "bench"
