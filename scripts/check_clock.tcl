@@ -6,6 +6,8 @@
 # covers only in part (an open net), or a driver with loads and no parasitics, then fails. Without it the parasitics are
 # estimated from the database: from its global routes if it has them, else from placement.
 # JSF_INSERTION_MAX (2.7 ns) and JSF_SKEW_MAX (0.6 ns) are the limits, JSF_REPORT a copy of the output.
+# The release's own target is tighter for one clock at one corner: JSF_TARGET names the clock, the
+# corner, the insertion and the skew (clk at slow, 2.55 ns and 0.45 ns), and a miss fails too.
 #
 # Each corner and mode is timed in an openroad session of its own, at most four at once, so that a
 # session holds one corner's Liberty and one mode's constraints. The sinks are the clock pins of
@@ -31,6 +33,7 @@ proc setting {name default} {
 
 set insertion_max [setting JSF_INSERTION_MAX 2.7]
 set skew_max [setting JSF_SKEW_MAX 0.6]
+lassign [setting JSF_TARGET {clk slow 2.55 0.45}] target_clock target_corner target_insertion target_skew
 
 # Liberty files of each corner, from the Makefile's lists (flow/liberty.mk)
 proc corner_liberty {corner} {
@@ -315,6 +318,15 @@ namespace eval session {
         incr failures
       }
       say [expr {$ok ? "PASS" : "FAIL"}] [format "%-8s  insertion %s ns  skew %s ns  sinks %d  (%s)" $clock $insertion $skew [llength $entries] $limits]
+      if {$clock eq $::target_clock && $corner eq $::target_corner} {
+        set met [expr {$insertion <= $::target_insertion && $skew <= $::target_skew}]
+        if {!$met} {
+          variable failures
+          incr failures
+        }
+        say [expr {$met ? "PASS" : "FAIL"}] [format "%-8s  insertion %s ns  skew %s ns  (release target %s ns insertion, %s ns skew)" \
+          $clock $insertion $skew $::target_insertion $::target_skew]
+      }
       say INFO [format "%-8s  sinks: %d registers, %d macros" $clock [expr {[llength $entries] - $macros}] $macros]
       say INFO [format "%-8s  latest arrival %s ns at %s" $clock $insertion [lindex $latest 0]]
       say INFO [format "%-8s  earliest arrival %s ns at %s" $clock [ns [lindex $earliest 2]] [lindex $earliest 0]]
