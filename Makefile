@@ -5,16 +5,16 @@
 #   make early                             signoff --early on the placed design, both modes
 #   make check-floorplan                   the placed design against the floorplan and scan targets
 #   make check-clock | check-slices        insertion delay and skew, slice sites, on the routed design
+#   make reset-tree                        each reset tree's nets with their load at slow, on the routed design
 #   make slice-plan                        the slice site plan made again from the floorplan, against the committed one
 #   make scan-flush                        a pattern through every scan chain of the final netlist
 #   make proof                             the proof that the surviving mutant of jsf_pixsched is equivalent
-#   make eco                               electrical and timing repair on the routed design, to GDS
+#   make grt                               global routing and its repair, for judging setup before detailed routing
+#   make eco                               electrical and timing repair on the routed design, to GDS, run by hand
 #   make views                             hand-off views of the signed-off layout, checked
 #   make views-revision                    the views check against a model from the other Liberty revision
 #   make other-revision                    timing of the signed-off layout with the other Liberty revision
-#   make eco-count                         release 1.2: the frame count's functional ECO on the built release 1.1 database
-#   make eco-count-hold                    the ECO's nets routed with every other net's wires held, a trial
-#   make signoff                           the flow to GDS, the sign-off command and our own checks, then the same for the ECO
+#   make signoff                           the flow to GDS, the sign-off command and our own checks on the flow's layout
 #   make liberty-check                     one set of Liberty files in the flow, the ECO, the views and sign-off
 #   make ci                                what .ci/run runs
 #
@@ -50,7 +50,8 @@ FLOORPLAN_INPUTS := $(KEYS)/synth flow/config.mk flow/slice_sites.tsv \
 	$(addprefix flow/,layer_rc.tcl tracks.tcl fastroute.tcl scan_replace.tcl macros.tcl pins.tcl rows.tcl pdn.tcl slices.tcl)
 PLACE_INPUTS := $(KEYS)/floorplan flow/scan_stitch.tcl flow/ties.tcl
 CTS_INPUTS := $(KEYS)/place flow/layout.mk flow/clock_tree.tcl flow/clock_fanout.tcl flow/clock_balance.tcl flow/cts_post.tcl
-ROUTE_INPUTS := $(KEYS)/cts flow/grt_open.tcl flow/grt_close.tcl flow/drt_pre.tcl flow/drt_post.tcl
+GRT_INPUTS := $(KEYS)/cts flow/grt_open.tcl flow/grt_close.tcl
+ROUTE_INPUTS := $(KEYS)/grt flow/drt_pre.tcl flow/drt_post.tcl
 
 # Key: a hash of the named files' content, rewritten only when it changes
 define key
@@ -59,8 +60,8 @@ define key
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth floorplan gp place cts route final early check-floorplan check-slices slice-plan check-clock scan-flush ci liberty-check views-revision other-revision proof xcheck reach signoff eco views clean FORCE \
-	eco-count-source eco-count eco-count-start eco-count-checks eco-count-hold ci-source ci-source-eco
+.PHONY: all synth floorplan gp place cts grt route final early check-floorplan check-slices slice-plan check-clock reset-tree scan-flush ci liberty-check views-revision other-revision proof xcheck reach signoff eco views clean FORCE \
+	ci-source
 all: place
 
 # Synthesis
@@ -96,11 +97,16 @@ $(RESULTS)/4_cts.odb: $(KEYS)/cts $(RESULTS)/3_place.odb
 	$(ORFS) do-cts
 cts: $(RESULTS)/4_cts.odb
 
-# Global and detailed routing, antenna repair and fill
+# Global routing and its repair, then detailed routing, antenna repair and fill
+$(KEYS)/grt: $(GRT_INPUTS) FORCE
+	$(key)
+$(RESULTS)/5_1_grt.odb: $(KEYS)/grt $(RESULTS)/4_cts.odb
+	$(ORFS) do-5_1_grt
+grt: $(RESULTS)/5_1_grt.odb
 $(KEYS)/route: $(ROUTE_INPUTS) FORCE
 	$(key)
-$(RESULTS)/5_route.odb: $(KEYS)/route $(RESULTS)/4_cts.odb
-	$(ORFS) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(RESULTS)/5_route.odb: $(KEYS)/route $(RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 route: $(RESULTS)/5_route.odb
 
 # Final database, reports, netlist and GDS
@@ -108,12 +114,13 @@ $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
 	$(ORFS) do-finish do-gds
 final: $(RESULTS)/6_final.gds
 
-# ECO on a routed database, in two rounds, each a variant of its own: electrical and timing
-# repair on sign-off's parasitics where sign-off found a miss on its input, incremental routing
-# of the new cells' nets, of the nets that sign-off's routing check finds at fault on its input and of the
-# clock nets with a non-default rule, then antenna repair and fill in a session of their own, and
-# the final report and GDS. Round eco starts from the flow's layout and round eco2 from eco's.
-# Sign-off judges eco2. ECO_SPEF names another folder of parasitics for both rounds.
+# Repair ECO on the flow's routed database, run by hand for the last violations (make eco), in
+# two rounds, each a variant of its own: electrical and timing repair on sign-off's parasitics
+# where sign-off found a miss on its input, incremental routing of the new cells' nets, of the
+# nets that sign-off's routing check finds at fault on its input and of the clock nets with a
+# non-default rule, then antenna repair and fill in a session of their own, and the final report
+# and GDS. Round eco starts from the flow's layout and round eco2 from eco's; sign-off judges
+# eco2 with -D layout=eco2. ECO_SPEF names another folder of parasitics for both rounds.
 ECO_SPEF ?=
 ECO_RESULTS := $(WORK)/results/ihp-sg13g2/jsf/eco2
 
@@ -174,153 +181,11 @@ $(eval $(call routing_check,eco,$(WORK)/results/ihp-sg13g2/jsf/eco/6_final.gds))
 $(eval $(call eco_round,eco2,eco))
 eco: $(ECO_RESULTS)/6_final.gds
 
-# Release 1.2: functional ECO of the frame count on release 1.1's routed database (doc/plan.rst,
-# ECO: frame count). eco/count/count.patch changes the RTL, model and bench of a copy under
-# build/eco_count, whose design.json names the copy's files. The copy is synthesised with the
-# project's script as the variant eco_count. flow/eco_count_cone.py finds the changed registers
-# and the cells to copy, flow/eco_count.tcl edits the database, places and routes, and antenna
-# repair, fill, the final report and GDS follow as in an ECO round.
-ECO_COUNT_SOURCE := build/eco_count
-ECO_COUNT_PATCH := eco/count/count.patch
-ECO_COUNT := $(WORK)/results/ihp-sg13g2/jsf/eco_count
-ECO_COUNT_REPORTS := $(WORK)/reports/ihp-sg13g2/jsf/eco_count
-ECO_COUNT_START := $(ECO_RESULTS)/6_final.odb
-ECO_COUNT_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO_COUNT_SOURCE)/design.json"))["files"]))')
-
-# Each step reruns when the content of its inputs changes, as the flow's stages do
-$(WORK)/keys/eco_count/source: $(ECO_COUNT_PATCH) eco/count/design.py $(RTL) design.json model/jsf_model_pkg.sv tb/jsf_tb.sv FORCE
-	$(key)
-$(ECO_COUNT_SOURCE)/design.json: $(WORK)/keys/eco_count/source
-	rm -rf $(ECO_COUNT_SOURCE)
-	mkdir -p $(ECO_COUNT_SOURCE)
-	cp -r rtl model tb design.json $(ECO_COUNT_SOURCE)/
-	patch -d $(ECO_COUNT_SOURCE) -p1 --no-backup-if-mismatch < $(ECO_COUNT_PATCH)
-	$(PYTHON) eco/count/design.py $(ECO_COUNT_SOURCE)
-eco-count-source: $(ECO_COUNT_SOURCE)/design.json
-
-# The start database against the one release 1.1 recorded
-eco-count-start: $(ECO_COUNT_START)
-	recorded="$$(sed -n 's#^eco2/6_final.odb  *\([0-9a-f]\{64\}\) .*$$#\1#p' runs/release-1.1.rst | head -n 1)"; \
-	built="$$(sha256sum $(ECO_COUNT_START) | cut -d' ' -f1)"; \
-	test -n "$$recorded" || { echo "FAIL  start database: runs/release-1.1.rst gives no SHA-256 of eco2's 6_final.odb"; exit 1; }; \
-	if [ "$$recorded" = "$$built" ]; then echo "PASS  start database: $(ECO_COUNT_START) equals release 1.1's ($$built)"; \
-	else echo "NOTE  start database: $(ECO_COUNT_START) is $$built, release 1.1 recorded $$recorded"; fi
-
-$(WORK)/keys/eco_count/synth: $(ECO_COUNT_SOURCE)/design.json flow/config.mk flow/liberty.mk flow/synth.tcl constraints/func.sdc FORCE
-	@mkdir -p $(dir $@)
-	cat $(ECO_COUNT_RTL) $(filter-out FORCE $(ECO_COUNT_SOURCE)/design.json,$^) | sha256sum > $@.new
-	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-$(ECO_COUNT)/1_2_yosys.v: $(WORK)/keys/eco_count/synth
-	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK) \
-		FLOW_VARIANT=eco_count NUM_CORES=$(NUM_CORES) VERILOG_FILES="$(ECO_COUNT_RTL)" \
-		do-yosys-canonicalize do-yosys do-1_synth
-
-# Netlists as JSON, and the patch: changed pins, copied cells, added registers
-define eco_count_json
-	yosys -q -p "read_liberty -lib $(firstword $(LIBS_typ)); read_liberty -lib $(lastword $(LIBS_typ)); read_verilog $(1); write_json $(2)"
-endef
-$(WORK)/keys/eco_count/patch: flow/eco_count_cone.py eco/count/handover.txt FORCE
-	$(key)
-$(ECO_COUNT)/patch.json: $(ECO_COUNT)/1_2_yosys.v $(RESULTS)/1_2_yosys.v $(WORK)/keys/eco_count/patch
-	$(call eco_count_json,$(RESULTS)/1_2_yosys.v,$(ECO_COUNT)/start.json)
-	$(call eco_count_json,$(ECO_COUNT)/1_2_yosys.v,$(ECO_COUNT)/patched.json)
-	$(PYTHON) flow/eco_count_cone.py $(ECO_COUNT)/start.json $(ECO_COUNT)/patched.json $(firstword $(LIBS_typ)) $@ \
-		eco/count/handover.txt | tee $(ECO_COUNT)/patch.txt
-
-$(WORK)/keys/eco_count/layout: flow/eco_count.tcl flow/eco_count_route.tcl flow/eco_antenna.tcl flow/eco_unroute.tcl \
-		flow/grt_open.tcl flow/grt_close.tcl flow/fastroute.tcl flow/drt_pre.tcl flow/drt_post.tcl FORCE
-	$(key)
-$(ECO_COUNT)/6_final.gds: $(ECO_COUNT)/patch.json $(ECO_COUNT_START) $(WORK)/keys/eco_count/layout
-	$(MAKE) --no-print-directory eco-count-start
-	mkdir -p $(WORK)/logs/ihp-sg13g2/jsf/eco_count $(ECO_COUNT_REPORTS)
-	JSF_ECO_FROM=$(ECO_COUNT_START) JSF_ECO_PATCH=$(ECO_COUNT)/patch.json JSF_ECO_TO=$(ECO_COUNT) \
-		JSF_ECO_CHAINS_IN=$(REPORTS)/scan_chains.txt JSF_ECO_CHAINS_OUT=$(ECO_COUNT_REPORTS)/scan_chains.txt \
-		JSF_KEEP_SIZE_CELLS="$$($(ORFS) print-JSF_KEEP_SIZE_CELLS | sed 's/^[^:=]*[:=] *//')" \
-		MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 JSF_SDC=constraints/func.sdc \
-		JSF_LIBS_slow="$(LIBS_slow)" JSF_LIBS_fast="$(LIBS_fast)" \
-		openroad -exit -no_init -no_splash -threads $(NUM_CORES) flow/eco_count.tcl | tee $(WORK)/logs/ihp-sg13g2/jsf/eco_count/6_0_eco.log
-	JSF_ECO_TO=$(ECO_COUNT) MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
-		JSF_FILL_CELLS="$$($(ORFS) print-FILL_CELLS | sed 's/^[^:=]*[:=] *//')" \
-		JSF_KEEP_SIZE_CELLS="$$($(ORFS) print-JSF_KEEP_SIZE_CELLS | sed 's/^[^:=]*[:=] *//')" \
-		openroad -exit -no_init -no_splash -threads $(NUM_CORES) flow/eco_antenna.tcl | tee $(WORK)/logs/ihp-sg13g2/jsf/eco_count/6_0_eco_antenna.log
-	cp $(ECO_COUNT)/6_1_fill.sdc $(ECO_COUNT)/6_final.sdc
-	cp $(RESULTS)/clock_period.txt $(ECO_COUNT)/
-	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
-		WORK_HOME=$(WORK) FLOW_VARIANT=eco_count NUM_CORES=$(NUM_CORES) do-6_report do-gds
-
-# Repair round eco_count2: only where sign-off finds a timing or electrical miss on the ECO
-# layout, and otherwise a copy of it. A routing fault or an antenna violation that sign-off
-# finds on the ECO layout stops the build, since this round repairs neither.
-ECO_COUNT2 := $(WORK)/results/ihp-sg13g2/jsf/eco_count2
-build/signoff-routing-eco_count/routing/violations.txt: $(ECO_COUNT)/6_final.gds
-	rm -rf build/signoff-routing-eco_count
-	signoff run signoff/jsf.toml -D layout=eco_count --only routing,antenna,parasitics,slack,electrical --out build/signoff-routing-eco_count -j $(NUM_CORES) || true
-	test -f $@
-	ls build/signoff-routing-eco_count/parasitics/slow_*.spef build/signoff-routing-eco_count/parasitics/fast_*.spef
-$(WORK)/keys/eco_count/repair: flow/eco_count_repair.tcl flow/eco_count_route.tcl flow/eco_misses.py FORCE
-	$(key)
-$(ECO_COUNT2)/6_final.gds: $(ECO_COUNT)/6_final.gds build/signoff-routing-eco_count/routing/violations.txt \
-		$(WORK)/keys/eco_count/repair
-	mkdir -p $(ECO_COUNT2) $(WORK)/logs/ihp-sg13g2/jsf/eco_count2 $(WORK)/reports/ihp-sg13g2/jsf/eco_count2
-	rm -f $(ECO_COUNT2)/*
-	cp $(ECO_COUNT)/1_synth.odb $(ECO_COUNT2)/
-	if [ -s build/signoff-routing-eco_count/routing/violations.txt ]; then \
-		echo "FAIL  ECO repair: sign-off finds routing faults on the ECO layout (build/signoff-routing-eco_count/routing/violations.txt)"; exit 1; \
-	fi
-	antenna="$$($(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["checks"]["antenna"]["status"])' build/signoff-routing-eco_count/report.json)"; \
-	if [ "$$antenna" != pass ]; then \
-		echo "FAIL  ECO repair: sign-off's antenna check on the ECO layout: $$antenna"; exit 1; \
-	fi; \
-	misses="$$($(PYTHON) flow/eco_misses.py build/signoff-routing-eco_count/report.json)"; \
-	if [ "$$misses" = "0 0 0" ]; then \
-		echo "ECO repair: sign-off finds no timing or electrical miss on the ECO layout; its layout passes on"; \
-		cp $(ECO_COUNT)/6_final.* $(ECO_COUNT)/clock_period.txt $(ECO_COUNT2)/; \
-		echo "no repair round: sign-off found no miss on the ECO layout" > $(ECO_COUNT2)/eco_count_repair.txt; \
-	else \
-		JSF_ECO_FROM=$(ECO_COUNT)/6_final.odb JSF_ECO_TO=$(ECO_COUNT2) JSF_ECO_SPEF=build/signoff-routing-eco_count/parasitics \
-			JSF_ECO_MISSES="$$misses" JSF_ECO_PINS="$$($(PYTHON) flow/eco_misses.py build/signoff-routing-eco_count/report.json --pins)" \
-			JSF_KEEP_SIZE_CELLS="$$($(ORFS) print-JSF_KEEP_SIZE_CELLS | sed 's/^[^:=]*[:=] *//')" \
-			MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 JSF_SDC=constraints/func.sdc \
-			JSF_LIBS_slow="$(LIBS_slow)" JSF_LIBS_fast="$(LIBS_fast)" \
-			openroad -exit -no_init -no_splash -threads $(NUM_CORES) flow/eco_count_repair.tcl | tee $(WORK)/logs/ihp-sg13g2/jsf/eco_count2/6_0_eco.log && \
-		JSF_ECO_TO=$(ECO_COUNT2) MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
-			JSF_FILL_CELLS="$$($(ORFS) print-FILL_CELLS | sed 's/^[^:=]*[:=] *//')" \
-			JSF_KEEP_SIZE_CELLS="$$($(ORFS) print-JSF_KEEP_SIZE_CELLS | sed 's/^[^:=]*[:=] *//')" \
-			openroad -exit -no_init -no_splash -threads $(NUM_CORES) flow/eco_antenna.tcl | tee $(WORK)/logs/ihp-sg13g2/jsf/eco_count2/6_0_eco_antenna.log && \
-		cp $(ECO_COUNT2)/6_1_fill.sdc $(ECO_COUNT2)/6_final.sdc && \
-		cp $(RESULTS)/clock_period.txt $(ECO_COUNT2)/ && \
-		$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
-			WORK_HOME=$(WORK) FLOW_VARIANT=eco_count2 NUM_CORES=$(NUM_CORES) do-6_report do-gds; \
-	fi
-eco-count: $(ECO_COUNT2)/6_final.gds
-
-# The routing that holds every untouched net's wires (flow/eco_hold_route.tcl), tried on the
-# ECO's database before routing with the nets that the ECO routes again. It does not route
-# clean on this block (doc/plan.rst, ECO: frame count), so the ECO does not use it.
-ECO_COUNT_HOLD := build/eco_count_hold
-eco-count-hold: $(ECO_COUNT)/6_final.gds
-	mkdir -p $(ECO_COUNT_HOLD)
-	grep '^net routed again ' $(ECO_COUNT)/eco_count.txt | cut -d' ' -f4- > $(ECO_COUNT_HOLD)/nets.txt
-	JSF_HOLD_IN=$(ECO_COUNT)/6_0_eco_edit.odb JSF_HOLD_NETS=$(ECO_COUNT_HOLD)/nets.txt \
-		JSF_HOLD_OUT=$(ECO_COUNT_HOLD)/out.odb JSF_HOLD_DIR=$(ECO_COUNT_HOLD)/work JSF_HOLD_RELEASE=250 JSF_HOLD_THREADS=4 \
-		openroad -exit -no_init -no_splash -threads 4 flow/eco_hold_route.tcl
-
-# Our own checks on the ECO layout, and its views
-eco-count-checks: $(ECO_COUNT2)/6_final.gds
-	status=0; \
-	$(MAKE) check-clock ROUTED=$(ECO_COUNT2)/6_final.odb SPEF_DIR=build/signoff/jsf_eco_count/parasitics VARIANT=eco_count2 || status=1; \
-	$(MAKE) check-slices ROUTED=$(ECO_COUNT2)/6_final.odb || status=1; \
-	SCAN_OUT=$(CURDIR)/build/scan_eco_count $(MAKE) scan-flush NETLIST=$(ECO_COUNT2)/6_final.v CHAINS=$(ECO_COUNT_REPORTS)/scan_chains.txt || status=1; \
-	XCHECK_DESIGN=$(ECO_COUNT_SOURCE)/design.json XCHECK_OUT=$(CURDIR)/build/xcheck_eco_count tests/xcheck/run.sh || status=1; \
-	$(MAKE) check-floorplan PLACED=$(ECO_COUNT2)/6_final.odb VARIANT=eco_count2 || status=1; \
-	$(MAKE) views VIEWS=build/views_eco_count VIEW_FROM=$(ECO_COUNT2) REPORTS=$(ECO_COUNT_REPORTS) || status=1; \
-	exit $$status
-
 # Hand-off views of the layout that sign-off judges: GDS, LEF, netlists with and without supplies,
 # scan chains, SPEF at each corner, and for each mode the SDC and a Liberty timing model at each
 # corner, each model in a session of its own
 VIEWS := build/views
-VIEW_FROM := $(ECO_RESULTS)
+VIEW_FROM := $(RESULTS)
 VIEW_MODES := func shift
 VIEW_CORNERS := slow typ fast
 KIT_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -393,7 +258,7 @@ views-revision: $(VIEW_FILES)
 # signoff/jsf.toml without its [[corner]] files and the macro's lib, so that sign-off reads
 # its default files, and the target fails unless every corner read them.
 OTHER_REVISION := build/signoff-other-revision
-other-revision: $(ECO_RESULTS)/6_final.gds
+other-revision: $(RESULTS)/6_final.gds
 	sed -e '/^\[\[corner\]\]$$/,/^$$/d' -e '/^lib = { slow = /d' signoff/jsf.toml > build/other-revision.toml
 	! grep -q '^lib' build/other-revision.toml
 	signoff run build/other-revision.toml --only parasitics,timing --out $(OTHER_REVISION) -j $(NUM_CORES)
@@ -428,7 +293,7 @@ reach:
 	tests/reach/run.sh
 
 # Slice registers on their planned sites, after routing
-ROUTED ?= $(ECO_RESULTS)/6_final.odb
+ROUTED ?= $(RESULTS)/6_final.odb
 check-slices: $(ROUTED)
 	JSF_ROUTED=$(ROUTED) openroad -exit -no_init -no_splash scripts/check_slices.tcl
 
@@ -472,9 +337,6 @@ ci:
 
 ci-source:
 	signoff run signoff/jsf.toml --only lock,design,bench,coverage,mutants -j 4
-ci-source-eco:
-	$(MAKE) --no-print-directory eco-count-source
-	signoff run signoff/jsf_eco_count.toml --only lock,design,bench,coverage,mutants -j 4
 
 # Equivalence proof of the surviving jsf_pixsched mutant, with a control mutation that must fail
 proof:
@@ -482,7 +344,7 @@ proof:
 
 # Scan shift (flush) of a gate netlist in Icarus on the kit's models, then the bench's
 # self-test: a copy with chain 3 one flop short must fail on chain 3 alone (tests/scan)
-NETLIST ?= $(ECO_RESULTS)/6_final.v
+NETLIST ?= $(RESULTS)/6_final.v
 CHAINS ?= $(REPORTS)/scan_chains.txt
 scan-flush: $(NETLIST)
 	tests/scan/flush.sh $(NETLIST) $(CHAINS)
@@ -497,31 +359,29 @@ check-clock: $(ROUTED)
 		JSF_LIBS_slow="$(LIBS_slow)" JSF_LIBS_typ="$(LIBS_typ)" JSF_LIBS_fast="$(LIBS_fast)" \
 		openroad -exit -no_init -no_splash scripts/check_clock.tcl
 
-# Sign-off: the flow to GDS and its ECO rounds, then two branches side by side. Release 1.1: the
-# sign-off command with every check on the layout of eco2, our own checks and the hand-off views.
-# Release 1.2: the frame count's ECO on that layout, the sign-off command on it and our own checks.
-# The two --record calls take turns, since both write runs/signoff.csv.
-# Every step runs; the target fails when any of them failed.
-signoff: eco
-	$(MAKE) --no-print-directory -j 2 --output-sync=recurse signoff-release-1.1 signoff-release-1.2
+# Reset trees at slow on the sign-off parasitics: every net from each reset synchroniser to the
+# registers, with its load
+RESET_REPORT ?= $(WORK)/check/reset-$(VARIANT).txt
+reset-tree: $(ROUTED)
+	mkdir -p $(WORK)/check
+	JSF_DB=$(ROUTED) JSF_SPEF="$$(ls $(SPEF_DIR)/slow_*.spef)" JSF_LIBS="$(LIBS_slow)" \
+		openroad -exit -no_init -no_splash scripts/reset_tree.tcl | tee $(RESET_REPORT)
+	grep -q '^RESET TREE DONE$$' $(RESET_REPORT)
 
-.PHONY: signoff-release-1.1 signoff-release-1.2
-signoff-release-1.1:
+# Sign-off of the flow's layout, with no repair round: the LEF first, since sign-off compares
+# it with the committed one, then the sign-off command with every check, our own checks and
+# the other hand-off views. Every step runs; the target fails when any of them failed.
+signoff: $(RESULTS)/6_final.gds
 	status=0; \
-	flock build/signoff-record.lock signoff run signoff/jsf.toml --record -j $(NUM_CORES) || status=1; \
+	$(MAKE) $(VIEWS)/jsf.lef || status=1; \
+	signoff run signoff/jsf.toml --record -j $(NUM_CORES) || status=1; \
 	$(MAKE) check-clock || status=1; \
+	$(MAKE) reset-tree || status=1; \
 	$(MAKE) check-slices || status=1; \
 	$(MAKE) scan-flush || status=1; \
 	$(MAKE) xcheck || status=1; \
-	$(MAKE) check-floorplan PLACED=$(RESULTS)/3_place.odb || status=1; \
+	$(MAKE) check-floorplan PLACED=$(RESULTS)/6_final.odb || status=1; \
 	$(MAKE) views || status=1; \
-	exit $$status
-
-signoff-release-1.2:
-	status=0; \
-	$(MAKE) eco-count || status=1; \
-	flock build/signoff-record.lock signoff run signoff/jsf_eco_count.toml --record -j $(NUM_CORES) || status=1; \
-	$(MAKE) eco-count-checks || status=1; \
 	exit $$status
 
 clean:
