@@ -682,10 +682,13 @@ are outside the check.
 Routing and ECO
 ~~~~~~~~~~~~~~~
 
-Detailed routing ends on Metal5, and antennas are repaired after it. The
-layout that sign-off judges is the output of a scripted ECO stage on the
-routed database (``make eco``), run in two rounds: variant ``eco`` starts
-from the flow's layout and ``eco2`` from that of ``eco``. Before each round, sign-off runs its routing,
+Detailed routing ends on Metal5, and antennas are repaired after it.
+Sign-off judges the flow's own routed layout (variant ``base``), and ``make
+signoff`` runs no repair round. Up to release 1.1 the layout that sign-off
+judged was the output of a scripted ECO stage on the routed database, which
+stays as a stage run by hand for the last violations (``make eco``, judged
+with ``signoff run signoff/jsf.toml -D layout=eco2``). It runs in two rounds:
+variant ``eco`` starts from the flow's layout and ``eco2`` from that of ``eco``. Before each round, sign-off runs its routing,
 parasitics, slack and electrical checks on the round's input (``signoff run
 --only routing,parasitics,slack,electrical``). A round after the first runs
 only when those checks find a routing fault, a timing or an electrical miss
@@ -791,30 +794,20 @@ which brings that ratio to about 90. Jumpers (``repair_antennas
 -jumper_only``) inserted nothing on the detailed wires in a scratch run on
 that database.
 
-ECO: frame count
-----------------
+Frame count
+-----------
 
-Release 1.2 changes the meaning of the frame count (Blending) by a functional
-ECO on release 1.1's routed database, the second repair round's
-``6_final.odb`` that ``make signoff`` builds. The committed RTL, constraints
-and flow of release 1.1 stay as they are. ``eco/count/count.patch`` changes the
-RTL, the model and the bench of a copy under ``build/eco_count``, and ``make
-eco-count`` runs the ECO on that copy.
-
-Change
-~~~~~~
-
+The frame count (Blending) counts the pixels whose luma step is not zero.
 The blender's stage 2 already forms ``w * (b - a)`` for each luma lane. The
 step ``(w * (b - a) + 32) >> 6`` is zero exactly when that product lies in
--32 to 31, that is when its bits 13 to 5 are all equal, so ``jsf_blend`` gets
-an output ``moved`` with one flag a lane. ``jsf_out`` registered the lanes with
+-32 to 31, that is when its bits 13 to 5 are all equal, so ``jsf_blend`` has
+an output ``moved`` with one flag a lane. ``jsf_out`` registers the lanes with
 a weight (``weighted_q``) one cycle after each advance, and in that cycle the
 blender's stage 2 holds the same beat, since both advance on copies of one
-enable. The new count takes ``weighted_q & moved`` into two new registers
+enable. The count takes ``weighted_q & moved`` into two registers
 ``counted`` and adds those. The frame's last beat is delayed by one more
 register, ``final_beat_counted``, so that the frame result still takes the
-whole frame. Video, latency, throughput and every register are unchanged,
-and the frame result is latched one cycle later than in release 1.1.
+whole frame.
 
 The second register stage is needed for timing. On release 1.1's layout the
 multiplier's outputs arrive at up to 5.91 ns at the slow corner (to
@@ -823,252 +816,20 @@ from ``weighted_q`` to ``total[21]`` (slack +2.40 ns). In one cycle the two
 would need about 10.4 ns of the 9.87 ns that the capture allows, with the
 blender and the count 1.2 to 1.6 mm apart.
 
-Cells and nets
-~~~~~~~~~~~~~~
-
-``flow/eco_count_cone.py`` compares the synthesised netlists of release 1.1
-and of the patched copy. Both are simulated on the same 8,192 random patterns,
-with ports, register outputs and SRAM outputs as inputs, so that each net gets
-a signature. An input pin of a register, clock gate or SRAM, or an output port,
-whose signature differs between the two, is a changed endpoint. Its cone is
-walked back to nets that release 1.1 already has, and the cells between are
-copied, buffers aside. Equal signatures are no proof: sign-off's equivalence
-check compares the ECO layout with the patched netlist.
-
-The count's adder and the frame result's logic read ``weighted_q`` and
-``final_beat_q`` in release 1.1 and the new registers in the same way in the
-patch. ``eco/count/handover.txt`` therefore names three handovers: the
-readers of ``u_out.weighted_q[0]``, ``u_out.weighted_q[1]`` and
-``u_out.final_beat_q`` move to ``u_out.counted[0]``, ``u_out.counted[1]``
-and ``u_out.final_beat_counted``. The cone script simulates release 1.1 with
-the new registers' values at those outputs, and then no start endpoint
-changes, so that the adder and the frame result's logic stay as release 1.1
-placed and routed them. Run 27 copied a new adder instead, and its cells,
-spread over about 1.3 mm, missed setup at slow by 1.354 ns. The handed-over
-registers keep their scan links and now feed only the new logic.
-
-The trial of the ECO on release 1.1's database (run 28's trial, ``make
-eco-count`` steps up to placement) gave these changes, which the plan takes
-as its estimates:
-
-.. list-table::
-   :header-rows: 1
-
-   * - change
-     - unit
-     - cells
-   * - moved flags: copies of the blender's product logic up to nets that
-       release 1.1 has, the zero-step test and the AND with ``weighted_q``
-     - ``jsf_blend``, ``jsf_out``
-     - 120 added (``eco_count*``)
-   * - registers ``u_out.counted[0]``, ``u_out.counted[1]``,
-       ``u_out.final_beat_counted``
-     - ``jsf_out``
-     - 3 added (sg13g2_sdfrbpq_1)
-   * - buffers on new nets over 400 um, ``u_out.counted[1:0]`` to the adder
-     - ``jsf_out``
-     - 6 added (sg13g2_buf_4)
-   * - buffers for start nets that the new loads take over the kit's fanout
-       of 8
-     - ``jsf_blend``
-     - 2 added (sg13g2_buf_4)
-   * - timing repair of the new logic
-     - ``jsf_blend``, ``jsf_out``
-     - 1 to 3 buffers or resized new cells
-   * - start cells
-     - none
-     - none removed, resized or moved
-
-The handovers move the pins ``_31296_/B``, ``_31298_/A2`` and ``_31377_/B``
-from ``u_out.weighted_q[0]`` to ``u_out.counted[0]``, ``_31298_/B1`` and
-``_31378_/A`` from ``u_out.weighted_q[1]`` to ``u_out.counted[1]``, and
-``wire27964/A`` (the buffer before the frame result's clock gate and
-``frame_result_load``) from ``u_out.final_beat_q`` to
-``u_out.final_beat_counted``. The new logic reads the nets of the blender's
-multipliers and differences, ``u_out.weighted_q[1:0]``, ``u_out.final_beat_q``
-and the reset.
-
-Placement and routing
-~~~~~~~~~~~~~~~~~~~~~
-
-``flow/eco_count.tcl`` copies the cones into the database, hands the readers
-over, moves any changed pins onto the cones and removes the cells that
-nothing reads, with their diodes. A new cell starts at the mean of its
-connected pins, leaving out the nets of start registers where it also reads
-logic, start or new. A new register starts beside the cells that drive its
-data input, so the moved flags and the new registers stand beside the
-blender's multipliers, and ``counted[1:0]`` travel to the adder in the next
-cycle. A new net that reaches over 400 um gets an sg13g2_buf_4 every 400 um.
-New loads that take a start net over the kit's fanout of 8 move to a leaf of
-its buffer tree or share new buffers. The new logic alone is then repaired
-for setup on placement parasitics to a margin of 0.8 ns, with every start
-cell dont_touch. Legalisation then places the new cells on free sites with
-one site free on each side, while every start cell is LOCKED, so no start
-cell moves. New registers take their reset from the net that drives the
-reset in release 1.1's netlist, which in the layout is the root of the reset
-tree after the mux ``_52134_``, and their clock from the nearest leaf net of
-``clk`` with fewer than eight sinks, the kit's fanout limit. In run 29 the
-new reset wires took that root net to 250.9 fF of the 300 fF limit at slow
-(``runs/release-1.2.rst``); the nearest leaf of the reset tree would have
-left it as it was. Each is stitched into one of
-the shortest ``clk`` chains, after the nearest flop there that hangs on the
-clock's own net and is neither a chain's end nor a synchroniser's first
-stage. The shortest chains keep the seven ``clk`` chains within one flop of
-each other (Scan), and the nearest flop keeps the scan link short. Run 28
-stitched all three into chain 6 after the nearest flop of ``jsf_out``, which
-made that chain 1,191 flops long against 1,187 to 1,188, and ``make
-check-floorplan`` failed its balance on the ECO layout. None of the new
-registers belongs to a sliced group of
-``doc/slices.rst``: the slices hold the pixel window, the code window and the
-blender's registers, and the new registers are ``jsf_out``'s.
-
-In the trial the new registers hang on the ``clk`` leaf nets
-``clknet_1_0__leaf_clock_tap_3_east_net`` (``counted[0]`` and
-``counted[1]``, 4 sinks afterwards) and
-``clknet_5_10__leaf_clock_tap_2_east_net`` (``final_beat_counted``, 6 sinks).
-``counted[0]`` joins chain 5 after ``u_ctrl.clock_ahead[4]``,
-``counted[1]`` chain 3 after ``u_codesched.fetch_word[10]`` and
-``final_beat_counted`` chain 1 after ``u_codesched.queued[30]``, so that six
-``clk`` chains hold 1,188 flops and chain 0 holds 1,187.
-
-Routing
-~~~~~~~
-
-We first tried to hold every untouched net's wires: ``flow/eco_hold_route.tcl``
-(``doc/eco_hold_route.rst``) routes the listed nets in a scratch session
-from the DEF, with every other net made special with its wires as special
-wiring, and splices the result back. On this block it did not route clean, in three trials on the
-ECO's database before routing:
-
-.. list-table::
-   :header-rows: 1
-
-   * - trial
-     - nets listed
-     - violations after scratch routing
-     - result
-   * - first script, no release of held nets
-     - 292
-     - 166 (130 shorts, 36 spacing), 51 held nets involved
-     - fails
-   * - first script, up to 250 held nets released
-     - 292
-     - 166
-     - stops: a clock net with a non-default rule (``clknet_0__27485_``) is
-       in violation and cannot be released
-   * - nets over new cells released beforehand, up to 250 held nets
-       released
-     - 543
-     - 23, then 6 after releasing 14 held nets (Metal2 spacing between
-       nets that the router could not separate in 20 iterations)
-     - fails
-
-Each trial took 10 to 25 minutes on 4 threads, most of it in the scratch
-session's pin access and routing over the whole die.
-
-The ECO therefore routes with the project's routine (Routing and ECO): the
-nets of new and moved pins lose their wires, and so do the nets whose Metal1
-or Metal2 wires or Via1 or Via2 cuts lie over a new cell, since the router
-takes a routed net's wires as fixed when it looks for a pin's access points
-and stopped on new cells under them (DRT-1231) in the first trials. Global
-routing is incremental, and the detailed router routes those nets and the
-clock nets with a non-default rule again. Antenna repair, fill, the final
-report and GDS follow as in an ECO round, as the flow variant ``eco_count``.
-
-In the trials on run 24's database before the handovers, the ECO routed
-about 600 nets again before detailed routing (those of new cells and moved
-pins, and some 200 to 245 whose wires lay over a new cell); with the
-handovers the trial routes 300 again, 80 of them for wires over a new cell.
-The router routed the 314 clock
-nets with a non-default rule again. It stopped once on a pin without an
-access point (DRT-1231) and routed again, as the routine does. Antenna
-repair then took two to four more detailed routings. Sign-off counted 15,169
-nets with changed wires on an earlier trial's routed database, 189 of them
-with a non-default rule by ``scripts/wire_changes.py``. The plan's estimate
-of ``nets_rerouted`` is 15,200.
-
-Repair round
-~~~~~~~~~~~~
-
-Sign-off's routing, parasitics, slack and electrical checks then run on the
-ECO layout. A repair round (variant ``eco_count2``, ``flow/eco_count_repair.tcl``)
-runs only where they find a miss, and otherwise the ECO layout passes on
-unchanged. It gives a driver over a limit the next size where that size fits
-at the same origin, and otherwise a buffer beside its loads, and it mends
-hold misses with the resizer's delay buffers. A setup miss stops it, since
-its usual repair resizes and moves cells, and it does not call
-``repair_design``, which can remove cells. A routing fault on the ECO layout
-stops the build.
-
-Expected slack
-~~~~~~~~~~~~~~
-
-The new paths and their slack in the trial with placement parasitics, at
-slow for setup and at fast for hold (the trial of ``make eco-count``'s edit
-step at commit 413a569):
-
-.. list-table::
-   :header-rows: 1
-
-   * - path
-     - setup, slow (ns)
-     - hold, fast (ns)
-   * - blender multipliers to ``u_out.counted[0..1]`` (moved flags)
-     - +0.63 and +2.15
-     - +0.51, +0.52
-   * - ``u_out.counted`` to ``u_out.total[21]`` and ``frame_result[21]``
-       (release 1.1's count adder)
-     - +1.21 to +1.46
-     - +0.56 to +0.62
-   * - ``u_out.final_beat_q`` to ``u_out.final_beat_counted``
-     - +7.3
-     - +0.21
-   * - ``u_out.final_beat_counted`` to ``frame_result_load`` and the clock
-       gate ``_56344_``
-     - +5.3 to +5.8
-     - +0.48
-   * - scan links into and out of the new registers (``func``)
-     - +5.9
-     - +0.30 to +0.31
-
-The path to ``counted[0]`` runs through release 1.1's multiplier to 9.07 ns
-and then through two new gates beside it. In run 27 the routed layout read
-up to 1.3 ns worse than placement parasitics on long new nets, which is why
-the new logic is repaired to 0.8 ns and the long nets of this ECO carry
-registered values with about 1.4 ns to spare. A miss that sign-off finds
-after routing goes to the repair round, which stops on a setup miss.
-
-Sign-off of the ECO
-~~~~~~~~~~~~~~~~~~~
-
-``signoff/jsf_eco_count.toml`` judges the layout of ``eco_count2`` with the
-limits, modes, port budgets, corners and Liberty files of ``signoff/jsf.toml``.
-Its design is the patched copy, and its ``files.synth`` the patched copy
-synthesised with the project's script. Its ``[frozen]`` table has release
-1.1's database as the start and keeps ports, pins, pin order, outline,
-placement and clock tree, except for the three registers that the ECO adds,
-since it removes no start cell. Its goals hold ``cells_moved`` at 0 and
-``cells_added``, ``cells_removed`` and ``nets_rerouted`` at twice the
-estimates below, and a fault puts release 1.1's RTL back into the copy, on
-which the bench must fail.
-
-The estimates for the goals come from the trial with the handovers: 150
-cells added (132 before routing, and antenna diodes), none removed, resized
-or moved, and 15,200 nets routed again, as before the handovers. The goals
-are twice these, counting any repair round: ``cells_added`` at most 300,
-``cells_removed`` at most 0 and ``nets_rerouted`` at most 30,400.
-
-Run 27 (``runs/eco-count-27.rst``) built the ECO layout with a copied count
-adder: 242 cells added, 75 removed, none moved, routing and antennas clean in
-sign-off, hold +0.023 ns at fast. Setup at slow missed by 1.354 ns from
-``u_out.counted[0]`` to ``u_out.total[21]``, since the placement rule of that
-run drew the adder's cells away from ``u_out.total`` and spread them over
-about 1.3 mm. The handovers above replace the copied adder.
-
-Run 29 (``runs/release-1.2.rst``) built release 1.2 with these scripts and
-signed it off: 132 cells added, none removed, resized or moved, 14,303 nets
-rerouted, setup +0.241 ns at slow and hold +0.027 ns at fast in ``func``,
-+0.609 ns at ``u_out.counted[0]`` and +0.894 ns at ``u_out.total[21]``.
+Release 1.2 made this change as a functional ECO on release 1.1's routed
+database, with the RTL, model and bench changed in a patched copy. A script
+compared the synthesised netlists of the two RTL versions, added the three
+registers on clk leaf nets beside their readers, handed the readers of
+``weighted_q[1:0]`` and ``final_beat_q`` over to them, and routed the changed
+nets (132 cells added, none removed, resized or moved, 14,303 nets with new
+wires). Run 29 signed it off, with setup +0.241 ns at slow and hold +0.027 ns
+at fast in ``func`` (``runs/release-1.2.rst``). Release 1.3 takes the change
+into the RTL and builds the layout again, so the ECO's scripts and
+configuration are no longer at head. They stay buildable at commit 413a569.
+Two weaknesses of that ECO do not carry over: its three registers took
+their reset from the reset tree's root net (250.9 fF of the 300 fF limit at
+slow), and its scan chain list mixed escaped and plain names
+(``u_out.counted\[1\]`` beside ``u_in.entry_second[10]``).
 
 Bit slices
 ----------
