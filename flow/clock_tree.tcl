@@ -3,7 +3,8 @@
 # The taps lie over the south band (two a column) and in the middle of each macro channel, at the height
 # of the macros' clock pins; the four columns stand on the channels' centre lines. Every pin that the clk
 # port drives moves to its nearest tap, macro clock pins to their channel's tap. The tree builder then
-# builds only below the taps, below every clock gate and on ring_clk (CTS_ARGS -clk_nets).
+# builds only below the taps and on ring_clk and its gates (CTS_ARGS -clk_nets); the trees under
+# the clock gates of clk are built here.
 # ORFS sources hooks inside a procedure: these are shared with the procedures below.
 global block dbu core buffer_master site_width row_height taps
 set block [ord::get_db_block]
@@ -266,18 +267,10 @@ foreach iterm [$root getITerms] {
 }
 set gated [gated_nets $root]
 
-# Sinks to their nearest tap
-foreach iterm $sinks {
-  if {[[$iterm getInst] getName] eq "clock_trunk_0"} continue
-  lassign [pin_location $iterm] x y
-  set tap [nearest_tap $x $y [is_macro_pin $iterm]]
-  $iterm disconnect
-  $iterm connect [lindex $tap 0]
-}
-
 # Each clock gate at its loads' centroid
-# sg13g2_slgcp_1 is weak. The tree builder puts its first buffer at the centroid
-# of the loads, so the gate moves there and drives only a short wire to it.
+# sg13g2_slgcp_1 is weak, so the gate stands by the first buffer of its tree and drives
+# only a short wire. It moves before the taps are chosen, so that it takes the tap
+# nearest its loads: placement left one gate 1,360 um from them.
 proc place_gate {net} {
   set gate [[driver_of $net] getInst]
   set sum_x 0
@@ -299,6 +292,15 @@ set ring [[$block findBTerm ring_clk] getNet]
 set gate_nets {}
 foreach net [concat $gated [gated_nets $ring]] {
   lappend gate_nets [place_gate $net]
+}
+
+# Sinks to their nearest tap
+foreach iterm $sinks {
+  if {[[$iterm getInst] getName] eq "clock_trunk_0"} continue
+  lassign [pin_location $iterm] x y
+  set tap [nearest_tap $x $y [is_macro_pin $iterm]]
+  $iterm disconnect
+  $iterm connect [lindex $tap 0]
 }
 
 # Clock gates of clk off the H-tree, beside their taps
@@ -333,6 +335,79 @@ foreach tap $taps {
   }
 }
 
+# Trees under the clock gates of clk: up to eight buffers a net, each at its loads' centroid
+# Under a gate of 64 registers the tree builder made five levels (fanouts 2, 1, 4, 2, 4),
+# and the gated registers set the insertion delay. A buffer beside the gate drives groups
+# of neighbouring loads, each behind a buffer, so that 64 loads take two levels and 512 three.
+proc centroid {points} {
+  set sum_x 0
+  set sum_y 0
+  foreach point $points {
+    set sum_x [expr {$sum_x + [lindex $point 0]}]
+    set sum_y [expr {$sum_y + [lindex $point 1]}]
+  }
+  return [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
+}
+
+# Points into a number of groups of nearly equal size, cut across the wider extent
+proc split_points {points count} {
+  if {$count <= 1} {
+    return [list $points]
+  }
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set points [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $points]
+  set first [expr {$count / 2}]
+  set cut [expr {int(round(double([llength $points]) * $first / $count))}]
+  return [concat [split_points [lrange $points 0 [expr {$cut - 1}]] $first] \
+    [split_points [lrange $points $cut end] [expr {$count - $first}]]]
+}
+
+proc build_gated_tree {name net points} {
+  global gated_buffers
+  if {[llength $points] <= 8} {
+    foreach point $points {
+      set iterm [lindex $point 2]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    return
+  }
+  set reach 8
+  while {$reach * 8 < [llength $points]} {
+    set reach [expr {$reach * 8}]
+  }
+  set index 0
+  foreach part [split_points $points [expr {int(ceil(double([llength $points]) / $reach))}]] {
+    lassign [centroid $part] x y
+    set output [add_buffer "${name}_$index" $x $y $net]
+    incr gated_buffers
+    build_gated_tree "${name}_$index" $output $part
+    incr index
+  }
+}
+
+global gated_buffers
+set gated_buffers 0
+set gated_trees 0
+foreach net $gated {
+  set points {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend points [list {*}[pin_location $iterm] $iterm]
+    }
+  }
+  if {[llength $points] <= 1} continue
+  set gate [[driver_of $net] getInst]
+  lassign [$gate getLocation] x y
+  incr gated_trees
+  set first [add_buffer clock_gated_$gated_trees $x $y $net]
+  incr gated_buffers
+  build_gated_tree clock_gated_$gated_trees $first $points
+}
+
 # Trunk and H-tree: wide and spaced on Metal4 and Metal5
 set tree_nets {}
 foreach inst [$block getInsts] {
@@ -346,13 +421,13 @@ foreach net $tree_nets {
   $net setDoNotTouch 1
 }
 
-# Tree builder below the taps, the clock gates and on ring_clk
+# Tree builder below the taps and on ring_clk and its gates
 set build_nets {}
 foreach tap $taps {
   lappend build_nets [[lindex $tap 0] getName]
 }
 lappend build_nets [$ring getName]
-foreach net $gate_nets {
+foreach net [gated_nets $ring] {
   lappend build_nets [$net getName]
 }
 set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets $build_nets]]
@@ -367,4 +442,4 @@ foreach tap $taps {
     [expr {double($y) / $dbu}] [expr {[llength [$net getITerms]] - 1}]]
 }
 close $report
-utl::info FLW 942 "Clock tree plan: [llength $tree_nets] trunk and H-tree nets, [llength $taps] taps, $clones gate copies, [llength $gate_nets] gated nets, $gate_buffers gate feeds, [llength $build_nets] nets for the tree builder"
+utl::info FLW 942 "Clock tree plan: [llength $tree_nets] trunk and H-tree nets, [llength $taps] taps, $clones gate copies, [llength $gate_nets] gated nets, $gate_buffers gate feeds, $gated_buffers buffers in $gated_trees gated trees, [llength $build_nets] nets for the tree builder"
