@@ -57,11 +57,20 @@ proc latest {iterms} {
   return $worst
 }
 
+# Delay cells and their nominal delays, longest first
+proc delay_cells {} {
+  return {sg13g2_dlygate4sd3_1 0.70 sg13g2_dlygate4sd1_1 0.30 sg13g2_buf_4 0.12}
+}
+
+proc smallest_delay {} {
+  lindex [delay_cells] end
+}
+
 # Delay cells in front of a tree cell's input, the longest that fits the lag first.
 # The cells are made in odb, with the trunk's dont_touch lifted for the edit: insert_buffer refuses those nets.
 proc add_delay {iterm lag} {
   global block balance_count
-  set cells {sg13g2_dlygate4sd3_1 0.70 sg13g2_dlygate4sd1_1 0.30 sg13g2_buf_4 0.12}
+  set cells [delay_cells]
   lassign [$iterm getAvgXY] found x y
   if {!$found} {
     lassign [[$iterm getInst] getLocation] x y
@@ -114,12 +123,16 @@ proc balance {net target window} {
       set driver [$iterm getInst]
     }
   }
-  if {$last - $first <= $window && $driver ne "" && [is_tree_cell $driver]} {
+  # A subtree whose latest sink lies too close to the target for the smallest
+  # cell is judged branch by branch: moved whole, it kept macro clock pins of a
+  # channel tap 0.37 ns under the target.
+  set lag [expr {$target - $last - $margin}]
+  if {$last - $first <= $window && $lag >= 0.8 * [smallest_delay] && $driver ne "" && [is_tree_cell $driver]} {
     set input [$driver findITerm A]
     if {$input eq "NULL"} {
       set input [$driver findITerm CLK]
     }
-    add_delay $input [expr {$target - $last - $margin}]
+    add_delay $input $lag
     return
   }
 
