@@ -27,7 +27,7 @@ export JSF_KEEP_SIZE_CELLS = sg13g2_dfrbp_2 sg13g2_dfrbpq_2 sg13g2_sdfrbp_2 sg13
 
 # Clock balance, in POST_CTS_TCL before repair: subtrees of clk more than the window
 # ahead of the latest sink get delay cells, down to single registers.
-export JSF_BALANCE_WINDOW = 0.25
+export JSF_BALANCE_WINDOW = 0.20
 export JSF_BALANCE_MIN_SINKS = 1
 export JSF_BALANCE_PASSES = 5
 
