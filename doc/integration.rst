@@ -319,7 +319,11 @@ The port budgets that the block was closed to are those of
 after it on the pixel outputs, 45% of the port's clock period on the ring
 and scan ports and 40% of ``clk`` on the BIST ports, all counted from the
 mean clock arrival at the block's registers. Hold into the block assumes data that
-changes no earlier than that arrival at the fast corner.
+changes no earlier than that arrival at the fast corner. The BIST inputs must arrive
+between 0 and 40% of the period (3.333 ns) after the mean ``clk`` arrival,
+so the memory test controller's clock may reach its launching registers no
+earlier than that arrival less their shortest clock-to-port delay at fast,
+and no later than 3.333 ns after it less their longest at slow.
 
 Resets are asynchronous and released inside the block through two-flop
 synchronizers. Their paths are bounded to one ``clk`` period, so the top

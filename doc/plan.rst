@@ -580,6 +580,96 @@ The SRAM read path is the tightest. Its capture registers sit at the macro
 pins and may take their clock later than the macro (useful skew) if the tree
 needs it.
 
+BIST inputs
+~~~~~~~~~~~
+
+Each of the 139 shared BIST inputs (``bist_wen``, ``bist_ren``,
+``bist_addr``, ``bist_din`` and ``bist_bm``) reaches all eight macros, and
+each ``bist_men`` bit reaches one. They enter on the north edge above the
+channels and are checked at A_BIST_CLK. From the port, counted from the
+reference register's clock arrival, an input must take at least the hold
+requirement at fast and at most the setup limit at slow:
+
+* hold: the A_BIST_CLK arrival less the reference arrival, plus the SRAM's
+  hold time, the hold uncertainty and the flow's SRAM hold margin;
+* setup: the period less the 40% port budget and the setup uncertainty,
+  plus the A_BIST_CLK arrival less the reference arrival, less the SRAM's
+  setup time.
+
+With release 1.2's sign-off parasitics, for ``bist_addr[6]``, whose port is
+above the channel of SRAMs 2 and 3 (times in ns, late arrivals against
+early ones as the checks take them):
+
+====================================  =========  =========
+term                                  SRAM 3     SRAM 0
+====================================  =========  =========
+*hold at fast*
+A_BIST_CLK arrival, late              1.110      1.111
+reference arrival, early              0.966      0.966
+SRAM hold time                        0.248      0.259
+hold uncertainty and flow margin      0.200      0.200
+least delay from the port             0.592      0.604
+release 1.2's delay                   0.675      1.509
+*setup at slow*
+period less budget and uncertainty    4.750      4.750
+A_BIST_CLK arrival, early             2.035      2.036
+reference arrival, late               2.387      2.387
+SRAM setup time                       -0.604     -0.662
+most delay from the port              5.002      5.061
+release 1.2's delay                   2.256      4.820
+====================================  =========  =========
+
+The window is wide, since a path takes about 2.5 times as long at slow
+as at fast. Release 1.2 used 4.820 ns of SRAM 0's 5.061 ns: the
+flow's hold repair put both delay cells of the input at the port, where
+they also delay the far pairs (1.797 ns at slow), and a placement buffer
+tree drove the strip through an sg13g2_buf_1 (0.806 ns).
+
+The flow therefore rebuilds these inputs once the tree is built
+(``flow/bist_inputs.tcl``, sourced by ``flow/cts_post.tcl`` after the SDC
+is read again and before timing repair). Each input loses its placement
+buffers. An sg13g2_buf_8 at the port drives an sg13g2_buf_4 in the port's
+own channel, and from there one sg13g2_buf_4 a channel runs west and east
+at the height of the pair's pins, each driving its pair and the next. The
+inputs are then timed once at both corners. The delay that all of a
+port's pairs need, less 0.05 ns, goes in front of the port buffer, and
+each pair gets the rest between its channel buffer and its pins, so that
+a far pair carries only the delay that its own hold needs. Hold is
+repaired to 0.05 ns above the flow's margin, so that the flow's own
+repair, which puts its cells at the port, leaves these nets alone.
+
+On the new RTL's clock tree, read as sign-off reads it, A_BIST_CLK of
+SRAM 3 arrives 0.187 ns and that of SRAM 0 0.236 ns after the reference at
+fast, against 0.144 ns in release 1.2, and every pair needs hold delay. At
+global routing (one run each from the same placed database and the same
+tree):
+
+==========================================  ==============  ==============
+figure                                      without hook    with hook
+==========================================  ==============  ==============
+worst setup at slow, flow report            +0.18 ns        +0.21 ns
+worst hold at fast, flow report             +0.05 ns        +0.04 ns
+BIST setup at slow, flow constraints        +0.549 ns       +1.860 ns
+BIST hold at fast, flow constraints         -0.010 ns       +0.088 ns
+worst setup at slow, sign-off constraints   +0.262 ns       +0.738 ns
+BIST setup at slow, sign-off constraints    +0.262 ns       +1.573 ns
+worst hold at fast, sign-off constraints    +0.031 ns       +0.031 ns
+BIST hold at fast, sign-off constraints     +0.146 ns       +0.243 ns
+cells on the BIST input trees               1,667           1,794
+their area                                  25,839 um2      28,640 um2
+routing resources used, overflow            28.27%, 0       25.44%, 0
+wire length                                 4,820,320 um    4,386,074 um
+==========================================  ==============  ==============
+
+The flow's reports time ``scan_en`` and ``scan_mode``, and their worst
+paths are not BIST paths. The BIST rows and the sign-off rows come from
+OpenSTA on the global-route database with placement parasitics, since the
+global routes are not kept in the database. The sign-off rows read
+``constraints/func.sdc`` as sign-off does. Without the hook the worst
+setup path of the block is ``bist_din[2]`` into SRAM 2. With it the worst
+is a capture register, and the worst BIST hold is ``bist_addr[6]`` into
+SRAM 2. The flow's hold repair added no cell to the rebuilt inputs.
+
 Estimates and margins
 ~~~~~~~~~~~~~~~~~~~~~
 
