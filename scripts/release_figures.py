@@ -1,9 +1,7 @@
 # Stage times and checksums of one make signoff call, as reStructuredText tables for a release record
 #
-#   python3 scripts/release_figures.py [--eco] BUILD START END [OTHER_BUILD]
+#   python3 scripts/release_figures.py BUILD START END [OTHER_BUILD]
 #
-# With --eco the tables cover the frame count's ECO branch of the call (release 1.2) instead of
-# the flow and release 1.1's branch.
 # BUILD is the call's build folder, START and END its start and end (UTC, ISO 8601). A stage's end is
 # the modification time of the last file it writes, and its time runs from the end of the stage
 # before. With OTHER_BUILD, each checksum is compared with the same file there. Last come the worst
@@ -24,10 +22,7 @@ STAGES = [
     ("global routing and repair", f"{RESULTS}/base/5_1_grt.odb"),
     ("detailed routing and antenna rounds", f"{RESULTS}/base/5_2_route.odb"),
     ("fill, final report, GDS", f"{RESULTS}/base/6_final.gds"),
-    ("sign-off checks on the flow's layout", "signoff-routing-base/report.json"),
-    ("ECO round eco", f"{RESULTS}/eco/6_final.gds"),
-    ("sign-off checks on round eco", "signoff-routing-eco/report.json"),
-    ("ECO round eco2", f"{RESULTS}/eco2/6_final.gds"),
+    ("LEF of the views", "views/jsf.lef"),
     ("signoff run --record", "signoff/jsf/report.json"),
     ("make check-clock", "flow/check/clock-base.txt"),
     ("make check-slices, make scan-flush", "scan/break.log"),
@@ -39,22 +34,7 @@ VIEWS = ["jsf.gds", "jsf.lef", "jsf.v", "jsf_power.v", "jsf_scan_chains.txt",
          "jsf_func_slow.lib", "jsf_func_typ.lib", "jsf_func_fast.lib",
          "jsf_shift_slow.lib", "jsf_shift_typ.lib", "jsf_shift_fast.lib",
          "jsf_slow.spef", "jsf_typ.spef", "jsf_fast.spef"]
-DATABASES = [f"{RESULTS}/eco2/6_final.odb", f"{RESULTS}/eco2/6_final.gds", f"{RESULTS}/base/6_1_fill.odb"]
-ECO_STAGES = [
-    ("patched copy, synthesis, cone", f"{RESULTS}/eco_count/patch.json"),
-    ("ECO edit, placement, timing repair", f"{RESULTS}/eco_count/6_0_eco_edit.odb"),
-    ("ECO detailed routing", f"{RESULTS}/eco_count/6_0_eco_route.odb"),
-    ("antenna rounds, fill, report, GDS", f"{RESULTS}/eco_count/6_final.gds"),
-    ("sign-off checks on the ECO layout", "signoff-routing-eco_count/report.json"),
-    ("repair round eco_count2", f"{RESULTS}/eco_count2/6_final.gds"),
-    ("signoff run --record", "signoff/jsf_eco_count/report.json"),
-    ("make check-clock", "flow/check/clock-eco_count2.txt"),
-    ("make check-slices, make scan-flush", "scan_eco_count/good.log"),
-    ("make xcheck", "xcheck_eco_count/vvp.log"),
-    ("make check-floorplan", "views_eco_count/jsf.gds"),
-]
-ECO_DATABASES = [f"{RESULTS}/eco2/6_final.odb", f"{RESULTS}/eco_count2/6_final.odb",
-                 f"{RESULTS}/eco_count2/6_final.gds", f"{RESULTS}/eco_count/6_final.odb"]
+DATABASES = [f"{RESULTS}/base/6_final.odb", f"{RESULTS}/base/6_final.gds", f"{RESULTS}/base/6_1_fill.odb"]
 
 
 def moment(text):
@@ -102,17 +82,14 @@ def worst_path(path):
 
 def main():
     arguments = sys.argv[1:]
-    eco = arguments[:1] == ["--eco"]
-    if eco:
-        arguments = arguments[1:]
     if len(arguments) not in (3, 4):
-        sys.exit("usage: release_figures.py [--eco] BUILD START END [OTHER_BUILD]")
+        sys.exit("usage: release_figures.py BUILD START END [OTHER_BUILD]")
     build, start, end = arguments[0], moment(arguments[1]), moment(arguments[2])
     other = arguments[3] if len(arguments) == 4 else None
-    stages = ECO_STAGES if eco else STAGES
-    databases = ECO_DATABASES if eco else DATABASES
-    views = "views_eco_count" if eco else "views"
-    configuration = "jsf_eco_count" if eco else "jsf"
+    stages = STAGES
+    databases = DATABASES
+    views = "views"
+    configuration = "jsf"
 
     # Stage times
     rows = []

@@ -2,9 +2,9 @@
 include = "signoff/jsf.limits.toml"
 design = "design.json"
 
-# The layout is the second ECO round's output (make eco); -D layout=base or eco judges an earlier one
+# The layout is the flow's own (variant base); -D layout=eco2 judges the repair rounds' (make eco)
 [vars]
-layout = "eco2"
+layout = "base"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/jsf/base/1_2_yosys.v"
@@ -109,3 +109,21 @@ reason = "ring_rst_n is released through the two-flop reset synchroniser of the 
 [[fault]]
 patch = "tests/faults/release-1.1-rtl.patch"
 fails = "bench"
+
+# Release 1.3's own goals: setup and hold margins, and power within 2% of release 1.2's 94.72 mW
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.50
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.020
+
+[[goal]]
+figure = "power_mw"
+max = 96.6
+
+# The LEF just built equals the committed one, release 1.2's until release 1.3 replaces views/
+[[rebuilt]]
+committed = "views/jsf.lef"
+built = "build/views/jsf.lef"

@@ -1,7 +1,7 @@
 # Bad input for make check-floorplan: a routed layout with the first scan input behind a hold cell disconnected
 #
 #   JSF_IN=<routed .odb> JSF_OUT=<copy .odb> openroad -exit -no_init -no_splash tests/floorplan/tamper.tcl
-#   make check-floorplan PLACED=<copy .odb> VARIANT=eco_count2   (must fail that flop's chain)
+#   make check-floorplan PLACED=<copy .odb> VARIANT=base   (must fail that flop's chain)
 #
 # The copy needs 1_synth.odb beside it, as check-floorplan reads it there.
 read_db $::env(JSF_IN)

@@ -10,6 +10,10 @@
       With REPORT, a line "SCAN chain N order: PASS" or "FAIL" on stderr says whether the
       traced flops are the report's, in the report's order, reaching scan_out[N] uninverted.
 
+  chains.py names REPORT
+      "SCAN names: PASS" when the report writes every bus bit in one form, u[1] or u\\[1\\],
+      and "FAIL" with exit status 1 when it mixes the two.
+
   chains.py break NETLIST REPORT OUT CHAIN MODE
       Writes to OUT a copy of NETLIST with one fault in chain CHAIN, at the flop in
       the middle of the chain (by the report's order, or the traced one for REPORT -):
@@ -111,6 +115,27 @@ def read_report(path):
     return chains
 
 
+def names(path):
+    """PASS when the report writes every bus bit in one form, with or without backslashes"""
+    escaped = []
+    plain = []
+    for line in open(path):
+        fields = line.split()
+        if len(fields) != 2:
+            continue
+        if "\\" in fields[1]:
+            escaped.append(fields[1])
+        elif re.search(r"[\[\]]", fields[1]):
+            plain.append(fields[1])
+    if escaped and plain:
+        print(f"SCAN names: FAIL, {path} writes {len(escaped)} names escaped and {len(plain)} plain, "
+              f"first escaped {escaped[0]}, first plain {plain[0]}")
+        return 1
+    print(f"SCAN names: PASS, {path} writes all {len(escaped) + len(plain)} bus bits "
+          f"{'escaped' if escaped else 'plain'}")
+    return 0
+
+
 def lengths(netlist, report=None):
     _, insts, assigns = parse(netlist)
     ports = sorted(int(m) for m in re.findall(r"scan_in\[(\d+)\]", open(netlist).read()))
@@ -175,6 +200,8 @@ def break_chain(netlist, report, out, chain, mode):
 if __name__ == "__main__":
     if len(sys.argv) in (3, 4) and sys.argv[1] == "lengths":
         lengths(*sys.argv[2:])
+    elif len(sys.argv) == 3 and sys.argv[1] == "names":
+        sys.exit(names(sys.argv[2]))
     elif len(sys.argv) == 7 and sys.argv[1] == "break":
         break_chain(sys.argv[2], sys.argv[3], sys.argv[4], int(sys.argv[5]), sys.argv[6])
     else:

@@ -1,7 +1,8 @@
 #!/bin/bash
 # make scan-flush: the flush bench on NETLIST must pass, and on a copy of NETLIST with
 # chain 3 one flop short (run.sh --break) it must fail on chain 3 and pass the others, in
-# length and, with a chain report, in order.
+# length and, with a chain report, in order. A chain report must write every bus bit in one
+# form, and a copy of it with one name written the other way must fail that check.
 # The two simulations run side by side; their logs are build/scan/good.log and break.log.
 #
 #   tests/scan/flush.sh NETLIST [CHAINS_REPORT]
@@ -26,6 +27,19 @@ echo "== chain 3 broken (self-test)"
 grep -v '^chains.py: chain [0-9]*: traced\|^SCAN chain [0-9]* length [0-9]*: PASS\|^SCAN chain [0-9]* order: PASS' "$logs/break.log"
 
 fail=0
+
+# Naming form of the chain report, and its self-test
+if [ $# -ge 2 ]; then
+  echo "== chain report names"
+  python3 "$root/tests/scan/chains.py" names "$2" || fail=1
+  awk 'NR == 1 { if ($2 ~ /\\/) gsub(/\\/, "", $2); else gsub(/\[|\]/, "\\\\&", $2) } { print }' "$2" > "$logs/mixed_names.txt"
+  if python3 "$root/tests/scan/chains.py" names "$logs/mixed_names.txt" > "$logs/mixed_names.log"; then
+    cat "$logs/mixed_names.log"
+    echo "scan-flush: the names check passed a report with one name in the other form"
+    fail=1
+  fi
+fi
+
 if [ $good_rc -ne 0 ]; then
   echo "scan-flush: the netlist failed the flush"
   fail=1
