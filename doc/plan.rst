@@ -554,6 +554,31 @@ is judged branch by branch, down to single register and macro clock pins.
 ``make check-clock`` measures insertion delay and skew at every corner and
 mode.
 
+Each clock gate moves to the centroid of its loads before the taps are
+chosen, so that it takes the tap nearest its loads. The flow builds the
+tree under each gate of ``clk`` itself: a buffer beside the gate drives
+groups of neighbouring loads, each behind a buffer at its centroid, with
+at most eight loads a net, so that 64 registers take two levels and 512
+three. The tree builder had made five levels under a gate of 64
+registers, and placement had left one gate 1,364 um from its loads on
+the wrong tap. The tree builder now builds only below the taps and on
+``ring_clk`` and its gates. The balancing step aligns every sink of
+``clk`` to within 0.20 ns of the latest, and a subtree whose latest sink
+lies too close to the target for the smallest delay cell is judged branch
+by branch.
+
+The insertion delay of release 1.1 (2.641 ns at slow, 2.622 ns in release
+1.2) was a band register behind a 0.77 ns delay cell on the H-tree net
+``clock_h2_2_net``, 0.37 ns later than the latest sink without a delay
+cell (2.270 ns). The balancing aimed at the latest sink of its placement
+estimate, which on release 1.1 differed from sign-off by 0.13 to 0.48 ns
+depending on the H-tree branch, and that branch changed least. Against
+release 1.0 the rise came from that branch's routing: its wire to the
+delay cell went from 0.012 to 0.086 ns and the cell from 0.726 to 0.771 ns.
+On the RTL of release 1.3, at the tree stage with the placement estimate,
+the old tree gave 2.939 ns and 0.316 ns skew at slow, and the new one
+2.547 ns and 0.193 ns.
+
 Timing budgets
 ~~~~~~~~~~~~~~
 
