@@ -9,9 +9,9 @@ set trunk_master [[ord::get_db] findMaster sg13g2_buf_4]
 # The SDC's uncertainty at A_BIST_CLK already holds JSF_SRAM_HOLD_MARGIN. We repair to 0.05 ns more than
 # the flow's HOLD_SLACK_MARGIN, so that the flow's own hold repair, which puts its delay cells at the
 # first driver of the path, has nothing left to do on these nets after the tree or after global routing.
-# A delay cell goes in only where setup at slow stays 1 ns above the flow's setup margin.
+# A delay cell goes in only where setup at slow stays 1 ns above the hold repair's setup margin.
 set hold_target [expr {$::env(HOLD_SLACK_MARGIN) + 0.05}]
-set setup_floor [expr {$::env(SETUP_SLACK_MARGIN) + 1.0}]
+set setup_floor [expr {$::env(JSF_HOLD_SETUP_MARGIN) + 1.0}]
 set passes 5
 
 # Delay cells with their delay at fast, driving a pair's pins

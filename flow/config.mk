@@ -69,16 +69,13 @@ export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
 export JSF_CLK_CHAINS = 7
 
-# Repair margins
-# Run 10 met setup by 0.02 ns at global route and missed it by 0.455 ns at sign-off, so the
-# flow repairs setup to a wider margin. Run 11 met slew and capacitance at global route
-# but missed them at sign-off by up to 55% and 40% of the limit; with the corrected layer
-# capacitance, slew is repaired to 20% inside its limit. Capacitance is repaired to 45%
-# inside: on run 16, sign-off's wire capacitance was up to 1.47 times the global-route
-# estimate, and sign-off scales capacitance by 1.12 at the slow corner (doc/plan.rst,
-# Estimates and margins). The SRAMs' hold checks get a margin of their own in constraints/func.sdc.
-export SETUP_SLACK_MARGIN = 0.2
-export HOLD_SLACK_MARGIN = 0.05
+# Electrical repair margins
+# Run 11 met slew and capacitance at global route but missed them at sign-off by up to
+# 55% and 40% of the limit; with the corrected layer capacitance, slew is repaired to 20%
+# inside its limit. Capacitance is repaired to 45% inside: on run 16, sign-off's wire
+# capacitance was up to 1.47 times the global-route estimate (doc/plan.rst, Estimates and
+# margins). The SRAMs' hold checks get a margin of their own in constraints/func.sdc.
+# Setup and hold margins act from the clock tree on and are set in flow/layout.mk.
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 45
 export JSF_SRAM_HOLD_MARGIN = 0.15

@@ -9,6 +9,16 @@ read_sdc $::env(JSF_SDC)
 estimate_parasitics -placement
 source flow/bist_inputs.tcl
 set_dont_use $::env(JSF_KEEP_SIZE_CELLS)
-repair_timing_helper
+
+# Setup, then hold with a setup margin of its own (flow/layout.mk)
+repair_timing_helper -setup
+repair_timing_helper -hold -setup_margin $::env(JSF_HOLD_SETUP_MARGIN)
 detailed_placement
 check_placement -verbose
+
+# Timing of the tree as built
+# ORFS reports the stage before this hook runs, without the balance, the BIST inputs and the repair.
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_clock_skew

@@ -1,4 +1,4 @@
-# ECO: removal of the detailed wires of named nets and of the clock nets with a non-default rule
+# Removal of the detailed wires of named nets and of the clock nets with a non-default rule, for routing again
 
 proc unroute {names} {
   set block [ord::get_db_block]
@@ -10,7 +10,7 @@ proc unroute {names} {
       if {$net ne "NULL"} break
     }
     if {$net eq "NULL"} {
-      utl::error FLW 971 "ECO: net $name at fault is not in the database"
+      utl::error FLW 971 "Net $name at fault is not in the database"
     }
     if {[$net isSpecial]} continue
     if {[$net getWire] ne "NULL"} {
@@ -34,7 +34,7 @@ proc unroute_ndr_nets {} {
       lappend names [$net getName]
     }
   }
-  utl::info FLW 978 "ECO: [unroute $names] clock nets with a non-default rule routed again"
+  utl::info FLW 978 "[unroute $names] clock nets with a non-default rule routed again"
 }
 
 # Signal nets with two or more pins and no detailed wires

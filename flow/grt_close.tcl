@@ -6,7 +6,7 @@
 # 1,500 um. In release 1.1 the stage ended with three drivers over 300 fF and an
 # SRAM pin at 3.3 times its slew limit that no repair had seen. We estimate again
 # on the final routes and repair slew, capacitance and hold there with the
-# stage's margins, routing the changes again, until a pass changes no cell, up
+# stage's margins (hold with its own setup margin, flow/layout.mk), routing the changes again, until a pass changes no cell, up
 # to three passes. This runs before the blockage goes, so that the incremental
 # routes keep off TopMetal1, and only in the flow's stage: an ECO repairs by its own rules.
 proc cell_count {block} {
@@ -23,7 +23,7 @@ for {set pass 1} {$stage && $pass <= 3} {incr pass} {
   estimate_parasitics -global_routing
   set before [cell_count $block]
   repair_design_helper
-  repair_timing_helper -hold
+  repair_timing_helper -hold -setup_margin $::env(JSF_HOLD_SETUP_MARGIN)
   if {[cell_count $block] eq $before} {
     utl::info FLW 987 "Repair on the final routes, pass $pass: no change"
     break

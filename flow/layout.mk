@@ -1,5 +1,17 @@
 # jsf layout settings from the clock tree on, included by flow/config.mk
 
+# Timing repair margins, at the clock tree and after global routing
+# Release 1.3's setup goal is +0.50 ns at sign-off. With the layer parasitics of
+# flow/layer_rc.tcl the global-route estimate follows sign-off's extraction, so setup is
+# repaired to 0.6 ns, 0.1 ns above the goal. (With the platform's layer values, sign-off
+# had read release 1.1's worst register path at +0.502 ns against +0.255 ns at global route.)
+# Hold repair runs with a setup margin of its own, 0.2 ns: with 0.6 ns in one call it left
+# a scan path 0.041 ns short at fast, since it adds no delay where setup through the
+# driver is under the setup margin.
+export SETUP_SLACK_MARGIN = 0.6
+export HOLD_SLACK_MARGIN = 0.05
+export JSF_HOLD_SETUP_MARGIN = 0.2
+
 # Clock tree
 # flow/clock_tree.tcl builds the trunk, the H-tree and the taps, copies the wide clock
 # gates to the taps and adds -clk_nets to CTS_ARGS, which replaces CTS_CLUSTER_SIZE
