@@ -705,12 +705,16 @@ median of 1.46 times too low, most of it on Metal5
 (``scripts/rc_correlation.tcl`` on run 11's global-route and final
 databases). The flow therefore raises the capacitance of Metal4 by 1.3 and
 of Metal5 by 2.0 times the platform's values (``flow/layer_rc.tcl``), which
-brings that median to 1.00. On top of this it repairs with these margins:
+brings that median to 1.00. Since release 1.3 it also takes each layer's
+resistance from the kit's technology LEF, each cut's from sign-off, and
+scales capacitance by 1.12 at slow and 0.88 at fast as sign-off does
+(Release 1.1's flow layout at sign-off, below). On top of this it repairs
+with these margins:
 
 ==============================  ================================================
 limit                           margin in the flow
 ==============================  ================================================
-setup                           0.2 ns
+setup                           0.6 ns (0.2 ns up to release 1.2)
 hold                            0.05 ns, and 0.2 ns into the SRAMs (A_CLK and A_BIST_CLK)
 slew                            20% inside the limit
 capacitance                     45% inside the limit
@@ -726,13 +730,16 @@ corner scales all capacitance by a further 1.12. A net repaired to a margin
 m then stays within its limit where (1 - m) x 1.47 x 1.12 is at most 1,
 that is for m of 0.39 or more. The flow uses 45%,
 which leaves 9% of the limit for nets whose ratio exceeds run 16's worst.
+Since release 1.3 the flow's own estimate at slow carries the 1.12, so a
+margin of 0.32 would do, and the 45% is kept.
 ``scripts/cap_correlation.py`` gives these ratios from the two SPEF files.
 On run 18, the first with this margin, the largest ratio was again 1.47,
 and one driver still came out over the limit: an sg13g2_a21oi_1 in a
 channel of the SRAM strip at 331.9 fF, whose net the global-route estimate
-had put at 285.7 fF, so that the margin alone should have caught it. We
-did not find why the repair after global routing left it, and the ECO
-upsized it (``runs/route-18.rst``).
+had put at 285.7 fF, so that the margin alone should have caught it. The
+ECO upsized it (``runs/route-18.rst``). The cause, found for release 1.3, is
+that the repair after global routing ran before the incremental routes of
+its own buffers (below).
 
 The SRAMs' hold margin is a clock uncertainty at their clock pins that
 ``constraints/func.sdc`` sets only in the flow. On run 11, sign-off found
@@ -746,6 +753,101 @@ both clock pins, on A_BIST_CLK only once the tree is built, so that
 placement sees release 1.0's constraints. In release 1.1 (run 24) the
 worst hold at fast is +0.021 ns on a register path, and the BIST inputs
 are no longer the worst.
+
+Release 1.1's flow layout at sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off judged release 1.1's flow layout (variant ``base``) with six slew
+and five capacitance misses, hold at fast 0.066 ns short on 46 endpoints and
+one Metal5 short over SRAM 3, and two ECO rounds mended them. Release 1.3
+signs off the flow's own layout, so we record the causes here.
+
+The electrical misses lay on nets that no repair saw at their final length.
+The global-route stage repairs slew and capacitance before the incremental
+routes of its own buffers and of the hold buffers, and those routes sent
+some nets round through other channels. At the end of the stage the flow's
+own estimate already put three drivers over 300 fF and the SRAM pin
+``A_BIST_DIN[41]`` at 1.98 ns against its limit of 0.595 ns:
+
+==================================  ============  ==============
+pin                                 end of stage  sign-off, slow
+==================================  ============  ==============
+``place21652/X``                    376.2 fF      431.1 fF
+``u_lhc.window_rows[165]`` (Q)      364.9 fF      425.6 fF
+``place21765/X``                    352.8 fF      371.5 fF
+``A_BIST_DIN[41]`` of SRAM 7        1.98 ns       1.86 ns
+==================================  ============  ==============
+
+Sign-off is at most 1.17 times the estimate on these nets, close to its own
+scale of 1.12 at the slow corner, so the layer values and margins were not
+at fault. The stage therefore estimates again on its final routes and
+repairs slew, capacitance and hold there with the same margins until a pass
+changes no cell (``flow/grt_close.tcl``). On the new RTL's build the first
+pass repaired 32 nets (5 for slew, 27 for capacitance) and 3 hold endpoints
+that the stage had left. With the layer values below, three passes ended
+with no slew or capacitance violation and +0.050 ns of hold, and 29 nets
+that repair_design reports above the capacitance target but does not change.
+
+Hold at fast was short because the flow placed the clock wrongly at that
+corner. The platform's layer values give Metal2 and Metal3, which carry most
+of the trunk and H-tree, 4.9 and 3.0 times the kit's sheet resistance of
+0.103 ohm a square, vias 2 ohm against sign-off's 20 ohm a cut, and one
+capacitance for every corner, where sign-off scales it by 1.12 at slow and
+0.88 at fast. On release 1.1's global routes the flow put the clock pin of
+``capture[137]`` at 1.407 ns at fast against sign-off's 0.906 ns, and it
+read the 46 endpoints that missed at sign-off at +0.074 ns or more.
+``flow/layer_rc.tcl`` now takes the kit's resistance and sign-off's corner
+scales, which bring that clock pin to 0.956 ns. The estimate remains 0.215
+ns (median) optimistic on those endpoints: 43 of the 46 capture behind
+``clock_balance_97`` on the net of ``clock_h2_2``, which the detailed router
+built with 119 vias, so that sign-off extracts 3,100 ohm on its 1,648 um,
+where its length gives about 850 ohm. No estimate from global routes sees
+those vias, so this branch needs a tree route with fewer layer changes. The
+same values bring setup nearer sign-off's too (release 1.1's BIST input
+path: +0.341 ns, from +0.793 ns, against sign-off's +0.078 ns), and on the
+new RTL the stage's setup repair ends at +0.027 ns, short of its 0.2 ns
+margin.
+
+The Metal5 shorts come from the SRAM grid's via stacks. Over an SRAM, Metal5
+is the only layer open to signals, and the stacks from its Metal4 supply
+pins to the TopMetal1 straps stand on Metal5 in columns 37.8 um apart, 2.6
+um tall every 11.24 um, the VDD and VSS columns offset by half that pitch.
+Only 823 of an SRAM's 1,867 Metal5 tracks (44%) pass every one of its
+stacks, so a wire on any other track steps round a stack by a wrong-way jog
+on Metal5 across its neighbours' tracks. Release 1.1's routed layout has
+5,405 such jogs over the SRAMs, and sign-off's short lies where the jog of
+``net21771`` past a VDD stack crosses the straight wire of ``capture[332]``
+(1,641.6, 835.8 um, over SRAM 3). On the new RTL's global routes, 154 GCell
+rows across the SRAMs' centre lines carry more wires than they have straight
+tracks, 294 wires in all. Blocking Metal5 across each SRAM at the height of
+the stacks, or holding back more of Metal5 there, left the global router
+with overflow: 1,778 GCells after 30 iterations with the blockages, and 12,
+9 and 75 overflowing edges after 50 with 15%, 20% and 30% of Metal5 held
+back over the SRAMs, against 10% now. The layer settings alone therefore
+cannot remove the jogs. Of the 1,162 nets that cross the centre line of an
+SRAM on Metal5 in release 1.1, 254 are BIST nets, 213 leave capture
+registers and 664 join other logic. The east-west traffic over the strip
+must fall, or the stacks must leave more straight tracks, before the router
+can end with none. Neither was tried for release 1.3. Instead, after the
+antenna rounds, the nets of each violation in the router's last report and
+the clock nets with a non-default rule lose their wires and are routed
+again, up to three times while a violation or a net without wires is left
+(``flow/drt_post.tcl``), as the repair rounds did. On release 1.1's flow
+layout one such pass took the router's 6 Metal5 shorts to RESULT_DRTEST.
+
+Setup and hold margins
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3's goals are setup of at least +0.50 ns and hold of at least
++0.020 ns at sign-off. With the layer values above, the flow's global-route
+estimate follows sign-off's extraction, so setup is repaired to 0.6 ns, 0.1 ns
+above the goal. With the platform's layer values sign-off had read release
+1.1's worst register path at +0.502 ns against +0.255 ns at global route.
+Hold repair refuses a delay cell where setup through the driver is under its
+setup margin. In one call with 0.6 ns (run 31's trial at the global route
+stage) it left a scan path 0.041 ns short at fast, so hold is repaired in a
+call of its own with a setup margin of 0.2 ns, at the tree and after global
+routing (``flow/layout.mk``).
 
 Timing libraries
 ~~~~~~~~~~~~~~~~
