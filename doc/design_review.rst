@@ -181,8 +181,9 @@ fixed in the specification before the RTL was written.
        from the change.
      - medium
      - Holding every untouched net's wires did not route clean on this block
-       (ECO: frame count, Routing). The project's routine is used, and the
-       clock tree is checked again on the ECO layout.
+       (specification at commit 413a569, ECO: frame count, Routing). The
+       project's routine is used, and the clock tree is checked again on the
+       ECO layout.
      - ``nets_rerouted`` of ``signoff/jsf_eco_count.toml`` against its goal,
        and ``make check-clock`` on the ECO layout (``runs/release-1.2.rst``).
    * - 17
@@ -209,7 +210,8 @@ fixed in the specification before the RTL was written.
      - The new registers take over the readers of ``weighted_q[1:0]`` and
        ``final_beat_q`` (``eco/count/handover.txt``), so release 1.1's adder
        and frame result logic stay as placed and routed, and the ECO copies
-       only the moved flags' logic (ECO: frame count, Cells and nets).
+       only the moved flags' logic (specification at commit 413a569, ECO:
+       frame count, Cells and nets).
      - Sign-off's ``slack`` on the ECO layout and the equivalence check
        against the patched netlist (``runs/release-1.2.rst``).
    * - 20

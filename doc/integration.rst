@@ -11,7 +11,7 @@ Release 1.2
 -----------
 
 Release 1.2 is release 1.1's layout with one functional ECO (specification,
-ECO: frame count), signed off in run 29 (``runs/release-1.2.rst``).
+Frame count), signed off in run 29 (``runs/release-1.2.rst``).
 ``views/`` holds its views. For the chip team three things change.
 
 * The frame count. COUNT0 to COUNT2 give the pixels whose luma step is not
@@ -36,10 +36,10 @@ Views
 -----
 
 ``make views`` writes the views of the layout that sign-off judges (the
-second ECO round, variant ``eco2``) into ``build/views`` and checks them
-with ``scripts/check_views.py``. ``make signoff`` also writes release 1.2's
-views, from the frame count's ECO layout (variant ``eco_count2``), into
-``build/views_eco_count`` and checks them the same way. Each timing model is written in an
+flow's own layout, variant ``base``, since release 1.3) into ``build/views``
+and checks them with ``scripts/check_views.py``. The views in ``views/`` are
+release 1.2's, written in run 29 from its ECO layout, until release 1.3
+replaces them. Each timing model is written in an
 openroad session that holds one corner's Liberty files only, so that no
 corner's delays leak into another's model. On run 15's layout it takes 3
 minutes 38 seconds from an empty folder, 1 minute 22 seconds of them for
@@ -458,9 +458,9 @@ before the ECO, as sign-off's checks judged it in
   routes the changed nets, the nets over new cells and the 314 clock nets
   with a non-default rule, and the router moves many more: sign-off counted
   14,303 rerouted nets in release 1.2 (run 29). Holding every
-  untouched net's wires (``make eco-count-hold``) ended with 6 Metal2
-  spacing violations after releasing 14 held nets (``doc/plan.rst``, ECO:
-  frame count).
+  untouched net's wires (``make eco-count-hold`` at commit 413a569) ended
+  with 6 Metal2 spacing violations after releasing 14 held nets
+  (``runs/release-1.2.rst``).
 
 * The frame count's bench cases have gaps. The falling step at ``w`` = 16
   and 17 is tested along rows only, since no vertical run reaches ``w`` = 17,

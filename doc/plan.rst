@@ -833,7 +833,8 @@ antenna rounds, the nets of each violation in the router's last report and
 the clock nets with a non-default rule lose their wires and are routed
 again, up to three times while a violation or a net without wires is left
 (``flow/drt_post.tcl``), as the repair rounds did. On release 1.1's flow
-layout one such pass took the router's 6 Metal5 shorts to none and left one BIST net over the antenna rule, so each pass repairs antennas first.
+layout one such pass took the router's 6 Metal5 shorts to none and left
+one BIST net over the antenna rule, so each pass repairs antennas first.
 
 Setup and hold margins
 ~~~~~~~~~~~~~~~~~~~~~~

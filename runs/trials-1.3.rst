@@ -1,0 +1,101 @@
+Release 1.3 trials: runs 30 to 34
+==================================
+
+These runs built the RTL of commit b7581a8, with the frame count of release
+1.2 in the RTL, up to the clock tree or global routing, and decided the
+changes of the flow that run 35 carries. Runs 31 to 34 started from run
+30's placed database unless a row says otherwise. Setup is at slow and hold
+at fast. "Sign-off constraints" means OpenSTA on the stage's database with
+``constraints/func.sdc`` as sign-off reads it (``scan_en`` and
+``scan_mode`` at 0), the flow's layer values of that run and the global
+routes' parasitics. The flow's own figures also time ``scan_en`` and
+``scan_mode``.
+
+Run 30: release 1.2's flow on the new RTL
+-----------------------------------------
+
+Commit feb0416, the flow of release 1.2 unchanged: ``make grt`` at 4
+threads, then ``make final`` in a worktree of its own, and sign-off's
+routing, parasitics, slack, electrical, antenna, DRC and LVS checks.
+
+==========================================  =========================================
+figure                                      run 30
+==========================================  =========================================
+clock balance at the tree stage, slow       sinks from 2.613 to 2.935 ns, 134 delay cells
+worst register path at global routing       +0.237 ns, ``u_codesched.fetch_word[51]``
+worst BIST path at global routing           +0.371 ns, ``A_BIST_BM[28]`` of SRAM 5
+hold at fast at global routing              +0.050 ns (215 hold buffers)
+detailed routing                            RUN30_DRT
+sign-off on the flow's layout               RUN30_SIGNOFF
+==========================================  =========================================
+
+Run 31: setup repaired to 0.6 ns in one call
+--------------------------------------------
+
+``SETUP_SLACK_MARGIN`` 0.6 at the tree and after global routing, with hold
+repaired in the same call (``make grt SETUP_SLACK_MARGIN=0.6``). At global
+routing the worst register path rose to +0.573 ns (``u_codesched.line_place[2]``),
+but hold repair put in one buffer against run 30's 215 and left
+``u_lhc.g_queue[7].queue[148]`` 0.041 ns short at fast (its setup slack
++7.809 ns). Hold repair adds no delay where setup through the driver is
+under the setup margin, so release 1.3 repairs hold in a call of its own
+with a setup margin of 0.2 ns.
+
+Run 32: the clock tree
+----------------------
+
+Three changes of ``flow/clock_tree.tcl``, ``flow/clock_balance.tcl`` and
+``flow/layout.mk``, each judged with ``make check-clock`` on the tree
+stage's database with the placement estimate (clk at slow):
+
+==========================================  ==================  ============
+tree                                        insertion / skew    delay cells
+==========================================  ==================  ============
+release 1.2's                               2.939 / 0.316 ns    134
+gates at their loads, trees under the gates 2.547 / 0.380 ns    73
+balance branch by branch where too close    2.547 / 0.252 ns    89
+balance window 0.20 ns                      2.547 / 0.193 ns    117
+==========================================  ==================  ============
+
+Clock cells fell from 2,510 to 1,593. At global routing check-clock read
+2.596 / 0.285 ns. On release 1.1, the placement estimate had put the
+insertion 0.183 ns above sign-off's figure.
+
+Run 33: the BIST inputs
+-----------------------
+
+``flow/bist_inputs.tcl`` after the tree, one run each from the same tree:
+
+==========================================  ==============  ==============
+figure at global routing                    without hook    with hook
+==========================================  ==============  ==============
+worst setup, sign-off constraints           +0.262 ns       +0.738 ns
+BIST setup, sign-off constraints            +0.262 ns       +1.573 ns
+BIST hold, sign-off constraints             +0.146 ns       +0.243 ns
+worst hold, sign-off constraints            +0.031 ns       +0.031 ns
+cells on the BIST input trees               1,667           1,794
+==========================================  ==============  ==============
+
+Run 34: layer values, repair on the final routes, Metal5
+--------------------------------------------------------
+
+* Layer values of the kit (``flow/layer_rc.tcl``): on release 1.1's global
+  routes the clock pin of ``capture[137]`` at fast moved from 1.407 to
+  0.956 ns (sign-off 0.906 ns). On the new RTL with the tree rebuilt, the
+  clock balance ended at sinks from 1.997 to 2.362 ns, and the worst
+  register path at global routing was +0.514 ns with a 0.2 ns margin.
+* Repair on the final routes (``flow/grt_close.tcl``): the first pass
+  repaired 32 nets (5 for slew, 27 for capacitance) and 3 hold endpoints
+  that the stage had left; three passes ended with no slew or capacitance
+  violation.
+* Metal5 over the SRAMs: blocking Metal5 across each SRAM at the height of
+  its via stacks left 1,778 GCells with overflow after 30 iterations, and
+  holding back 15%, 20% or 30% of Metal5 over the SRAMs (10% now) left 12, 9
+  and 75 overflowing edges. Detailed routing of the new RTL showed 2,434
+  and 2,573 Metal5 shorts in iterations 0 and 1, against 2,576 and 2,743 for
+  release 1.1.
+* Routing again after the antenna rounds (``flow/drt_post.tcl``) on release
+  1.1's flow layout: one pass took the router's 6 Metal5 shorts to none and
+  0 nets without wires, and left one net over the antenna rule
+  (``net25611``, a BIST net, Metal4 cumulative ratio 253.5 against 200).
+  The pass that repairs antennas first, on that result: DRTEST2.
