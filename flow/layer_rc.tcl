@@ -37,8 +37,11 @@ foreach layer [concat [dict keys $scale] Metal2 Metal3] {
 }
 
 # Corners of this session
+# A session of one corner without named corners, such as check-clock's, names its corner in JSF_RC_CORNER
 set corners [sta::scenes]
-if {[llength $corners] == 0} {
+if {[info exists ::env(JSF_RC_CORNER)]} {
+  set corners [list $::env(JSF_RC_CORNER)]
+} elseif {[llength $corners] == 0} {
   set corners {{}}
 }
 
@@ -62,7 +65,7 @@ proc wire_resistance {lef layer} {
 # Routing layers and cuts, each corner
 foreach corner $corners {
   set factor [expr {[dict exists $corner_scale $corner] ? [dict get $corner_scale $corner] : 1.0}]
-  set option [expr {$corner eq "" ? {} : [list -corner $corner]}]
+  set option [expr {$corner eq "" || [info exists ::env(JSF_RC_CORNER)] ? {} : [list -corner $corner]}]
   dict for {layer capacitance} $platform {
     set resistance [wire_resistance $lef $layer]
     if {[dict exists $scale $layer]} {

@@ -4,7 +4,7 @@
 #
 # JSF_SPEF_DIR names a folder with one SPEF a corner, such as sign-off's slow_1p08V_125C.spef. A driver whose net the SPEF
 # covers only in part (an open net), or a driver with loads and no parasitics, then fails. Without it the parasitics are
-# estimated from the database: from its global routes if it has them, else from placement.
+# estimated from the database with the flow's layer values: from its global routes if it has them, else from placement.
 # JSF_INSERTION_MAX (2.7 ns) and JSF_SKEW_MAX (0.6 ns) are the limits, JSF_REPORT a copy of the output.
 # The release's own target is tighter for one clock at one corner: JSF_TARGET names the clock, the
 # corner, the insertion and the skew (clk at slow, 2.55 ns and 0.45 ns), and a miss fails too.
@@ -230,11 +230,15 @@ namespace eval session {
         }
       }
     } else {
-      set platform [file join [setting FLOW_HOME /opt/orfs/flow] platforms ihp-sg13g2 setRC.tcl]
-      if {![file readable $platform]} {
-        stop "parasitics: $platform cannot be read"
+      # The flow's layer values (flow/layer_rc.tcl) at this session's corner
+      set ::env(PLATFORM_DIR) [file join [setting FLOW_HOME /opt/orfs/flow] platforms ihp-sg13g2]
+      set ::env(TECH_LEF) [file join [setting PDK_ROOT /opt/pdk] ihp-sg13g2 libs.ref sg13g2_stdcell lef sg13g2_tech.lef]
+      set ::env(JSF_RC_CORNER) $corner
+      set layer_rc [file join $::root flow layer_rc.tcl]
+      if {![file readable $layer_rc] || ![file readable $::env(TECH_LEF)]} {
+        stop "parasitics: $layer_rc or $::env(TECH_LEF) cannot be read"
       }
-      source $platform
+      source $layer_rc
       if {[grt::have_routes]} {
         estimate_parasitics -global_routing
         say INFO "parasitics estimated from the global routes (estimate_parasitics -global_routing)"
