@@ -237,7 +237,7 @@ fixed in the specification before the RTL was written.
        sg13g2_buf_8 at the port, one sg13g2_buf_4 a macro channel, and hold
        delay split between the port and each pair (specification, BIST
        inputs).
-     - Sign-off's ``slack`` in run 35.
+     - Sign-off's ``slack`` in run 36.
    * - 22
      - Clock insertion of ``clk`` at slow was 2.622 ns against the 2.7 ns
        limit: the latest sink sat behind a 0.77 ns balancing delay cell,
@@ -247,7 +247,7 @@ fixed in the specification before the RTL was written.
      - Trees under the clock gates, gates at their loads, a 0.20 ns balance
        window, and the layer resistance of the kit (specification, Clock
        tree, and Estimates and margins).
-     - ``make check-clock`` against the 2.55 ns target in run 35.
+     - ``make check-clock`` against the 2.55 ns target in run 36.
    * - 23
      - The flow's layout of release 1.1 missed hold at fast by 0.066 ns on
        46 endpoints: the flow's layer values put the clock 0.5 ns late at
@@ -255,7 +255,7 @@ fixed in the specification before the RTL was written.
      - medium
      - ``flow/layer_rc.tcl`` takes the kit's resistance and sign-off's
        corner scales; hold is repaired in a call of its own.
-     - Sign-off's ``slack`` on the flow's layout in run 35.
+     - Sign-off's ``slack`` on the flow's layout in run 36.
    * - 24
      - The flow's layout of release 1.1 had 6 slew and 5 capacitance misses
        (431.1 fF against 300 fF): repair after global routing ran before
@@ -263,7 +263,7 @@ fixed in the specification before the RTL was written.
      - medium
      - ``flow/grt_close.tcl`` repairs again on the final routes until a
        pass changes nothing.
-     - Sign-off's ``electrical`` on the flow's layout in run 35.
+     - Sign-off's ``electrical`` on the flow's layout in run 36.
    * - 25
      - Detailed routing left Metal5 shorts over the SRAM strip: the supply
        via stacks leave 44% of Metal5's tracks straight there, and the
@@ -271,21 +271,21 @@ fixed in the specification before the RTL was written.
      - medium
      - ``flow/drt_post.tcl`` routes the nets of each violation left, and the
        clock nets with a non-default rule, again. The cause stays.
-     - Sign-off's ``routing`` and ``drc`` on the flow's layout in run 35.
+     - Sign-off's ``routing`` and ``drc`` on the flow's layout in run 36.
    * - 26
      - The ECO's three registers of release 1.2 took their reset from the
        reset tree's root net, 250.9 fF of the 300 fF limit at slow.
      - low
      - The registers are in the RTL, and the flow buffers their reset like
        any other.
-     - ``make reset-tree`` in run 35.
+     - ``make reset-tree`` in run 36.
    * - 27
      - Release 1.2's scan chain list mixed escaped and plain names (2 and
        8,426), since the ECO read the list as Tcl lists.
      - low
      - The flow writes the list. ``make scan-flush`` fails on a list that
        mixes the forms, and checks that on a copy with one name changed.
-     - ``make scan-flush`` in run 35, and on release 1.2's list, which
+     - ``make scan-flush`` in run 36, and on release 1.2's list, which
        fails it.
 
 Budgets

@@ -3,7 +3,7 @@ Release 1.3 trials: runs 30 to 34
 
 These runs built the RTL of commit b7581a8, with the frame count of release
 1.2 in the RTL, up to the clock tree or global routing, and decided the
-changes of the flow that run 35 carries. Runs 31 to 34 started from run
+changes of the flow that runs 35 and 36 carry. Runs 31 to 34 started from run
 30's placed database unless a row says otherwise. Setup is at slow and hold
 at fast. "Sign-off constraints" means OpenSTA on the stage's database with
 ``constraints/func.sdc`` as sign-off reads it (``scan_en`` and
@@ -98,4 +98,5 @@ Run 34: layer values, repair on the final routes, Metal5
   1.1's flow layout: one pass took the router's 6 Metal5 shorts to none and
   0 nets without wires, and left one net over the antenna rule
   (``net25611``, a BIST net, Metal4 cumulative ratio 253.5 against 200).
-  The pass that repairs antennas first, on that result: DRTEST2.
+  On that result, the pass that repairs antennas first ended with 0
+  violations, 0 nets without wires and 0 nets over the antenna rules.
