@@ -23,6 +23,14 @@ set ::slice_density 0.55
 # Room east of the blender for the output stage, in um
 set ::slice_output_room 100
 
+# Narrowest column widths, in um
+# The sites stay as planned for release 1.2's netlist. The frame count, in the RTL since,
+# leaves less logic that only the blender's registers read, which would narrow its columns
+# from 45.12, 59.04 and 62.40 to 41.76, 43.20 and 59.04 um and move every block 22.56 um east.
+set ::slice_minimum_widths {
+  blend {45.12 59.04 62.40}
+}
+
 # Array name and index of a register, from a name such as u_pixwin.row_pairs\[17\]$_DFF_P_
 proc register_key {inst} {
   if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
@@ -472,6 +480,17 @@ proc plan {block} {
   foreach group {pixwin codewin blend} {
     set widths($group) [column_widths $records($group) $site]
     lassign [fit_density $widths($group) $records($group) $block_rows($group) $site] widths($group) density($group)
+    if {[dict exists $::slice_minimum_widths $group]} {
+      set column 0
+      foreach minimum [dict get $::slice_minimum_widths $group] {
+        set floor [expr {round($minimum * $dbu)}]
+        if {[dict exists $widths($group) $column] && [dict get $widths($group) $column] < $floor} {
+          dict set widths($group) $column $floor
+        }
+        incr column
+      }
+      lassign [fit_density $widths($group) $records($group) $block_rows($group) $site] widths($group) density($group)
+    }
     set x 0
     foreach column [lsort -integer [dict keys $widths($group)]] {
       dict set offsets($group) $column $x
