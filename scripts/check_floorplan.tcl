@@ -198,7 +198,8 @@ proc main {} {
   foreach inst $macros {
     set index "?"
     set cone [list [[$inst findITerm A_BIST_MEN] getNet]]
-    for {set depth 0} {$depth < 6 && $index eq "?"} {incr depth} {
+    # The BIST inputs' hold delay puts up to a dozen cells between a port and its macro pin
+    for {set depth 0} {$depth < 24 && $index eq "?"} {incr depth} {
       set next {}
       foreach net $cone {
         foreach bterm [$net getBTerms] {
