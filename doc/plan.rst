@@ -836,6 +836,19 @@ again, up to three times while a violation or a net without wires is left
 layout one such pass took the router's 6 Metal5 shorts to none and left
 one BIST net over the antenna rule, so each pass repairs antennas first.
 
+Run 36, release 1.3's first ``make signoff``, did not clear them on the new
+layout (``runs/route-36.rst``). Its router ended with 27 violations after
+its 64 iterations and with 34 to 40 after the antenna rounds and the three
+passes, all Metal5 shorts over the SRAMs, and 17 of 34 in one report were on
+the BIST input trunks of ``flow/bist_inputs.tcl``, which cross two macros at
+the height of the pairs' pins. Run 30, release 1.2's flow on the same RTL,
+ended at one violation and passed sign-off's routing check. Sign-off found
+one short of run 36 and one antenna net, which the last pass left without
+antenna repair. Run 37 moved the trunks below the macros, and global routing
+then overflowed 6 edges in the channels, whose vertical tracks the
+branches took. The trunks need a route that leaves Metal5 over the strip,
+and the passes need new guides and an antenna repair after the last one.
+
 Setup and hold margins
 ~~~~~~~~~~~~~~~~~~~~~~
 

@@ -352,3 +352,85 @@ area without macros.
      - 0 in sign-off (DRC, LVS, routing, antenna)
      - 1.027
      - ``release-1.2.rst``
+   * - 30
+     - b7581a8 (frame count in the RTL), release 1.2's flow, commit feb0416
+     - sign-off's layout checks on the flow's layout
+     - +0.067 extracted (func, slow)
+     - not kept
+     - -0.008 extracted (fast, one scan path)
+     - 0
+     - 0 in sign-off (DRC, LVS, routing, antenna)
+     - not kept
+     - ``trials-1.3.rst``
+   * - 31
+     - b7581a8, setup margin 0.6 ns in one repair call
+     - global routing
+     - +0.573 (register paths, sign-off constraints)
+     - not kept
+     - -0.041 (fast, one scan path)
+     - 0
+     - not run
+     - not kept
+     - ``trials-1.3.rst``
+   * - 32
+     - b7581a8, clock tree changes (three trials)
+     - clock tree, one global routing
+     - +0.166 (flow report)
+     - not kept
+     - +0.043 (flow report)
+     - 0
+     - not run
+     - not kept
+     - ``trials-1.3.rst``
+   * - 33
+     - b7581a8, BIST input hook
+     - global routing
+     - +0.738 (sign-off constraints)
+     - not kept
+     - +0.031 (sign-off constraints)
+     - 0
+     - not run
+     - not kept
+     - ``trials-1.3.rst``
+   * - 34
+     - b7581a8, layer values and repair on the final routes; routing again
+       on release 1.1's flow layout
+     - global routing; detailed routing iterations 0 and 1
+     - +0.514 (register paths, sign-off constraints)
+     - not kept
+     - +0.050 (flow report)
+     - 0 (9 to 1,778 with Metal5 held back)
+     - 2,434 Metal5 shorts at iteration 0; 6 to 0 on release 1.1's layout
+     - not kept
+     - ``trials-1.3.rst``
+   * - 35
+     - f10c37b, ``make signoff`` on a fresh clone with an empty build
+     - stopped in detailed routing; its flow to global routing kept for run 36
+     - +0.711 at global routing (sign-off constraints)
+     - not kept
+     - +0.048 at global routing (fast)
+     - 0
+     - not reached
+     - not kept
+     - ``route-36.rst``
+   * - 36
+     - f9ccfd9, ``make signoff`` on a fresh clone with run 35's flow
+     - SIGNOFF FAIL: routing, antenna, LVS, slack (hold), electrical
+       (slew), goals (hold); clk insertion 2.419 ns at slow
+     - +0.701 extracted (func, slow)
+     - 0.00
+     - -0.017 (fast, 4 scan paths)
+     - 0
+     - 1 Metal5 short in sign-off (router: 40), 1 antenna net, DRC 0
+     - 0.975
+     - ``route-36.rst``
+   * - 37
+     - 633c035, BIST trunks below the macros
+     - global routing, stopped with 6 overflowing edges (GRT-0116)
+     - not reached
+     - not reached
+     - not reached
+     - 6
+     - not reached
+     - not kept
+     - ``trials-1.3.rst``

@@ -1,5 +1,5 @@
-Release 1.3 trials: runs 30 to 34
-==================================
+Release 1.3 trials: runs 30 to 34 and 37
+=========================================
 
 These runs built the RTL of commit b7581a8, with the frame count of release
 1.2 in the RTL, up to the clock tree or global routing, and decided the
@@ -25,8 +25,10 @@ clock balance at the tree stage, slow       sinks from 2.613 to 2.935 ns, 134 de
 worst register path at global routing       +0.237 ns, ``u_codesched.fetch_word[51]``
 worst BIST path at global routing           +0.371 ns, ``A_BIST_BM[28]`` of SRAM 5
 hold at fast at global routing              +0.050 ns (215 hold buffers)
-detailed routing                            RUN30_DRT
-sign-off on the flow's layout               RUN30_SIGNOFF
+detailed routing                            1 violation, then 10, 1 and 0 antenna nets in three rounds
+sign-off's checks on the flow's layout      routing, DRC, LVS, antenna, electrical pass; slack fails
+setup, sign-off                             +0.067 ns (func, slow)
+hold, sign-off                              -0.008 ns (fast, 1 endpoint, a scan path)
 ==========================================  =========================================
 
 Run 31: setup repaired to 0.6 ns in one call
@@ -48,14 +50,14 @@ Three changes of ``flow/clock_tree.tcl``, ``flow/clock_balance.tcl`` and
 ``flow/layout.mk``, each judged with ``make check-clock`` on the tree
 stage's database with the placement estimate (clk at slow):
 
-==========================================  ==================  ============
-tree                                        insertion / skew    delay cells
-==========================================  ==================  ============
-release 1.2's                               2.939 / 0.316 ns    134
-gates at their loads, trees under the gates 2.547 / 0.380 ns    73
-balance branch by branch where too close    2.547 / 0.252 ns    89
-balance window 0.20 ns                      2.547 / 0.193 ns    117
-==========================================  ==================  ============
+==============================================  ================  ============
+tree                                            insertion / skew  delay cells
+==============================================  ================  ============
+release 1.2's                                   2.939 / 0.316 ns  134
+gates at their loads, trees under the gates     2.547 / 0.380 ns  73
+balance branch by branch where too close        2.547 / 0.252 ns  89
+balance window 0.20 ns                          2.547 / 0.193 ns  117
+==============================================  ================  ============
 
 Clock cells fell from 2,510 to 1,593. At global routing check-clock read
 2.596 / 0.285 ns. On release 1.1, the placement estimate had put the
@@ -100,3 +102,19 @@ Run 34: layer values, repair on the final routes, Metal5
   (``net25611``, a BIST net, Metal4 cumulative ratio 253.5 against 200).
   On that result, the pass that repairs antennas first ended with 0
   violations, 0 nets without wires and 0 nets over the antenna rules.
+
+Run 37: BIST trunks below the macros
+------------------------------------
+
+Run 36's detailed routing ended with 34 to 40 Metal5 shorts over the
+macros, and 17 of the 34 in one report were on the BIST trunk nets, which
+crossed two macros at the height of the pairs' pins. In a worktree of
+commit 633c035 (``make route`` at 6 threads, from run 35's placement),
+``flow/bist_inputs.tcl`` put each trunk buffer in its channel 5 um below
+the macros, so that the trunk ran in the south band and each branch up its
+channel. The clock tree and the BIST hold were as in run 36 (847 branch
+delay cells, worst BIST hold +0.125 ns at the tree stage). Global routing
+ended with 6 overflowing edges (Metal2 and Metal4, vertical) and
+5,295,261 um of wire against run 36's 4,208,551 um, and the stage stopped
+(GRT-0116): the branches up the channels took the vertical tracks that the
+capture registers there need. The change was not kept.
