@@ -237,7 +237,8 @@ fixed in the specification before the RTL was written.
        sg13g2_buf_8 at the port, one sg13g2_buf_4 a macro channel, and hold
        delay split between the port and each pair (specification, BIST
        inputs).
-     - Sign-off's ``slack`` in run 36.
+     - Sign-off's ``slack`` in run 36: setup +0.701 ns at slow, no BIST
+       input among the four worst paths.
    * - 22
      - Clock insertion of ``clk`` at slow was 2.622 ns against the 2.7 ns
        limit: the latest sink sat behind a 0.77 ns balancing delay cell,
@@ -247,7 +248,8 @@ fixed in the specification before the RTL was written.
      - Trees under the clock gates, gates at their loads, a 0.20 ns balance
        window, and the layer resistance of the kit (specification, Clock
        tree, and Estimates and margins).
-     - ``make check-clock`` against the 2.55 ns target in run 36.
+     - ``make check-clock`` against the 2.55 ns target in run 36: 2.419 ns
+       and 0.319 ns skew at slow.
    * - 23
      - The flow's layout of release 1.1 missed hold at fast by 0.066 ns on
        46 endpoints: the flow's layer values put the clock 0.5 ns late at
@@ -255,7 +257,8 @@ fixed in the specification before the RTL was written.
      - medium
      - ``flow/layer_rc.tcl`` takes the kit's resistance and sign-off's
        corner scales; hold is repaired in a call of its own.
-     - Sign-off's ``slack`` on the flow's layout in run 36.
+     - Sign-off's ``slack`` on the flow's layout in run 36: -0.017 ns on 4
+       scan paths across clock gates, open in ``signoff/pending``.
    * - 24
      - The flow's layout of release 1.1 had 6 slew and 5 capacitance misses
        (431.1 fF against 300 fF): repair after global routing ran before
@@ -263,7 +266,9 @@ fixed in the specification before the RTL was written.
      - medium
      - ``flow/grt_close.tcl`` repairs again on the final routes until a
        pass changes nothing.
-     - Sign-off's ``electrical`` on the flow's layout in run 36.
+     - Sign-off's ``electrical`` on the flow's layout in run 36: no
+       capacitance miss, two slew misses at SRAM data inputs, open in
+       ``signoff/pending``.
    * - 25
      - Detailed routing left Metal5 shorts over the SRAM strip: the supply
        via stacks leave 44% of Metal5's tracks straight there, and the
@@ -271,14 +276,17 @@ fixed in the specification before the RTL was written.
      - medium
      - ``flow/drt_post.tcl`` routes the nets of each violation left, and the
        clock nets with a non-default rule, again. The cause stays.
-     - Sign-off's ``routing`` and ``drc`` on the flow's layout in run 36.
+     - Sign-off's ``routing`` and ``drc`` on the flow's layout in run 36:
+       DRC 0 and one Metal5 short, open in ``signoff/pending``; the BIST
+       trunks raised the router's shorts (``runs/route-36.rst``).
    * - 26
      - The ECO's three registers of release 1.2 took their reset from the
        reset tree's root net, 250.9 fF of the 300 fF limit at slow.
      - low
      - The registers are in the RTL, and the flow buffers their reset like
        any other.
-     - ``make reset-tree`` in run 36.
+     - ``make reset-tree`` in run 36: root net 18.6 fF, largest net
+       232.4 fF.
    * - 27
      - Release 1.2's scan chain list mixed escaped and plain names (2 and
        8,426), since the ECO read the list as Tcl lists.
