@@ -69,6 +69,16 @@ export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
 export JSF_CLK_CHAINS = 7
 
+# Register sizes from placement on
+# Timing repair resizes a register in place, and a fixed register of the slice plan
+# cannot be legalised afterwards. In two clean rebuilds, repair after global routing
+# turned a capture register at the east end of its row into sg13g2_sdfrbpq_2, which ran
+# 0.48 um past the row (DPL-0033 in the fill step), and with release 1.3's grid the
+# placement's own repair did the same to capture[502] (DPL-0033 in detailed placement).
+# Every stage from the placement's repair on therefore keeps every register at its size.
+export JSF_KEEP_SIZE_CELLS = sg13g2_dfrbp_2 sg13g2_dfrbpq_2 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_2
+export PRE_RESIZE_TCL = flow/resize_pre.tcl
+
 # Electrical repair margins
 # Run 11 met slew and capacitance at global route but missed them at sign-off by up to
 # 55% and 40% of the limit; with the corrected layer capacitance, slew is repaired to 20%

@@ -50,6 +50,10 @@ add_pdn_connect -grid band -layers {Metal5 TopMetal1}
 # Turned a quarter, an SRAM's Metal4 supply pins run across it, so the core
 # grid's TopMetal1 straps cross them: each crossing gets a via stack through
 # Metal5, and Metal5 stays free for signals over the SRAMs.
+# Each stack has one row of cuts. Over the SRAMs Metal5 is the only signal layer,
+# and a stack as tall as the 2.81 um pin made a 2.6 um pad that every 11.24 um
+# closed a VDD and a VSS band of tracks at each strap, leaving 44% of the tracks
+# straight across. One row makes the pad 0.62 um tall and leaves 77% (doc/plan.rst).
 set sram RM_IHPSG13_1P_512x64_c2_bm_bist
 define_pdn_grid -name sram -macro -cells $sram -grid_over_boundary
-add_pdn_connect -grid sram -layers {Metal4 TopMetal1}
+add_pdn_connect -grid sram -layers {Metal4 TopMetal1} -max_rows 1
