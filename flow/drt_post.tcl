@@ -19,14 +19,16 @@ proc fix_again {} {
 fix_again
 
 # Violations left after the antenna rounds
-# Over the SRAMs only Metal5 is open to signals, and the supply via stacks there leave
-# 44% of its tracks straight, so wires jog across their neighbours. In release 1.1 the
-# router ended with 2 Metal5 shorts over the SRAMs and the antenna rounds, which route
-# around their diodes incrementally, raised that to 6. The nets of each short in the last
-# report, and the clock nets with a non-default rule, lose their wires and are routed
-# again, up to three times while a violation, a net without wires or an antenna
-# violation is left. Routed again on release 1.1's flow layout, the 6 shorts were gone
-# and one BIST net broke the antenna rule, so antenna repair comes first in each pass.
+# Over the SRAMs only Metal5 is open to signals, so wires there jog across their
+# neighbours where tracks are short. In release 1.1 the router ended with 2 Metal5
+# shorts over the SRAMs and the antenna rounds, which route around their diodes
+# incrementally, raised that to 6. The nets of each short in the last report, the
+# nets over the antenna rules and the clock nets with a non-default rule lose their
+# wires and are routed again, up to four times while a violation, a net without
+# wires or an antenna violation is left, and the last pass is checked like the rest.
+# Antenna repair comes first in each pass. In run 36 a diode did not mend an SRAM
+# data net whose 740 um of Metal2 ran along the SRAM's edge to its pin, since the
+# router joined the diodes on Metal3, so such a net is routed again whole.
 source flow/eco_unroute.tcl
 
 proc drc_report {report} {
@@ -48,25 +50,40 @@ proc drc_report {report} {
   return [list $count [lsort -unique $nets]]
 }
 
+# Nets over the antenna rules, from the checker's report
+proc antenna_nets {report} {
+  check_antennas -report_violating_nets -report_file $report
+  set nets {}
+  set file [open $report]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^\s*Net:\s+(\S+)} $line -> name]} {
+      lappend nets $name
+    }
+  }
+  close $file
+  return [lsort -unique $nets]
+}
+
 # Only in the flow's stage: an ECO's antenna session routes by its own rules
 if {[info exists ::env(REPORTS_DIR)] && ![info exists ::env(JSF_ECO_TO)]} {
   set report $::env(REPORTS_DIR)/5_route_drc.rpt
-  for {set attempt 1} {$attempt <= 3} {incr attempt} {
+  set passes 4
+  for {set attempt 1} {1} {incr attempt} {
     lassign [drc_report $report] violations nets
     set open [unrouted_nets]
-    set antennas [check_antennas]
-    utl::info FLW 961 "After detailed routing: $violations violations on [llength $nets] nets, [llength $open] nets without wires, $antennas nets over the antenna rules"
-    if {$violations == 0 && ![llength $open] && $antennas == 0} break
-    if {$antennas} {
+    set antennas [antenna_nets $::env(REPORTS_DIR)/5_route_antenna_$attempt.rpt]
+    utl::info FLW 961 "After detailed routing: $violations violations on [llength $nets] nets, [llength $open] nets without wires, [llength $antennas] nets over the antenna rules"
+    if {$violations == 0 && ![llength $open] && ![llength $antennas]} break
+    if {$attempt > $passes} break
+    if {[llength $antennas]} {
       repair_antennas
       fix_again
     }
-    utl::info FLW 962 "Routing again: [unroute $nets] nets of the violations"
+    utl::info FLW 962 "Routing again: [unroute [lsort -unique [concat $nets $antennas]]] nets of the violations"
     unroute_ndr_nets
     set report $::env(REPORTS_DIR)/5_route_drc_again_$attempt.rpt
     detailed_route -output_drc $report -droute_end_iter 64 -verbose 0
   }
   file copy -force $report $::env(REPORTS_DIR)/5_route_drc_final.rpt
-  lassign [drc_report $report] violations nets
-  utl::info FLW 963 "Detailed routing ends with $violations violations, [llength [unrouted_nets]] nets without wires and [check_antennas] nets over the antenna rules"
+  utl::info FLW 963 "Detailed routing ends with $violations violations, [llength $open] nets without wires and [llength $antennas] nets over the antenna rules"
 }

@@ -6,9 +6,12 @@
 # 1,500 um. In release 1.1 the stage ended with three drivers over 300 fF and an
 # SRAM pin at 3.3 times its slew limit that no repair had seen. We estimate again
 # on the final routes and repair slew, capacitance and hold there with the
-# stage's margins (hold with its own setup margin, flow/layout.mk), routing the changes again, until a pass changes no cell, up
-# to three passes. This runs before the blockage goes, so that the incremental
-# routes keep off TopMetal1, and only in the flow's stage: an ECO repairs by its own rules.
+# stage's margins (hold with its own setup margin, flow/layout.mk), routing the changes
+# again, until a pass changes no cell, up to three passes. Slew is repaired there with a
+# margin of its own (flow/layout.mk), since sign-off reads long Metal5 nets over the
+# SRAMs slower than the estimate. This runs before
+# the blockage goes, so that the incremental routes keep off TopMetal1, and only in the
+# flow's stage: an ECO repairs by its own rules.
 proc cell_count {block} {
   set count {}
   foreach inst [$block getInsts] {
@@ -19,6 +22,9 @@ proc cell_count {block} {
 set block [ord::get_db_block]
 set stage [expr {[info exists ::env(RESULTS_DIR)] && [file exists $::env(RESULTS_DIR)/route.guide]
                  && ![info exists ::env(JSF_ECO_TO)]}]
+if {$stage} {
+  set ::env(SLEW_MARGIN) $::env(JSF_FINAL_SLEW_MARGIN)
+}
 for {set pass 1} {$stage && $pass <= 3} {incr pass} {
   estimate_parasitics -global_routing
   set before [cell_count $block]

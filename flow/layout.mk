@@ -8,8 +8,13 @@
 # Hold repair runs with a setup margin of its own, 0.2 ns: with 0.6 ns in one call it left
 # a scan path 0.041 ns short at fast, since it adds no delay where setup through the
 # driver is under the setup margin.
+# Hold is repaired to 0.13 ns. On run 36's global routes the flow read the scan path
+# that sign-off found 0.017 ns short at fast at +0.073 ns: its capture clock passes
+# clock_balance_25 on the H-tree net of clock_h2_1, which sign-off extracts 0.060 ns
+# slower, and the path as a whole is 0.090 ns optimistic. 0.13 ns less that leaves
+# +0.040 ns against the goal of +0.020 ns (doc/plan.rst, Setup and hold margins).
 export SETUP_SLACK_MARGIN = 0.6
-export HOLD_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN = 0.13
 export JSF_HOLD_SETUP_MARGIN = 0.2
 
 # Clock tree
@@ -29,14 +34,6 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_b
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/cts_post.tcl
 
-# Register sizes from the clock tree on
-# Timing repair resizes a register in place, and a fixed register of the slice plan
-# cannot be legalised afterwards. In two clean rebuilds, repair after global routing
-# turned a capture register at the east end of its row into sg13g2_sdfrbpq_2, which ran
-# 0.48 um past the row (DPL-0033 in the fill step). The tree and global-route stages
-# therefore keep every register at its size.
-export JSF_KEEP_SIZE_CELLS = sg13g2_dfrbp_2 sg13g2_dfrbpq_2 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_2
-
 # Clock balance, in POST_CTS_TCL before repair: subtrees of clk more than the window
 # ahead of the latest sink get delay cells, down to single registers.
 export JSF_BALANCE_WINDOW = 0.20
@@ -49,6 +46,14 @@ export JSF_BALANCE_PASSES = 5
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose
 export PRE_GLOBAL_ROUTE_TCL = flow/grt_open.tcl
 export POST_GLOBAL_ROUTE_TCL = flow/grt_close.tcl
+
+# Slew margin of the repair on the final routes
+# On run 36's global routes the flow read A_DIN[49] of SRAM 0 at 0.427 ns at slow and
+# sign-off 0.666 ns against the limit of 0.595 ns: the net crosses four SRAMs on Metal5,
+# and sign-off extracts 1.28 times its wire capacitance and 1.6 times its wire delay. At
+# fast the ratio is the same (0.263 against 0.417 ns). With 40% the repair aims at 0.6
+# of the limit, and 1.58 times that is 0.95 of it.
+export JSF_FINAL_SLEW_MARGIN = 40
 
 # Antennas: repaired after detailed routing only
 # After global routing, one round of repair inserted 915 diodes, and the
