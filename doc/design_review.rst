@@ -256,7 +256,8 @@ fixed in the specification before the RTL was written.
        fast and read those endpoints at +0.074 ns or more.
      - medium
      - ``flow/layer_rc.tcl`` takes the kit's resistance and sign-off's
-       corner scales; hold is repaired in a call of its own.
+       corner scales; hold is repaired in a call of its own, to 0.13 ns
+       since run 36 (specification, Setup and hold margins).
      - Sign-off's ``slack`` on the flow's layout in run 36: -0.017 ns on 4
        scan paths across clock gates, open in ``signoff/pending``.
    * - 24
@@ -265,7 +266,8 @@ fixed in the specification before the RTL was written.
        the incremental routes of its own buffers, which made detours.
      - medium
      - ``flow/grt_close.tcl`` repairs again on the final routes until a
-       pass changes nothing.
+       pass changes nothing, with slew to 40% inside its limit since run
+       36.
      - Sign-off's ``electrical`` on the flow's layout in run 36: no
        capacitance miss, two slew misses at SRAM data inputs, open in
        ``signoff/pending``.
@@ -274,8 +276,10 @@ fixed in the specification before the RTL was written.
        via stacks leave 44% of Metal5's tracks straight there, and the
        antenna rounds raised the shorts from 2 to 6.
      - medium
-     - ``flow/drt_post.tcl`` routes the nets of each violation left, and the
-       clock nets with a non-default rule, again. The cause stays.
+     - ``flow/drt_post.tcl`` routes the nets of each violation left, the
+       nets over the antenna rule and the clock nets with a non-default rule
+       again. Since run 36 the stacks have one row of cuts, which leaves 78%
+       of the tracks straight.
      - Sign-off's ``routing`` and ``drc`` on the flow's layout in run 36:
        DRC 0 and one Metal5 short, open in ``signoff/pending``; the BIST
        trunks raised the router's shorts (``runs/route-36.rst``).

@@ -488,7 +488,8 @@ through Metal5.
   rail of the other net and blocks its via stack.
 * Over the macro strip Metal5 stays open for signals. The signals that cross
   the strip and the channels' BIST and write nets use it there, and the
-  macros' supply pins are reached from TopMetal1 directly.
+  macros' supply pins are reached from TopMetal1 directly, by via stacks of
+  one row of cuts (Estimates and margins, below).
 * IR drop: run 15's grid, without the Metal5 straps, dropped 0.21% on VDD
   and 0.15% on VSS, against a limit of 3% (``runs/route-15.rst``). The
   straps are there because the specification puts the grid on Metal5 and
@@ -849,6 +850,33 @@ then overflowed 6 edges in the channels, whose vertical tracks the
 branches took. The trunks need a route that leaves Metal5 over the strip,
 and the passes need new guides and an antenna repair after the last one.
 
+For release 1.3's second full run the stacks leave more straight tracks.
+Each stack from an SRAM's Metal4 supply pin to a TopMetal1 strap now has one
+row of cuts (``add_pdn_connect -max_rows 1``), so that its Metal5 pad is
+0.62 um tall where it was 2.6 um. With the 0.21 um spacing and half a wire
+on each side, a pad closes 3 of the 26.8 tracks in each 11.24 um step where
+it closed 8, and 78% of the tracks pass every stack, against 43%. Each
+SRAM keeps two or three columns of 68 stacks for each supply, with 2
+TopVia1 and 5 Via4 cuts in each stack where there were 4 and 24, and
+sign-off's IR check judges the drop. The BIST trunks keep their route. The passes after the antenna rounds now also route again the nets
+over the antenna rule, since in run 36 the diodes did not mend
+``net24527``, whose 740 um of Metal2 ran along SRAM 0's edge to its
+``A_DIN[59]`` pin while the router joined the diodes on Metal3. Up to four
+passes run, and the layout after the last one is checked like the rest
+(``flow/drt_post.tcl``).
+
+The slew misses lie on long nets over the strip. ``A_DIN[49]`` of SRAMs 0,
+1 and 2 is one net of 1,390 um from an sg13g2_buf_8 in channel 2, 972 um of
+it on Metal5 across four SRAMs. Its global route and its detailed route
+take the same path. On run 36's global routes the flow read 0.271 pF of
+wire and a slew of 0.427 ns at SRAM 0's pin at slow, against sign-off's
+0.347 pF and 0.666 ns, so that 0.8 of the 0.595 ns limit did not hold the
+pin under it. The ratio was the same at fast (0.263 against 0.417 ns).
+The repair on the final routes therefore works with a slew margin of 40%
+(``JSF_FINAL_SLEW_MARGIN``), and 1.58 times 0.6 of the limit is 0.95 of
+it. Metal5 over the SRAMs takes more capacitance than elsewhere, which a
+layer value for the whole die cannot give.
+
 Setup and hold margins
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -862,6 +890,18 @@ setup margin. In one call with 0.6 ns (run 31's trial at the global route
 stage) it left a scan path 0.041 ns short at fast, so hold is repaired in a
 call of its own with a setup margin of 0.2 ns, at the tree and after global
 routing (``flow/layout.mk``).
+
+Run 36 repaired hold to 0.05 ns and sign-off read four scan paths at
+-0.017 ns at fast. On its global routes the flow read the worst of them,
+``u_lhc.g_queue[2].queue[75]`` to ``u_lhc.g_queue[6].queue[35]``, at
++0.073 ns, 0.090 ns optimistic. The capture clock passes
+``clock_balance_25`` on the H-tree net of ``clock_h2_1``, which sign-off
+extracts 0.060 ns slower, as it did ``clock_h2_2`` in release 1.1 (Release
+1.1's flow layout at sign-off, above). Hold is therefore repaired to
+0.13 ns, which leaves that path +0.040 ns against the goal of +0.020 ns.
+At 0.10 ns the tree stage added 736 hold cells where it added 354 at
+0.05 ns (run 38), and the global-route estimate with sign-off's
+constraints still read setup at +0.546 ns.
 
 Timing libraries
 ~~~~~~~~~~~~~~~~

@@ -434,3 +434,24 @@ area without macros.
      - not reached
      - not kept
      - ``trials-1.3.rst``
+   * - 38
+     - 81d57b8 and one-row SRAM stacks, registers kept at their size from
+       placement, hold repaired to 0.10 ns
+     - global routing
+     - +0.546 at global routing (sign-off constraints)
+     - 0.00
+     - +0.100 at global routing (fast)
+     - 0
+     - not reached
+     - not kept
+     - ``trials-1.3.rst``
+   * - 39
+     - as run 38, hold repaired to 0.13 ns, slew on the final routes to 40%
+     - global routing; its flow continued in run 40
+     - +0.566 at global routing (sign-off constraints)
+     - 0.00
+     - +0.100 at global routing (fast, sign-off constraints)
+     - 0
+     - not reached
+     - not kept
+     - ``trials-1.3.rst``

@@ -1,5 +1,5 @@
-Release 1.3 trials: runs 30 to 34 and 37
-=========================================
+Release 1.3 trials: runs 30 to 34, 37, 38 and 39
+=================================================
 
 These runs built the RTL of commit b7581a8, with the frame count of release
 1.2 in the RTL, up to the clock tree or global routing, and decided the
@@ -118,3 +118,30 @@ ended with 6 overflowing edges (Metal2 and Metal4, vertical) and
 5,295,261 um of wire against run 36's 4,208,551 um, and the stage stopped
 (GRT-0116): the branches up the channels took the vertical tracks that the
 capture registers there need. The change was not kept.
+
+Runs 38 and 39: the second full run's flow to global routing
+------------------------------------------------------------
+
+Both ran ``make grt`` at 8 threads in a clone of 81d57b8 with the changes
+that the second full run carries (specification, Estimates and margins, and
+Setup and hold margins), from run 35's synthesis. With the SRAM grid's
+one-row stacks the placement differed from run 35's, and the placement's own
+repair turned the fixed slice register ``capture[502]`` into
+sg13g2_sdfrbpq_2, which ran past its row (DPL-0033). Registers therefore
+keep their size from the placement's repair on. Run 39 continued from run
+38's placed database.
+
+=========================================  ===================  ===================
+figure                                     run 38               run 39
+=========================================  ===================  ===================
+hold margin, slew margin on final routes   0.10 ns, 20%         0.13 ns, 40%
+hold cells at the tree stage               736                  1,665
+electrical and hold buffers, final routes  1 and 3              510 and 11
+overflow after global routing              0                    0
+standard cells and macros, utilization     64%                  65%
+setup, sign-off constraints, slow          +0.546 ns            +0.566 ns
+hold, sign-off constraints, fast           +0.092 ns            +0.100 ns or more
+=========================================  ===================  ===================
+
+Run 36's flow had put 354 hold cells at the tree stage. Of run 39's new
+buffers after global routing, 565 drive SRAM pins.
