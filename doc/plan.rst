@@ -903,6 +903,22 @@ At 0.10 ns the tree stage added 736 hold cells where it added 354 at
 0.05 ns (run 38), and the global-route estimate with sign-off's
 constraints still read setup at +0.546 ns.
 
+Run 40, the second full run, repaired hold to 0.13 ns, and sign-off read
++0.017 ns at fast, 0.003 ns short of the goal, on the scan path from
+``g_memory[0].u_sram.write_data[20]`` to ``u_lhc.g_queue[7].queue[65]``.
+The flow had read it at +0.152 ns, 0.135 ns optimistic. Its launch
+register sits under a tap of ``clock_h2_1`` in the south band and its
+capture register in channel 1 behind ``clock_balance_31``, a far load of
+the same net. That net's detailed route has 82 vias on 1,485 um, about
+1,640 ohm of cuts against some 380 ohm of wire at the rule's double
+width, and sign-off puts ``clock_balance_31`` 0.076 ns later than the
+estimate, which the global routes cannot show. The four misses of run 36
+and the 46 of release 1.1 took the same kind of path. Hold is therefore
+repaired to 0.18 ns, which leaves that path +0.045 ns. On run 40's global
+routes, with sign-off's constraints, 4,670 endpoints read under 0.18 ns
+at fast and 1,291 under 0.16 ns. Routing these nets with fewer layer
+changes would remove the cause and is not tried for release 1.3.
+
 Timing libraries
 ~~~~~~~~~~~~~~~~
 

@@ -8,13 +8,14 @@
 # Hold repair runs with a setup margin of its own, 0.2 ns: with 0.6 ns in one call it left
 # a scan path 0.041 ns short at fast, since it adds no delay where setup through the
 # driver is under the setup margin.
-# Hold is repaired to 0.13 ns. On run 36's global routes the flow read the scan path
-# that sign-off found 0.017 ns short at fast at +0.073 ns: its capture clock passes
-# clock_balance_25 on the H-tree net of clock_h2_1, which sign-off extracts 0.060 ns
-# slower, and the path as a whole is 0.090 ns optimistic. 0.13 ns less that leaves
-# +0.040 ns against the goal of +0.020 ns (doc/plan.rst, Setup and hold margins).
+# Hold is repaired to 0.18 ns. The flow's estimate on global routes reads scan paths from the
+# south band into the channels too early at fast: sign-off extracts the H-tree nets' detailed
+# routes, with some 80 vias each, and their far loads in the channels see a later clock. Run 36
+# (margin 0.05 ns) read its worst path 0.090 ns optimistic and run 40 (0.13 ns) 0.135 ns, with
+# sign-off at +0.017 ns against the goal of +0.020 ns. 0.18 ns less 0.135 ns leaves +0.045 ns
+# (doc/plan.rst, Setup and hold margins).
 export SETUP_SLACK_MARGIN = 0.6
-export HOLD_SLACK_MARGIN = 0.13
+export HOLD_SLACK_MARGIN = 0.18
 export JSF_HOLD_SETUP_MARGIN = 0.2
 
 # Clock tree
