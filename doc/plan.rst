@@ -913,11 +913,20 @@ the same net. That net's detailed route has 82 vias on 1,485 um, about
 1,640 ohm of cuts against some 380 ohm of wire at the rule's double
 width, and sign-off puts ``clock_balance_31`` 0.076 ns later than the
 estimate, which the global routes cannot show. The four misses of run 36
-and the 46 of release 1.1 took the same kind of path. Hold is therefore
-repaired to 0.18 ns, which leaves that path +0.045 ns. On run 40's global
-routes, with sign-off's constraints, 4,670 endpoints read under 0.18 ns
-at fast and 1,291 under 0.16 ns. Routing these nets with fewer layer
-changes would remove the cause and is not tried for release 1.3.
+and the 46 of release 1.1 took the same kind of path, and in runs 36 and 40
+every path under +0.10 ns at sign-off ended at a register in the macro
+strip. Run 41 repaired hold to 0.18 ns everywhere: the tree stage's hold
+repair grew the cell area by 4.9% where 0.13 ns had grown it by 1.3%, its
+cells loaded the nets of other paths, and the global-route estimate with
+sign-off's constraints read setup at +0.167 ns (``u_ctrl.clock_ahead[15]``,
++0.566 ns in run 40), short of the setup goal. Run 41 was stopped there.
+Hold is now repaired to 0.13 ns, and the 1,132 registers in the macro
+strip get 0.06 ns more hold uncertainty at their clock pins in the flow's
+constraints only (``flow/strip_hold.tcl``), which leaves run 40's worst
+path +0.055 ns. On run 40's global routes 488 endpoints in the strip read
+under 0.19 ns at fast, against 6,692 elsewhere under 0.19 ns. Routing the
+H-tree nets with fewer layer changes would remove the cause and is not
+tried for release 1.3.
 
 Timing libraries
 ~~~~~~~~~~~~~~~~

@@ -6,6 +6,7 @@ source flow/clock_balance.tcl
 detailed_placement
 set ::clock_tree_built 1
 read_sdc $::env(JSF_SDC)
+source flow/strip_hold.tcl
 estimate_parasitics -placement
 source flow/bist_inputs.tcl
 set_dont_use $::env(JSF_KEEP_SIZE_CELLS)

@@ -8,14 +8,18 @@
 # Hold repair runs with a setup margin of its own, 0.2 ns: with 0.6 ns in one call it left
 # a scan path 0.041 ns short at fast, since it adds no delay where setup through the
 # driver is under the setup margin.
-# Hold is repaired to 0.18 ns. The flow's estimate on global routes reads scan paths from the
-# south band into the channels too early at fast: sign-off extracts the H-tree nets' detailed
-# routes, with some 80 vias each, and their far loads in the channels see a later clock. Run 36
-# (margin 0.05 ns) read its worst path 0.090 ns optimistic and run 40 (0.13 ns) 0.135 ns, with
-# sign-off at +0.017 ns against the goal of +0.020 ns. 0.18 ns less 0.135 ns leaves +0.045 ns
-# (doc/plan.rst, Setup and hold margins).
+# Hold is repaired to 0.13 ns, and to 0.06 ns more at the registers in the macro strip.
+# The flow's estimate on global routes reads the clock of the channels' registers too
+# early at fast: they hang far down the H-tree nets, whose detailed routes have some 80
+# vias each. On run 36's global routes the flow read the worst scan path into a channel
+# 0.090 ns optimistic (margin 0.05 ns) and on run 40's 0.135 ns (margin 0.13 ns, sign-off
+# +0.017 ns against the goal of +0.020 ns); every path under +0.10 ns at sign-off in both
+# runs ended in a channel. 0.19 ns less 0.135 ns leaves +0.055 ns. Repaired to 0.18 ns
+# everywhere (run 41), hold cells loaded the nets of other paths and the global-route
+# estimate read setup at +0.167 ns (doc/plan.rst, Setup and hold margins).
 export SETUP_SLACK_MARGIN = 0.6
-export HOLD_SLACK_MARGIN = 0.18
+export HOLD_SLACK_MARGIN = 0.13
+export JSF_STRIP_HOLD_MARGIN = 0.06
 export JSF_HOLD_SETUP_MARGIN = 0.2
 
 # Clock tree
