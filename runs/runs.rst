@@ -455,3 +455,14 @@ area without macros.
      - not reached
      - not kept
      - ``trials-1.3.rst``
+   * - 40
+     - e22a0bb, ``make signoff`` on a fresh clone with run 39's flow
+     - SIGNOFF FAIL: six stale rows of ``signoff/pending``, goal
+       ``hold_slack_ns`` open; clk insertion 2.356 ns at slow
+     - +0.687 extracted (func, slow)
+     - 0.00
+     - +0.017 (fast, 1 scan path under the +0.020 goal)
+     - 0
+     - 0, router 0, antenna 0, LVS clean
+     - 1.004
+     - ``route-40.rst``
