@@ -466,3 +466,14 @@ area without macros.
      - 0, router 0, antenna 0, LVS clean
      - 1.004
      - ``route-40.rst``
+   * - 41
+     - 7cccfc4, ``make signoff`` on a fresh clone with run 40's flow, hold
+       repaired to 0.18 ns
+     - stopped in detailed routing, after global routing
+     - +0.167 at global routing (sign-off constraints)
+     - 0.00
+     - +0.100 or more at global routing (fast, sign-off constraints)
+     - 0
+     - not reached
+     - not kept
+     - ``trials-1.3.rst``

@@ -1,5 +1,5 @@
-Release 1.3 trials: runs 30 to 34, 37, 38 and 39
-=================================================
+Release 1.3 trials: runs 30 to 34, 37 to 39 and 41
+===================================================
 
 These runs built the RTL of commit b7581a8, with the frame count of release
 1.2 in the RTL, up to the clock tree or global routing, and decided the
@@ -145,3 +145,18 @@ hold, sign-off constraints, fast           +0.092 ns            +0.100 ns or mor
 
 Run 36's flow had put 354 hold cells at the tree stage. Of run 39's new
 buffers after global routing, 565 drive SRAM pins.
+
+Run 41: hold repaired to 0.18 ns everywhere
+-------------------------------------------
+
+``make signoff`` on a fresh clone of commit 7cccfc4, with run 40's flow
+folder, so that the flow ran again from the clock tree. The tree stage's
+hold repair found 7,723 endpoints under 0.18 ns, put in 633 hold buffers
+and grew the cell area by 4.9% (run 40: 1,665 buffers, 1.3%). Global
+routing ended with no overflow at 67% utilization, and with sign-off's
+constraints on its routes setup read +0.167 ns at slow on
+``u_ctrl.line_clock[1]`` to ``u_ctrl.clock_ahead[15]``, whose nets the
+new cells had loaded (run 40: +2.320 ns on that endpoint, +0.566 ns worst).
+That is short of the setup goal, so the run was stopped in detailed
+routing, and release 1.3 repairs hold to 0.13 ns with 0.06 ns more at the
+registers in the macro strip.
