@@ -912,10 +912,10 @@ capture register in channel 1 behind ``clock_balance_31``, a far load of
 the same net. That net's detailed route has 82 vias on 1,485 um, about
 1,640 ohm of cuts against some 380 ohm of wire at the rule's double
 width, and sign-off puts ``clock_balance_31`` 0.076 ns later than the
-estimate, which the global routes cannot show. The four misses of run 36
-and the 46 of release 1.1 took the same kind of path, and in runs 36 and 40
-every path under +0.10 ns at sign-off ended at a register in the macro
-strip. Run 41 repaired hold to 0.18 ns everywhere: the tree stage's hold
+estimate, which the global routes cannot show. Run 36's four misses and
+run 40's five worst hold paths at fast all ended at registers of ``u_lhc``
+in the macro strip, and 43 of release 1.1's 46 misses captured behind one
+balance cell on an H-tree net. Run 41 repaired hold to 0.18 ns everywhere: the tree stage's hold
 repair grew the cell area by 4.9% where 0.13 ns had grown it by 1.3%, its
 cells loaded the nets of other paths, and the global-route estimate with
 sign-off's constraints read setup at +0.167 ns (``u_ctrl.clock_ahead[15]``,
@@ -926,7 +926,9 @@ constraints only (``flow/strip_hold.tcl``), which leaves run 40's worst
 path +0.055 ns. On run 40's global routes 488 endpoints in the strip read
 under 0.19 ns at fast, against 6,692 elsewhere under 0.19 ns. Routing the
 H-tree nets with fewer layer changes would remove the cause and is not
-tried for release 1.3.
+tried for release 1.3. Run 42, release 1.3's run, read hold at +0.094 ns
+at fast, on ``u_fit.numerator[9]`` to ``trace_step[0]`` in the south band,
+and setup at +0.704 ns at slow (``runs/release-1.3.rst``).
 
 Timing libraries
 ~~~~~~~~~~~~~~~~

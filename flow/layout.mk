@@ -13,8 +13,8 @@
 # early at fast: they hang far down the H-tree nets, whose detailed routes have some 80
 # vias each. On run 36's global routes the flow read the worst scan path into a channel
 # 0.090 ns optimistic (margin 0.05 ns) and on run 40's 0.135 ns (margin 0.13 ns, sign-off
-# +0.017 ns against the goal of +0.020 ns); every path under +0.10 ns at sign-off in both
-# runs ended in a channel. 0.19 ns less 0.135 ns leaves +0.055 ns. Repaired to 0.18 ns
+# +0.017 ns against the goal of +0.020 ns); run 36's four misses and run 40's five worst
+# paths all ended in a channel. 0.19 ns less 0.135 ns leaves +0.055 ns. Repaired to 0.18 ns
 # everywhere (run 41), hold cells loaded the nets of other paths and the global-route
 # estimate read setup at +0.167 ns (doc/plan.rst, Setup and hold margins).
 export SETUP_SLACK_MARGIN = 0.6
