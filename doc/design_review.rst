@@ -237,8 +237,9 @@ fixed in the specification before the RTL was written.
        sg13g2_buf_8 at the port, one sg13g2_buf_4 a macro channel, and hold
        delay split between the port and each pair (specification, BIST
        inputs).
-     - Sign-off's ``slack`` in run 36: setup +0.701 ns at slow, no BIST
-       input among the four worst paths.
+     - Sign-off's ``slack`` in run 42, release 1.3: setup +0.704 ns at
+       slow, the worst path an SRAM read (run 36: +0.701 ns, no BIST input
+       among the four worst).
    * - 22
      - Clock insertion of ``clk`` at slow was 2.622 ns against the 2.7 ns
        limit: the latest sink sat behind a 0.77 ns balancing delay cell,
@@ -248,8 +249,8 @@ fixed in the specification before the RTL was written.
      - Trees under the clock gates, gates at their loads, a 0.20 ns balance
        window, and the layer resistance of the kit (specification, Clock
        tree, and Estimates and margins).
-     - ``make check-clock`` against the 2.55 ns target in run 36: 2.419 ns
-       and 0.319 ns skew at slow.
+     - ``make check-clock`` against the 2.55 ns target in run 42: 2.315 ns
+       and 0.272 ns skew at slow (run 36: 2.419 and 0.319 ns).
    * - 23
      - The flow's layout of release 1.1 missed hold at fast by 0.066 ns on
        46 endpoints: the flow's layer values put the clock 0.5 ns late at
@@ -258,8 +259,10 @@ fixed in the specification before the RTL was written.
      - ``flow/layer_rc.tcl`` takes the kit's resistance and sign-off's
        corner scales; hold is repaired in a call of its own, to 0.13 ns
        since run 36 (specification, Setup and hold margins).
-     - Sign-off's ``slack`` on the flow's layout in run 36: -0.017 ns on 4
-       scan paths across clock gates, open in ``signoff/pending``.
+     - Sign-off's ``slack`` and goal on the flow's layout: -0.017 ns in run
+       36 (margin 0.05 ns), +0.017 ns in run 40 (0.13 ns), +0.094 ns in
+       run 42 with 0.06 ns more at the strip's registers, whose clock the
+       estimate reads early (specification, Setup and hold margins).
    * - 24
      - The flow's layout of release 1.1 had 6 slew and 5 capacitance misses
        (431.1 fF against 300 fF): repair after global routing ran before
@@ -268,9 +271,9 @@ fixed in the specification before the RTL was written.
      - ``flow/grt_close.tcl`` repairs again on the final routes until a
        pass changes nothing, with slew to 40% inside its limit since run
        36.
-     - Sign-off's ``electrical`` on the flow's layout in run 36: no
-       capacitance miss, two slew misses at SRAM data inputs, open in
-       ``signoff/pending``.
+     - Sign-off's ``electrical`` on the flow's layout: two slew misses at
+       SRAM data inputs in run 36; none in runs 40 and 42 (worst SRAM pin
+       0.441 of 0.595 ns at slow in run 42).
    * - 25
      - Detailed routing left Metal5 shorts over the SRAM strip: the supply
        via stacks leave 44% of Metal5's tracks straight there, and the
@@ -280,25 +283,26 @@ fixed in the specification before the RTL was written.
        nets over the antenna rule and the clock nets with a non-default rule
        again. Since run 36 the stacks have one row of cuts, which leaves 78%
        of the tracks straight.
-     - Sign-off's ``routing`` and ``drc`` on the flow's layout in run 36:
-       DRC 0 and one Metal5 short, open in ``signoff/pending``; the BIST
-       trunks raised the router's shorts (``runs/route-36.rst``).
+     - Sign-off's ``routing``, ``lvs``, ``antenna`` and ``drc`` on the
+       flow's layout: one Metal5 short and one antenna net in run 36; none
+       in runs 40 and 42, where the router ended its first 64 iterations
+       at 0 violations (``runs/release-1.3.rst``).
    * - 26
      - The ECO's three registers of release 1.2 took their reset from the
        reset tree's root net, 250.9 fF of the 300 fF limit at slow.
      - low
      - The registers are in the RTL, and the flow buffers their reset like
        any other.
-     - ``make reset-tree`` in run 36: root net 18.6 fF, largest net
-       232.4 fF.
+     - ``make reset-tree`` in run 42: root net 19.2 fF, largest net
+       193.9 fF (run 36: 18.6 and 232.4 fF).
    * - 27
      - Release 1.2's scan chain list mixed escaped and plain names (2 and
        8,426), since the ECO read the list as Tcl lists.
      - low
      - The flow writes the list. ``make scan-flush`` fails on a list that
        mixes the forms, and checks that on a copy with one name changed.
-     - ``make scan-flush`` in run 36, and on release 1.2's list, which
-       fails it.
+     - ``make scan-flush`` in runs 36 and 42 (all 8,428 bus bits
+       escaped), and on release 1.2's list, which fails it.
 
 Budgets
 -------

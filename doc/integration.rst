@@ -7,6 +7,34 @@ hand-off views contain, how the macro is supplied, clocked and reached, and
 what the top must add. The function and the port protocols are in the
 specification (``doc/plan.rst``) and the interface (``doc/interface.rst``).
 
+Release 1.3
+-----------
+
+Release 1.3 builds release 1.2's function again from the RTL and signs off
+the flow's own layout with no repair round, in run 42
+(``runs/release-1.3.rst``). ``views/`` holds its views. For the chip team:
+
+* The function, the registers and the port protocols are release 1.2's,
+  the frame count included, and the latency, throughput and cycle timing at
+  every port are unchanged.
+* ``jsf.lef`` equals release 1.2's: outline, pins, pin order and
+  obstructions stay, and so do the supply straps on TopMetal1.
+* Clock insertion of ``clk`` at slow is 2.315 ns with 0.272 ns of skew
+  (release 1.2: 2.622 and 0.415 ns), so the top has 0.385 ns to the 2.7 ns
+  limit. The models' insertion delays and port arcs below are release
+  1.3's, and the top should balance to them.
+* The block's margins are larger: setup +0.704 ns at slow and hold
+  +0.094 ns at fast (release 1.2: +0.241 and +0.027 ns). Workload power is
+  85.08 mW (94.72 mW).
+* The scan chains keep their lengths (1,187 flops in chain 0, 1,188 in
+  chains 1 to 6, 178 on ``ring_clk``), and the flow stitched them again on
+  the new placement, so the order in ``jsf_scan_chains.txt`` is new. Every
+  flop there is named with a backslash before each bracket.
+* The BIST inputs keep their budget of 0 to 40% of the period from the
+  mean ``clk`` arrival (Clocks and timing, below). Inside, each input is
+  buffered once a channel, with the hold delay split between the port and
+  each macro pair.
+
 Release 1.2
 -----------
 
@@ -38,8 +66,7 @@ Views
 ``make views`` writes the views of the layout that sign-off judges (the
 flow's own layout, variant ``base``, since release 1.3) into ``build/views``
 and checks them with ``scripts/check_views.py``. The views in ``views/`` are
-release 1.2's, written in run 29 from its ECO layout, until release 1.3
-replaces them. Each timing model is written in an
+release 1.3's, written in run 42. Each timing model is written in an
 openroad session that holds one corner's Liberty files only, so that no
 corner's delays leak into another's model. On run 15's layout it takes 3
 minutes 38 seconds from an empty folder, 1 minute 22 seconds of them for
@@ -256,11 +283,13 @@ band (1.8 um wide, one pair every 75.6 um), all under the LEF's
 obstruction. The TopMetal1 straps are the supply pins. The top joins them
 from TopMetal2 with TopVia2 and draws nothing else on TopMetal1 over the
 macro. The block draws nothing on TopMetal2, so the top
-may route and strap over it there. The block's own static drop is 0.22% of
-VDD (2.68 mV) and 0.15% on VSS (1.75 mV) at 94.69 mW of workload power, fed
-at the TopMetal1 pins (release 1.1, run 24, sign-off). Drops of the block
-and the chip add, so the block uses about a thirteenth of the 3% limit on
-VDD and leaves 2.78% to the chip's grid down to the block's pins.
+may route and strap over it there. The block's own static drop is 0.25% of
+VDD (2.97 mV) and 0.17% on VSS (2.04 mV) at 85.08 mW of workload power, fed
+at the TopMetal1 pins (release 1.3, run 42, sign-off). Drops of the block
+and the chip add, so the block uses about a twelfth of the 3% limit on
+VDD and leaves 2.75% to the chip's grid down to the block's pins. Since
+release 1.3 each via stack from a TopMetal1 strap to an SRAM's Metal4
+supply pin has one row of cuts, inside the LEF's obstruction.
 
 The LEF has no antenna figures, so the top's antenna check does not see the
 gates inside the block that its wires charge. Each of the 209 signal inputs
@@ -280,38 +309,39 @@ sink with the insertion delay of the models, so that its own registers on
 the block's ports are clocked at the block's registers' mean arrival.
 Setup and hold arcs of the models count from the clock pin.
 
-Insertion delay of the models (``func``, ``make views`` on release 1.1's
-layout, run 24, ``scripts/view_summary.py``):
+Insertion delay of the models (``func``, ``make views`` on release 1.3's
+layout, run 42, ``scripts/view_summary.py``):
 
 =========  ==================  ==================
 corner     ``clk``             ``ring_clk``
 =========  ==================  ==================
-slow       1.923 to 2.520 ns   0.667 to 0.861 ns
-typ        1.274 to 1.698 ns   0.434 to 0.561 ns
-fast       0.888 to 1.214 ns   0.298 to 0.389 ns
+slow       1.792 to 2.164 ns   0.651 to 0.835 ns
+typ        1.154 to 1.416 ns   0.423 to 0.544 ns
+fast       0.784 to 0.987 ns   0.288 to 0.377 ns
 =========  ==================  ==================
 
 These figures carry no derate. With the sign-off's 5% derates the longest
-is 2.641 ns at slow, with 0.461 ns of skew (``make check-clock``, run 24),
-and 2.622 ns with 0.415 ns of skew on release 1.2's layout (run 29).
+is 2.315 ns at slow, with 0.272 ns of skew (``make check-clock``, run 42).
+Release 1.2 had 2.622 ns with 0.415 ns of skew (run 29).
 
 Since the inputs reach their first register early and its clock late, most
 input setup arcs are negative and hold arcs are large. At the slow corner
-the models give, with clock-to-output at the SDC's load on each port:
+the models give, with clock-to-output at the SDC's load on each port
+(release 1.3, run 42):
 
 ======================  ===================  ===================  =================
 ports                   setup                hold                 clock to output
 ======================  ===================  ===================  =================
-``pix_in_*``            -1.451 to 0.552 ns   1.201 to 1.611 ns
-``pix_in_ready``                                                  3.022 to 3.035 ns
-``pix_out_ready``       1.389 to 1.468 ns    1.251 to 1.327 ns
-``pix_out_*``                                                     2.553 to 3.441 ns
-``ring_in_*``           0.480 to 2.165 ns    -0.132 to 0.215 ns
-``ring_out_*``                                                    1.227 to 1.453 ns
-``bist_*``              -1.570 to 1.814 ns   -0.025 to 1.750 ns   2.489 to 3.598 ns
-``scan_in``             -1.411 to -0.250 ns  0.354 to 1.587 ns
-``scan_out``                                                      1.721 to 3.512 ns
-reset ports             -1.795 to -0.356 ns
+``pix_in_*``            -1.151 to 0.666 ns   0.809 to 1.294 ns
+``pix_in_ready``                                                  2.472 to 2.477 ns
+``pix_out_ready``       0.852 to 1.068 ns    1.131 to 1.241 ns
+``pix_out_*``                                                     2.499 to 3.285 ns
+``ring_in_*``           0.372 to 2.781 ns    -0.491 to 0.146 ns
+``ring_out_*``                                                    1.218 to 1.330 ns
+``bist_*``              -0.891 to 0.608 ns   0.257 to 1.021 ns    2.394 to 3.385 ns
+``scan_in``             -1.142 to 0.344 ns   -0.212 to 1.307 ns
+``scan_out``                                                      1.661 to 3.594 ns
+reset ports             -1.625 to -0.323 ns
 ======================  ===================  ===================  =================
 
 The port budgets that the block was closed to are those of
@@ -345,9 +375,9 @@ Limits of the views
 * No top level was built with these views, so the LEF's pin access through
   the blocked layers, the antenna note above and the models' figures
   against flat timing of a top are untested.
-* The views in ``views/`` are release 1.2's (run 29), whose layout
+* The views in ``views/`` are release 1.3's (run 42), whose layout
   sign-off passed (README). Its models contain its internal hold margin,
-  0.027 ns at the fast corner in sign-off, and the top's own clock
+  0.094 ns at the fast corner in sign-off, and the top's own clock
   uncertainty applies on the ports alone. They are written from revision
   0.1.4 of the kit's cells, as sign-off read it; with revision 0.1.3 they
   differ by up to 0.126 ns (Liberty revision, above).
@@ -357,9 +387,30 @@ Limits of the views
 Known limitations
 -----------------
 
-These are the open items and weaknesses of release 1.1 and of release 1.2's
-ECO. Each line under Open items in *Revelstoke-JSF* (``README.rst``) points
-to one of them. Figures are from
+Release 1.3 first. Each line under Open items in *Revelstoke-JSF*
+(``README.rst``) points to one of these.
+
+* The flow reads the clock of the channels' registers too early at fast.
+  Those registers hang far down the H-tree nets, whose detailed routes have
+  some 80 vias each, and the global routes show none of that resistance:
+  in run 40 the flow read the worst hold path into channel 1 0.135 ns
+  optimistic. The flow's constraints give the 1,132 registers in the macro
+  strip 0.06 ns more hold uncertainty (``flow/strip_hold.tcl``), which
+  stands in for the cause. Routing the H-tree nets with fewer layer
+  changes was not tried.
+* The ECO scripts (``make eco``) time on the platform's layer values, not
+  on the flow's ``flow/layer_rc.tcl``. No repair round ran in release 1.3.
+* The slew repair on the final global routes works 40% inside the limit,
+  since sign-off reads long Metal5 nets over the SRAMs slower than the
+  estimate (1.58 times on ``A_DIN[49]`` in run 36). In run 42 its first
+  pass added 504 buffers in 522 nets, and in run 39, with the same margins,
+  565 of the stage's 745 new buffers drove SRAM pins. A better estimate
+  would leave many of them out.
+
+The items below are those of release 1.1 and of release 1.2's ECO. Those
+on the ECO rounds, the flow's own slew and capacitance misses, the Metal5
+shorts, the reset tree's root net and the ECO's routing do not apply to
+release 1.3's layout, which no round touched. Figures are from
 run 24 (commit f612484, record *Release 1.1*, ``runs/release-1.1.rst``)
 unless the item names another run. "The flow's layout" is run 24's layout
 before the ECO, as sign-off's checks judged it in

@@ -477,3 +477,15 @@ area without macros.
      - not reached
      - not kept
      - ``trials-1.3.rst``
+   * - 42
+     - 1795a89, ``make signoff`` on a fresh clone with run 40's flow,
+       release 1.3
+     - SIGNOFF PASS with ``--record`` and ``--release``; clk insertion
+       2.315 ns at slow
+     - +0.704 extracted (func, slow)
+     - 0.00
+     - +0.094 (fast)
+     - 0
+     - 0, router 0, antenna 0, LVS clean
+     - 1.013
+     - ``release-1.3.rst``
