@@ -118,20 +118,20 @@ The targets of release 1.3 against release 1.2 (run 29), with release
 1.0's setup and insertion beside them (run 20, Liberty revision 0.1.3).
 Figures at slow unless named.
 
-=========================================  ===========  ===============  ===============
-target                                     release 1.0  release 1.2      release 1.3
-=========================================  ===========  ===============  ===============
-setup WNS, at least +0.50 ns (goal)        +0.702 ns    +0.241 ns        +0.704 ns
-hold WNS, at least +0.020 ns (goal)        +0.036 ns    +0.027 ns        +0.094 ns
-power, at most 96.6 mW (goal)              93.90 mW     94.72 mW         85.08 mW
-clk insertion, at most 2.55 ns             2.545 ns     2.622 ns         2.315 ns
-clk skew, at most 0.45 ns                  0.387 ns     0.415 ns         0.272 ns
-no failing layout item, no repair round    rounds       two rounds, ECO  none, no round
-LEF equal to release 1.2's                 equal        equal            equal
-slice sites as in release 1.2              as planned   as planned       as planned
-reset root net load (slow)                 not measured 250.9 fF         19.2 fF
-one naming form in the scan list           one          mixed            one
-=========================================  ===========  ===============  ===============
+=========================================  ============  ===============  ===============
+target                                     release 1.0   release 1.2      release 1.3
+=========================================  ============  ===============  ===============
+setup WNS, at least +0.50 ns (goal)        +0.702 ns     +0.241 ns        +0.704 ns
+hold WNS, at least +0.020 ns (goal)        +0.036 ns     +0.027 ns        +0.094 ns
+power, at most 96.6 mW (goal)              93.90 mW      94.72 mW         85.08 mW
+clk insertion, at most 2.55 ns             2.545 ns      2.622 ns         2.315 ns
+clk skew, at most 0.45 ns                  0.387 ns      0.415 ns         0.272 ns
+no failing layout item, no repair round    rounds        two rounds, ECO  none, no round
+LEF equal to release 1.2's                 equal         equal            equal
+slice sites as in release 1.2              as planned    as planned       as planned
+reset root net load (slow)                 not measured  250.9 fF         19.2 fF
+one naming form in the scan list           one           mixed            one
+=========================================  ============  ===============  ===============
 
 Setup is the least slack of the setup, output and recovery checks, hold the
 least of the hold, output and removal checks (``scripts/slack_table.py``).
