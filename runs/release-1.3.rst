@@ -22,6 +22,18 @@ build/signoff-release-jsf -j 7`` ran from 18:37:42 to 18:49:56 UTC. A
 first start of that run was stopped after 11 seconds and started again with
 the call's environment.
 
+Rebuild from an empty folder
+----------------------------
+
+To show that the copied stages rebuild from the committed files, ``make
+final`` ran on another fresh clone of commit 1795a89 with an empty build
+folder, the same environment and the Makefile's 8 threads, from 18:36:16
+to 19:09:28 UTC, beside the ``--release`` run. Its ``6_final.odb`` and
+``6_1_fill.odb`` are equal bit for bit to run 42's (SHA-256 0c80aed8... and
+74683352...). Its ``6_final.gds`` differs from run 42's in 1,260 bytes, all
+inside the time stamps of the library's and the structures' header records
+(BGNLIB and BGNSTR). Sign-off and our scripts were not run on it.
+
 Stages
 ------
 
