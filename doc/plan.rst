@@ -863,7 +863,9 @@ over the antenna rule, since in run 36 the diodes did not mend
 ``net24527``, whose 740 um of Metal2 ran along SRAM 0's edge to its
 ``A_DIN[59]`` pin while the router joined the diodes on Metal3. Up to four
 passes run, and the layout after the last one is checked like the rest
-(``flow/drt_post.tcl``).
+(``flow/drt_post.tcl``). In runs 40 and 42 the router ended its first 64
+iterations at 0 violations after about 14 minutes, two antenna rounds left
+no antenna net, and no pass had anything to route again.
 
 The slew misses lie on long nets over the strip. ``A_DIN[49]`` of SRAMs 0,
 1 and 2 is one net of 1,390 um from an sg13g2_buf_8 in channel 2, 972 um of
@@ -875,7 +877,10 @@ pin under it. The ratio was the same at fast (0.263 against 0.417 ns).
 The repair on the final routes therefore works with a slew margin of 40%
 (``JSF_FINAL_SLEW_MARGIN``), and 1.58 times 0.6 of the limit is 0.95 of
 it. Metal5 over the SRAMs takes more capacitance than elsewhere, which a
-layer value for the whole die cannot give.
+layer value for the whole die cannot give. In run 42 the first pass on the
+final routes added 504 buffers in 522 nets, and sign-off found no slew
+miss, with the worst SRAM pin at 0.441 of 0.595 ns at slow
+(``A_DIN[58]`` of SRAM 2).
 
 Setup and hold margins
 ~~~~~~~~~~~~~~~~~~~~~~
