@@ -2796,6 +2796,23 @@ module jsf_tb;
       finish_output();
       check_result(whole);
     end
+
+    // Early end by a sof at the next row start, rows back to back: the rows keep the latency limit and the
+    // virtual lines keep the line period
+    begin
+      frame_record early;
+      frame_record whole;
+      apply_settings(tb::make_set(64, 16, 1'b1, 6, 2));
+      early = tb::send_image("early end at the next row start", IMAGE_DENSE, 64, 9, tb::steady(3));
+      early.expected_beats = -1;
+      early.check_latency = 1'b1;
+      early.check_pacing = 1'b1;
+      whole = tb::send_image("whole frame from the next row start", IMAGE_MIXED, 64, 16, tb::steady());
+      wait_closed(early, 20000);
+      check_result(early);
+      finish_output();
+      check_result(whole);
+    end
     apply_settings(tb::make_set(32, 8));
 
     // Beats without sof after a drain are dropped; the frames stay clean
@@ -2979,6 +2996,8 @@ module jsf_tb;
   task automatic finding_4_bist();
     frame_record record;
     frame_record cut;
+    frame_record taken;
+    longint entry;
     result_t earlier;
     result_t held;
     beat_t image[$];
@@ -3023,6 +3042,32 @@ module jsf_tb;
     bist_exit();
     expect_result('{earlier}, "finding_4: count after a drain cut by BIST", held);
     run_frame("after BIST in a drain", IMAGE_VERTICAL, 64, 12, tb::steady(), record);
+
+    // Entered in the drain of an early-ended frame: the sof that ended it, taken and held by the block,
+    // belongs to the cut, so the rest of its frame is dropped and video restarts at the next sof
+    cut = tb::send_image("ended early, cut in its drain", IMAGE_MIXED, 64, 4, tb::steady());
+    cut.expected_beats = -1;
+    taken = tb::send_image("its sof taken before BIST", IMAGE_NOISE, 64, 12, tb::steady());
+    wait_accepted(taken, 1);
+    repeat (60)
+      @(negedge clk);
+    bist_enter();
+    bist_idle(10);
+    bist_exit();
+    finish_output();
+    run_frame("after BIST with a held sof", IMAGE_MIXED, 64, 12, tb::steady(), record);
+
+    // A sof taken at edge k+1 of the entry belongs to the cut as well
+    @(negedge clk);
+    taken = tb::send_image("sof at edge k+1 of BIST entry", IMAGE_NOISE, 64, 12, tb::steady(1));
+    bist_enter();
+    entry = bist_entry_edge;
+    bist_idle(10);
+    bist_exit();
+    finish_output();
+    if (taken.sof_cycle != entry + 1)
+      tb::fail($sformatf("finding_4: the sof was taken %0d edges after edge k, not at k+1", taken.sof_cycle - entry));
+    run_frame("after a sof at edge k+1 of BIST entry", IMAGE_VERTICAL, 64, 12, tb::steady(), record);
 
     bist_entry_edges();
     run_frame("after BIST through rst_n", IMAGE_MIXED, 64, 12, tb::steady(), record);
