@@ -123,6 +123,7 @@ module jsf
   );
 
   // Input skid buffer
+  logic        pipe_clear;
   logic        in_pop;
   logic        allowed_taken;
   logic        allowed_idle;
@@ -141,6 +142,7 @@ module jsf
     .pix_in_data   (pix_in_data),
     .pix_in_sof    (pix_in_sof),
     .pix_in_eol    (pix_in_eol),
+    .clear         (pipe_clear),
     .pop           (in_pop),
     .allowed_taken (allowed_taken),
     .allowed_idle  (allowed_idle),
@@ -167,7 +169,6 @@ module jsf
   logic                      frame_active_next;
   logic                      bist_mode;
   logic                      bist_macro_enable_next;
-  logic                      pipe_clear;
   logic [2:0]                out_count;
   logic                      out_push;
   logic                      framing_error;

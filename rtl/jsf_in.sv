@@ -3,6 +3,7 @@
 // Accepted beats wait in two entries, the head first. The control pops the head with a
 // registered decision. pix_in_ready comes from a register that allows an acceptance only
 // when the buffer keeps room after the edge, so one beat a cycle flows with one entry in use.
+// The memory test empties the buffer: beats accepted up to its cut belong to the lost frame.
 // The control decides the next slot for each state that the head can take at the coming edge,
 // so this unit gives it the head that stays and whether a beat can enter an empty buffer. The
 // input ports pass at most two cell levels before the entries, the count and pix_in_ready.
@@ -15,6 +16,7 @@ module jsf_in (
   input  logic [31:0] pix_in_data,
   input  logic        pix_in_sof,
   input  logic        pix_in_eol,
+  input  logic        clear,
   input  logic        pop,
   input  logic        allowed_taken,
   input  logic        allowed_idle,
@@ -33,6 +35,8 @@ module jsf_in (
   logic [33:0] first_kept;
   logic [1:0]  kept;
   logic [1:0]  kept_taken;
+  logic [1:0]  count_idle;
+  logic [1:0]  count_taken;
 
   assign incoming = {pix_in_sof, pix_in_eol, pix_in_data};
 
@@ -79,12 +83,16 @@ module jsf_in (
     entry_second <= second_next;
   end
 
+  // Count after the edge, cleared ahead of the port's selection
+  assign count_idle = clear ? 2'd0 : kept;
+  assign count_taken = clear ? 2'd0 : kept_taken;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       count <= 2'd0;
       pix_in_ready <= 1'b0;
     end else begin
-      count <= pix_in_valid ? kept_taken : kept;
+      count <= pix_in_valid ? count_taken : count_idle;
       pix_in_ready <= pix_in_valid ? (allowed_taken && kept_taken != 2'd2) : (allowed_idle && kept != 2'd2);
     end
   end
