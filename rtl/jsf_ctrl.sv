@@ -391,6 +391,8 @@ module jsf_ctrl
   end
 
   // Decision for the edge after the coming one
+  logic zero_row_next;
+
   assign room = ({1'b0, out_count} + {3'd0, out_push}) <= 4'd3;
   assign last_position = (consume_pair ? (!slot_last && pair_before_last) : slot_last) && !stop;
 
@@ -412,6 +414,7 @@ module jsf_ctrl
     logic valid;
     logic first;
     logic last;
+    logic zero_row;
   } slot_outcome_t;
 
   typedef struct packed {
@@ -439,6 +442,11 @@ module jsf_ctrl
         end else if (head_valid) begin
           if (head_first && !line_zero_n) begin
             choice.early = 1'b1;
+
+            // The first virtual line takes the slot of the next row's first beat when it is due
+            if (due_first_line) begin
+              choice.kind = SLOT_VIRTUAL;
+            end
           end else begin
             choice.kind = SLOT_BEAT;
           end
@@ -470,6 +478,7 @@ module jsf_ctrl
     result.slot.valid = choice.kind == SLOT_BEAT || choice.kind == SLOT_VIRTUAL;
     result.slot.first = result.slot.valid && pair_zero_n;
     result.slot.last = result.slot.valid && last_position;
+    result.slot.zero_row = zero_row_next || choice.early;
     return result;
   endfunction
 
@@ -501,28 +510,35 @@ module jsf_ctrl
     .picked         (outcome_next)
   );
 
-  // Tag of the decided slot; valid, first and last come with the outcome
+  // Row flags of the decided slot's line, after an early end as after the frame's last row
+  logic [2:0] slot_flags;
+  logic       slot_bottom;
+  logic       step_line;
+
   always_comb begin
-    logic [2:0] flags;
-    logic       bottom;
-    logic       step_line;
     step_line = line_ends && !stop;
-    flags = step_line ? line_flags_next : line_flags;
-    bottom = step_line ? line_bottom_next : line_bottom;
+    slot_flags = step_line ? line_flags_next : line_flags;
+    slot_bottom = step_line ? line_bottom_next : line_bottom;
     if (early) begin
-      flags[2] = 1'b1;
-      bottom = 1'b0;
+      slot_flags[2] = 1'b1;
+      slot_bottom = 1'b0;
     end
+  end
+
+  assign zero_row_next = slot_flags[2] || stop;
+
+  // Tag of the decided slot; valid, first, last and the zero row come with the outcome
+  always_comb begin
     tag_next.valid = outcome_next.valid;
     tag_next.first = outcome_next.first;
     tag_next.last = outcome_next.last;
     tag_next.pair = pair_n;
     tag_next.line_low = line_n[3:0];
     tag_next.line_sat = step_line ? line_sat_next : (stop ? 4'd0 : line_sat);
-    tag_next.zero_row = flags[2] || stop;
-    tag_next.out_row = flags[1] && !stop;
-    tag_next.out_top = flags[0] && !stop;
-    tag_next.out_bottom = bottom && !stop;
+    tag_next.zero_row = outcome_next.zero_row;
+    tag_next.out_row = slot_flags[1] && !stop;
+    tag_next.out_top = slot_flags[0] && !stop;
+    tag_next.out_bottom = slot_bottom && !stop;
   end
 
   assign line_mod6_next = line_mod6_n;
