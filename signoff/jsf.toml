@@ -67,11 +67,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps in scan flops after the floorplan and stitches the chains after global placement; scan_en also drives the clock gates' test enable from synthesis on"
 
-# Register bits that synthesis drops
-[[retimed]]
-registers = ["u_codesched.line_offset[*]"]
-reason = "Yosys (wreduce) drops the top bits of the line offsets of lines 2 and 3, which repeat the sign bit for any frame width and pair; the RTL keeps them as registers of their own"
-
 # Crossings between clk and ring_clk: two four-phase handshakes, each with a held word
 [[crossing]]
 scheme = "synchroniser"
