@@ -16,6 +16,7 @@
 #   make other-revision                    timing of the signed-off layout with the other Liberty revision
 #   make signoff                           the flow to GDS, the sign-off command and our own checks on the flow's layout
 #   make liberty-check                     one set of Liberty files in the flow, the ECO, the views and sign-off
+#   make keys                              every file that a stage reads in that stage's key, and the check's self-test
 #   make ci                                what .ci/run runs
 #
 # Each stage reruns when the content of its inputs changes, not their dates:
@@ -51,7 +52,7 @@ FLOORPLAN_INPUTS := $(KEYS)/synth flow/config.mk flow/slice_sites.tsv \
 PLACE_INPUTS := $(KEYS)/floorplan flow/scan_stitch.tcl flow/ties.tcl flow/resize_pre.tcl
 CTS_INPUTS := $(KEYS)/place flow/layout.mk flow/clock_tree.tcl flow/clock_fanout.tcl flow/clock_balance.tcl flow/cts_post.tcl flow/bist_inputs.tcl flow/strip_hold.tcl
 GRT_INPUTS := $(KEYS)/cts flow/grt_open.tcl flow/grt_close.tcl
-ROUTE_INPUTS := $(KEYS)/grt flow/drt_pre.tcl flow/drt_post.tcl
+ROUTE_INPUTS := $(KEYS)/grt flow/drt_pre.tcl flow/drt_post.tcl flow/eco_unroute.tcl
 
 # Key: a hash of the named files' content, rewritten only when it changes
 define key
@@ -60,7 +61,7 @@ define key
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth floorplan gp place cts grt route final early check-floorplan check-slices slice-plan check-clock reset-tree scan-flush ci liberty-check views-revision other-revision proof xcheck reach signoff eco views clean FORCE \
+.PHONY: all synth floorplan gp place cts grt route final early check-floorplan check-slices slice-plan check-clock reset-tree scan-flush ci liberty-check keys views-revision other-revision proof xcheck reach signoff eco views clean FORCE \
 	ci-source
 all: place
 
@@ -317,11 +318,17 @@ liberty-check:
 	$(PYTHON) scripts/check_liberty.py
 	tests/liberty/run.sh
 
+# Every project file that a stage reads, through hooks and sources, in that stage's key
+keys:
+	$(PYTHON) scripts/check_keys.py
+	tests/keys/run.sh
+
 # The placement runs beside the source checks and the proof, on 8 + 4 + 4 threads of the
 # machine's 15. It runs in a make of its own without -j, since the flow's make
 # would otherwise run its synthesis steps out of order.
 ci:
 	$(MAKE) liberty-check
+	$(MAKE) keys
 	mkdir -p build
 	status=0; \
 	$(MAKE) --no-print-directory place > build/ci-place.log 2>&1 & place=$$!; \
