@@ -73,7 +73,9 @@ the last beat of each row carries ``pix_out_eol``.
 
 The rows of a frame may start any number of cycles apart. The frame-end drain
 paces its five virtual lines by the line period ``P``, the number of cycles
-between the acceptance of the first beats of the last two rows. The longest
+between the first beats of the last two rows entering the pipeline. That is
+the time between their acceptance unless one of them waited at the input,
+under output backpressure or through the previous frame's drain. The longest
 supported ``P`` is 65,535 ``clk`` cycles (546.1 us), which every 60 Hz timing
 of at least 31 lines meets (Revelstoke-JSF specification, Frame start, frame
 end and settings). For a longer ``P`` the virtual lines start 65,535 cycles
@@ -147,7 +149,8 @@ forwarded unchanged. In a write frame for node 2, byte 2 is written to the
 addressed register and forwarded unchanged. In a read frame for node 2, byte 2
 is forwarded with its data replaced by the register's value. A byte with
 ``sof`` high always starts a new frame, so a cut frame is dropped. A frame
-whose byte 0 has bits 6..4 set is forwarded unchanged and does nothing.
+whose byte 0 has any of bits 6..4 set is forwarded unchanged and does
+nothing.
 
 Reading COUNT0 copies the count and the framing-error bit into a snapshot in
 the same cycle, and COUNT1, COUNT2 and STATUS return the snapshot. A count
@@ -158,11 +161,12 @@ Memory test port
 ----------------
 
 ``bist_en`` is sampled on every rising edge of ``clk``. Let ``k`` be the first
-edge at which it is sampled high. Video stops at once: ``pix_in_ready`` is low
-from edge ``k + 1``, no beat of the cut frame is sent after edge ``k + 1``,
-and the output buffer is emptied without sending. The macros' A_BIST_EN rises
-at edge ``k + 3``. BIST accesses sampled at edge ``k + 4`` and later reach the
-macros.
+edge at which it is sampled high. Video stops at once: ``pix_in_ready`` falls
+at edge ``k + 1``, no beat of the cut frame is sent after edge ``k + 1``, and
+the output buffer is emptied without sending. Beats accepted up to edge
+``k + 1`` belong to the cut frame and are dropped, with any beat that the
+block holds at its input. The macros' A_BIST_EN rises at edge ``k + 3``. BIST
+accesses sampled at edge ``k + 4`` and later reach the macros.
 
 In BIST mode ``bist_men``, ``bist_wen``, ``bist_ren``, ``bist_addr``,
 ``bist_din`` and ``bist_bm`` drive every macro's A_BIST pins directly (macro
@@ -174,7 +178,13 @@ register of the macro that ``bist_sel`` selected at edge ``n``, so a read and
 its select are given together.
 
 Macros 0 to 5 are the pixel SRAMs (row ``n`` of a frame in macro ``n mod 6``)
-and macros 6 and 7 the code SRAMs.
+and macros 6 and 7 the code SRAMs. Word ``a`` of a stored row holds beats
+``2a`` and ``2a + 1`` as they arrived, beat ``2a`` in bits 31..0. The edge
+codes of row ``n`` are in slot ``s = n mod 8``, the even slots in macro 6 and
+the odd ones in macro 7, slot ``s`` from word ``128 * floor(s / 2)``. Word
+``w`` of a slot holds the codes of columns ``16w`` to ``16w + 15``, column
+``16w + j`` in bits ``4j + 3`` to ``4j``. Bits of a row's last word past the
+row's end are undefined.
 
 The select path runs in every mode: at each edge ``bist_dout`` loads the
 capture register of the macro that ``bist_sel`` selected two edges before.
@@ -200,7 +210,8 @@ captured, since the reset clears the flag that would load it.
 
 Let ``m`` be the first edge at which ``bist_en`` is sampled low again. The
 last BIST access must be sampled before edge ``m``. A_BIST_EN falls at edge
-``m + 1``. From edge ``m + 4`` on, ``pix_in_ready`` may rise, and video
+``m + 1``. If ``m < k + 3``, the frame is still cut, but A_BIST_EN never
+rises. From edge ``m + 4`` on, ``pix_in_ready`` may rise, and video
 restarts with the next beat that carries ``pix_in_sof``.
 
 Resets at the ports
@@ -214,8 +225,10 @@ rst_n           4 clk       ``pix_in_ready`` and ``pix_out_valid`` low while low
                             ``pix_in_ready`` stays low until a whole settings set
                             has arrived; the next frame starts at the next sof
 ring_rst_n      4 ring_clk  ``ring_out_valid`` low and ``ring_in_*`` ignored while
-                            low; registers return to reset values, which apply
-                            to video from the next frame start
+                            low and until the release has passed the
+                            synchronizer (two ``ring_clk`` edges); registers
+                            return to reset values, which apply to video from
+                            the next frame start
 ==============  ==========  =====================================================
 
 A reset of one domain alone leaves the other domain running. The frame cut by
@@ -230,7 +243,11 @@ Requests that meet
 case                                          outcome
 ============================================  ==========================================
 COMMIT against a frame start                  the frame runs with the whole old set or the
-                                              whole new set, never a mix
+                                              whole new set, never a mix. The set is the
+                                              one present when the sof beat enters the
+                                              pipeline, which after an early frame end or
+                                              under output backpressure can be well after
+                                              its acceptance
 register writes without COMMIT                no effect on video
 COMMIT while a settings transfer is in        the transfer carries the set it loaded; the
 flight                                        next transfer carries the new set

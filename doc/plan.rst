@@ -198,30 +198,44 @@ Frame start, frame end and settings
 
 Settings take effect at frame start. The clock side keeps the latest whole
 set that has crossed from the ring. When a beat with ``pix_in_sof`` starts a
-frame, that set is loaded before the beat is processed, and the limits on
-``W`` and ``H`` are applied.
+frame, the set present when that beat enters the pipeline is loaded, and the
+limits on ``W`` and ``H`` are applied. After an early frame end or under
+output backpressure, the beat can enter well after its acceptance.
 
 A frame ends after ``H`` rows, or earlier when a beat with ``pix_in_sof``
 arrives at the first beat of a row after at least one whole row (early frame
 end). The filter then drains: it runs five virtual lines and then the
 lookahead and pipeline slots, so that the last row has left, with
-``pix_in_ready`` low. The sof beat of the next frame waits at the input until
-the drain has ended. Then the count of the ended frame is latched and the next
-frame is accepted.
+``pix_in_ready`` low. After ``H`` rows, the sof beat of the next frame waits
+at the port until the drain has ended. After an early frame end the block has
+accepted that sof beat and at most one beat after it, and holds them through
+the drain. Then the count of the ended frame is latched and the next frame is
+accepted.
 
 The virtual lines keep the input line period, so the last rows leave at the
 same distance from their input as every other row. The period ``P`` is the
-number of cycles between the acceptance of the first beats of the last two
-rows of the frame (``W / 2`` for a one-row frame). Virtual line ``k``
+number of cycles between the first beats of the last two rows of the frame
+entering the pipeline (``W / 2`` for a one-row frame). That is the time
+between their acceptance unless one of them waited at the input, under output
+backpressure or through the previous frame's drain. Virtual line ``k``
 (``k`` = 1..5) starts ``k * P`` cycles after the first beat of the last row,
-and its slots then advance one a cycle.
+and its slots then advance one a cycle. When the end of the frame is seen only
+after ``P`` cycles, because the last row stalls or the sof that ends the frame
+early comes later, virtual line 1 starts in the next slot: the one after the
+last beat of the last row, or the one that the accepted sof would have taken.
+Each later line starts at the later of its own time and the end of the line
+before.
 
 At 1920x1200 and 60 Hz with reduced blanking (1,235 lines a frame, 35 blank),
-a line period is about 1,619 cycles. The drain takes 5 periods plus 26 cycles,
-so it fits whenever the vertical blanking is at least 6 lines. This is the
-shortest vertical blanking that costs no input stall: with 6 blank lines
-(6 periods) the drain's five periods and 26 cycles end before the next sof.
-For back-to-back lines (``P = W / 2``) it is likewise 6 line times.
+a line period is about 1,619 cycles. The drain ends 5 periods plus the
+latency, ``ceil((R + 2) / 2) + 17`` cycles (30 at a reach of 24), after the
+last row ends, so it fits whenever the vertical blanking is at least 6 lines.
+This is the shortest vertical blanking that costs no input stall: with 6
+blank lines (6 periods) the drain's five periods and 30 cycles end before the
+next sof. For back-to-back lines (``P = W / 2``) it is likewise 6 line times
+while ``W / 2`` is at least the latency (``W`` of 60 or more at a reach of
+24). A narrower frame's next sof waits the difference, 22 cycles at
+``W = 16``.
 
 ``P`` is kept in 16 bits and saturates, so the longest line period that the
 filter supports is 65,535 cycles (546.1 us). A 60 Hz timing of ``V`` lines a
