@@ -105,6 +105,11 @@ reason = "ring_rst_n is released through the two-flop reset synchroniser of the 
 patch = "tests/faults/release-1.1-rtl.patch"
 fails = "bench"
 
+# Release 1.3's input buffer and frame control, whose BIST entry and early frame end the bench rejects
+[[fault]]
+patch = "tests/faults/release-1.3-rtl.patch"
+fails = "bench"
+
 # Release 1.3's own goals: setup and hold margins, and power within 2% of release 1.2's 94.72 mW
 [[goal]]
 figure = "setup_slack_ns"

@@ -1,15 +1,16 @@
 #!/bin/bash
-# Workload latency at other trace reaches: the bench and RTL are copied with the reach changed
+# Latency at other trace reaches, of the workload and of the framing run's early ends: the bench and
+# RTL are copied with the reach and the latency limit changed
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
-limit=30
 failed=0
 
 for reach in ${REACHES:-12 24}; do
   out=build/reach/$reach
+  limit=$(( (reach + 3) / 2 + 17 ))
   rm -rf "$out"
   mkdir -p "$out/rtl" "$out/tb"
 
@@ -19,8 +20,10 @@ for reach in ${REACHES:-12 24}; do
     sed -E "s/(parameter int TRACE_REACH = )[0-9]+/\1$reach/" "$file" > "$out/rtl/$(basename "$file")"
     files+=("$out/rtl/$(basename "$file")")
   done
-  sed -E "s/(localparam int TRACE_REACH = )[0-9]+/\1$reach/" tb/jsf_tb.sv > "$out/tb/jsf_tb.sv"
+  sed -E -e "s/(localparam int TRACE_REACH = )[0-9]+/\1$reach/" -e "s/(localparam int LATENCY_LIMIT = )[0-9]+/\1$limit/" \
+    tb/jsf_tb.sv > "$out/tb/jsf_tb.sv"
   grep -q "localparam int TRACE_REACH = $reach;" "$out/tb/jsf_tb.sv"
+  grep -q "localparam int LATENCY_LIMIT = $limit;" "$out/tb/jsf_tb.sv"
   grep -q "parameter int TRACE_REACH = $reach" "$out/rtl/jsf.sv"
 
   verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
@@ -29,11 +32,16 @@ for reach in ${REACHES:-12 24}; do
     "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v" \
     "${files[@]}" model/jsf_model_pkg.sv "$out/tb/jsf_tb.sv" > "$out/build.log" 2>&1
   "$out/obj/bench" +test=workload +period_ns=8.333 > "$out/run.log" 2>&1 || true
+  "$out/obj/bench" +test=framing +seed=5 > "$out/framing.log" 2>&1 || true
 
   latency=$(sed -n 's/^FIGURE latency_cycles \([0-9]*\)$/\1/p' "$out/run.log")
   verdict=$(tail -n 20 "$out/run.log" | grep -c "^BENCH PASS$" || true)
-  echo "reach $reach: latency_cycles ${latency:-missing}, bench $([ "$verdict" = 1 ] && echo PASS || echo FAIL)"
-  if [ -z "$latency" ] || [ "$latency" -gt "$limit" ] || [ "$verdict" != 1 ]; then
+  framing=$(tail -n 20 "$out/framing.log" | grep -c "^BENCH PASS$" || true)
+  echo "reach $reach: limit $limit cycles, workload latency_cycles ${latency:-missing}, bench $([ "$verdict" = 1 ] && echo PASS || echo FAIL), framing $([ "$framing" = 1 ] && echo PASS || echo FAIL)"
+  if [ "$framing" != 1 ]; then
+    grep -m 1 "BENCH FAIL" "$out/framing.log" || tail -n 3 "$out/framing.log"
+  fi
+  if [ -z "$latency" ] || [ "$latency" -gt "$limit" ] || [ "$verdict" != 1 ] || [ "$framing" != 1 ]; then
     failed=1
   fi
 done
