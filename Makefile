@@ -8,7 +8,7 @@
 #   make reset-tree                        each reset tree's nets with their load at slow, on the routed design
 #   make slice-plan                        the slice site plan made again from the floorplan, against the committed one
 #   make scan-flush                        a pattern through every scan chain of the final netlist
-#   make proof                             the proof that the surviving mutant of jsf_pixsched is equivalent
+#   make proof                             the proofs that the surviving mutants of jsf_pixsched and jsf_ctrl are equivalent
 #   make grt                               global routing and its repair, for judging setup before detailed routing
 #   make eco                               electrical and timing repair on the routed design, to GDS, run by hand
 #   make views                             hand-off views of the signed-off layout, checked
@@ -345,7 +345,7 @@ ci:
 ci-source:
 	signoff run signoff/jsf.toml --only lock,design,bench,coverage,mutants -j 4
 
-# Equivalence proof of the surviving jsf_pixsched mutant, with a control mutation that must fail
+# Equivalence proofs of the surviving jsf_pixsched and jsf_ctrl mutants, each with a control that must fail
 proof:
 	tests/proof/run.sh
 

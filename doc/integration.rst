@@ -479,12 +479,18 @@ before the ECO, as sign-off's checks judged it in
   routing check on the flow's layout found one of those pairs as one Metal5
   short, and the ECO routed those two nets again.
 
-* Sign-off lists a mutant as a survivor that our own proof shows equivalent.
-  The surviving mutant ``!slot_last`` stuck at 1 in ``jsf_pixsched`` is
-  equivalent by our own proof (``make proof``, abc pdr, from reset and from
-  all-zero registers, with a control mutation that must fail). Sign-off's
-  own prover does not decide it, so sign-off lists it as a survivor. The
-  proof does not cover states before the first reset.
+* Sign-off lists two mutants as survivors that our own proofs show
+  equivalent (``make proof``, abc pdr, each with a control that must fail).
+  Sign-off's own prover decides neither.
+
+  - ``!slot_last`` stuck at 1 in ``jsf_pixsched`` is proved equivalent
+    from reset and from all-zero registers. The proof does not cover states
+    before the first reset.
+  - ``line_bottom_next`` stuck at 0 in ``jsf_ctrl`` changes the bottom-row
+    flag only of a slot decided as a line ends. The proof shows, for every
+    state, that such a slot is never the last of its line. That the block
+    reads the flag only with the last flag of the same slot (``jsf_out``,
+    the frame's last beat) rests on reading the RTL, not on the proof.
 
 * The saturation branch of the line period counter is not covered. Beyond
   the longest supported line period of 65,535 cycles, virtual lines start
