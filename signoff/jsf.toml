@@ -110,7 +110,7 @@ fails = "bench"
 patch = "tests/faults/release-1.3-rtl.patch"
 fails = "bench"
 
-# Release 1.3's own goals: setup and hold margins, and power within 2% of release 1.2's 94.72 mW
+# Goals of the release: setup and hold margins, and power within 2% of release 1.2's 94.72 mW
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.50
@@ -123,7 +123,7 @@ min = 0.020
 figure = "power_mw"
 max = 96.6
 
-# The LEF just built equals the committed one, release 1.2's until release 1.3 replaces views/
+# The LEF just built equals the committed one in views/
 [[rebuilt]]
 committed = "views/jsf.lef"
 built = "build/views/jsf.lef"
