@@ -7,6 +7,35 @@ hand-off views contain, how the macro is supplied, clocked and reached, and
 what the top must add. The function and the port protocols are in the
 specification (``doc/plan.rst``) and the interface (``doc/interface.rst``).
 
+Release 1.4
+-----------
+
+Release 1.4 mends two faults of release 1.3 at the video and memory test
+ports and signs off the flow's own layout with no repair round, in run 44
+(``runs/release-1.4.rst``). ``views/`` holds its views. For the chip team:
+
+* BIST entry empties the block's input buffer. Beats accepted up to edge
+  ``k + 1`` of the entry, and a frame start that the block held through an
+  early frame end's drain, are dropped with the cut frame, so video
+  restarts only at the next ``pix_in_sof`` after BIST, as the interface
+  gives it (Memory test port). In release 1.3 such a beat could start a
+  frame after BIST.
+* An early frame end at the next row start keeps the latency limit: the
+  first virtual line takes the slot of the next row's first beat, so every
+  row leaves within 30 cycles of its input at a reach of 24 (24 at a reach
+  of 12). Release 1.3 took one cycle more there. Every other case of the
+  latency, the throughput and the port protocols is unchanged.
+* Registers, the ring format and the pins are unchanged. ``jsf.lef``
+  equals release 1.3's and release 1.2's.
+* Clock insertion of ``clk`` at slow is 2.267 ns with 0.221 ns of skew
+  (release 1.3: 2.315 and 0.272 ns). Setup is +0.683 ns at slow and hold
+  +0.067 ns at fast (+0.704 and +0.094 ns). Workload power is 84.59 mW
+  (85.08 mW). The models below are release 1.4's, and the top should
+  balance to them.
+* The scan chains keep their lengths, and the flow stitched them again on
+  the new placement, so the order in ``jsf_scan_chains.txt`` is new. Every
+  flop there is named with a backslash before each bracket.
+
 Release 1.3
 -----------
 
@@ -66,7 +95,7 @@ Views
 ``make views`` writes the views of the layout that sign-off judges (the
 flow's own layout, variant ``base``, since release 1.3) into ``build/views``
 and checks them with ``scripts/check_views.py``. The views in ``views/`` are
-release 1.3's, written in run 42. Each timing model is written in an
+release 1.4's, written in run 44. Each timing model is written in an
 openroad session that holds one corner's Liberty files only, so that no
 corner's delays leak into another's model. On run 15's layout it takes 3
 minutes 38 seconds from an empty folder, 1 minute 22 seconds of them for
@@ -283,9 +312,9 @@ band (1.8 um wide, one pair every 75.6 um), all under the LEF's
 obstruction. The TopMetal1 straps are the supply pins. The top joins them
 from TopMetal2 with TopVia2 and draws nothing else on TopMetal1 over the
 macro. The block draws nothing on TopMetal2, so the top
-may route and strap over it there. The block's own static drop is 0.25% of
-VDD (2.97 mV) and 0.17% on VSS (2.04 mV) at 85.08 mW of workload power, fed
-at the TopMetal1 pins (release 1.3, run 42, sign-off). Drops of the block
+may route and strap over it there. The block's own static drop is 0.27% of
+VDD (3.2 mV) and 0.16% on VSS (1.89 mV) at 84.59 mW of workload power, fed
+at the TopMetal1 pins (release 1.4, run 44, sign-off). Drops of the block
 and the chip add, so the block uses about a twelfth of the 3% limit on
 VDD and leaves 2.75% to the chip's grid down to the block's pins. Since
 release 1.3 each via stack from a TopMetal1 strap to an SRAM's Metal4
@@ -309,39 +338,39 @@ sink with the insertion delay of the models, so that its own registers on
 the block's ports are clocked at the block's registers' mean arrival.
 Setup and hold arcs of the models count from the clock pin.
 
-Insertion delay of the models (``func``, ``make views`` on release 1.3's
-layout, run 42, ``scripts/view_summary.py``):
+Insertion delay of the models (``func``, ``make views`` on release 1.4's
+layout, run 44, ``scripts/view_summary.py``):
 
 =========  ==================  ==================
 corner     ``clk``             ``ring_clk``
 =========  ==================  ==================
-slow       1.792 to 2.164 ns   0.651 to 0.835 ns
-typ        1.154 to 1.416 ns   0.423 to 0.544 ns
-fast       0.784 to 0.987 ns   0.288 to 0.377 ns
+slow       1.789 to 2.116 ns   0.662 to 0.862 ns
+typ        1.153 to 1.381 ns   0.431 to 0.562 ns
+fast       0.785 to 0.960 ns   0.295 to 0.389 ns
 =========  ==================  ==================
 
 These figures carry no derate. With the sign-off's 5% derates the longest
-is 2.315 ns at slow, with 0.272 ns of skew (``make check-clock``, run 42).
-Release 1.2 had 2.622 ns with 0.415 ns of skew (run 29).
+is 2.267 ns at slow, with 0.221 ns of skew (``make check-clock``, run 44).
+Release 1.3 had 2.315 ns with 0.272 ns of skew (run 42).
 
 Since the inputs reach their first register early and its clock late, most
 input setup arcs are negative and hold arcs are large. At the slow corner
 the models give, with clock-to-output at the SDC's load on each port
-(release 1.3, run 42):
+(release 1.4, run 44):
 
 ======================  ===================  ===================  =================
 ports                   setup                hold                 clock to output
 ======================  ===================  ===================  =================
-``pix_in_*``            -1.151 to 0.666 ns   0.809 to 1.294 ns
-``pix_in_ready``                                                  2.472 to 2.477 ns
-``pix_out_ready``       0.852 to 1.068 ns    1.131 to 1.241 ns
-``pix_out_*``                                                     2.499 to 3.285 ns
-``ring_in_*``           0.372 to 2.781 ns    -0.491 to 0.146 ns
-``ring_out_*``                                                    1.218 to 1.330 ns
-``bist_*``              -0.891 to 0.608 ns   0.257 to 1.021 ns    2.394 to 3.385 ns
-``scan_in``             -1.142 to 0.344 ns   -0.212 to 1.307 ns
-``scan_out``                                                      1.661 to 3.594 ns
-reset ports             -1.625 to -0.323 ns
+``pix_in_*``            -1.133 to 0.646 ns   0.441 to 1.269 ns
+``pix_in_ready``                                                  3.214 to 3.321 ns
+``pix_out_ready``       1.198 to 1.257 ns    0.740 to 0.833 ns
+``pix_out_*``                                                     2.508 to 4.270 ns
+``ring_in_*``           0.294 to 2.877 ns    -0.530 to 0.158 ns
+``ring_out_*``                                                    1.210 to 1.512 ns
+``bist_*``              -1.290 to 0.725 ns   0.171 to 1.454 ns    2.382 to 3.286 ns
+``scan_in``             -1.185 to 0.348 ns   -0.216 to 1.346 ns
+``scan_out``                                                      1.532 to 3.335 ns
+reset ports             -1.493 to -0.312 ns
 ======================  ===================  ===================  =================
 
 The port budgets that the block was closed to are those of
@@ -375,9 +404,9 @@ Limits of the views
 * No top level was built with these views, so the LEF's pin access through
   the blocked layers, the antenna note above and the models' figures
   against flat timing of a top are untested.
-* The views in ``views/`` are release 1.3's (run 42), whose layout
+* The views in ``views/`` are release 1.4's (run 44), whose layout
   sign-off passed (README). Its models contain its internal hold margin,
-  0.094 ns at the fast corner in sign-off, and the top's own clock
+  0.067 ns at the fast corner in sign-off, and the top's own clock
   uncertainty applies on the ports alone. They are written from revision
   0.1.4 of the kit's cells, as sign-off read it; with revision 0.1.3 they
   differ by up to 0.126 ns (Liberty revision, above).
@@ -387,7 +416,7 @@ Limits of the views
 Known limitations
 -----------------
 
-Release 1.3 first. Each line under Open items in *Revelstoke-JSF*
+Release 1.4 first. Each line under Open items in *Revelstoke-JSF*
 (``README.rst``) points to one of these.
 
 * The flow reads the clock of the channels' registers too early at fast.
@@ -399,18 +428,19 @@ Release 1.3 first. Each line under Open items in *Revelstoke-JSF*
   stands in for the cause. Routing the H-tree nets with fewer layer
   changes was not tried.
 * The ECO scripts (``make eco``) time on the platform's layer values, not
-  on the flow's ``flow/layer_rc.tcl``. No repair round ran in release 1.3.
+  on the flow's ``flow/layer_rc.tcl``. No repair round ran in releases 1.3
+  and 1.4.
 * The slew repair on the final global routes works 40% inside the limit,
   since sign-off reads long Metal5 nets over the SRAMs slower than the
-  estimate (1.58 times on ``A_DIN[49]`` in run 36). In run 42 its first
-  pass added 504 buffers in 522 nets, and in run 39, with the same margins,
+  estimate (1.58 times on ``A_DIN[49]`` in run 36). In run 43, the flow of
+  release 1.4, its first pass added 479 buffers in 504 nets, and in run 39, with the same margins,
   565 of the stage's 745 new buffers drove SRAM pins. A better estimate
   would leave many of them out.
 
 The items below are those of release 1.1 and of release 1.2's ECO. Those
 on the ECO rounds, the flow's own slew and capacitance misses, the Metal5
 shorts, the reset tree's root net and the ECO's routing do not apply to
-release 1.3's layout, which no round touched. Figures are from
+the layouts of releases 1.3 and 1.4, which no round touched. Figures are from
 run 24 (commit f612484, record *Release 1.1*, ``runs/release-1.1.rst``)
 unless the item names another run. "The flow's layout" is run 24's layout
 before the ECO, as sign-off's checks judged it in

@@ -489,3 +489,28 @@ area without macros.
      - 0, router 0, antenna 0, LVS clean
      - 1.013
      - ``release-1.3.rst``
+   * - 43
+     - 13408c9 (BIST entry and early end mended, line offsets at their
+       widths), ``make signoff`` on a fresh clone with an empty build
+       folder
+     - flow to GDS, router 0 violations and 0 antenna nets; its sign-off
+       stopped after 2 minutes for run 44, which reuses the flow
+     - +0.93 (flow report)
+     - 0.00
+     - +0.06 (flow report)
+     - 0
+     - router 0, antenna 0
+     - 1.010
+     - ``release-1.4.rst``
+   * - 44
+     - b471696, ``make signoff`` on a fresh clone with run 43's flow,
+       release 1.4
+     - SIGNOFF PASS with ``--record`` and ``--release``; clk insertion
+       2.267 ns at slow
+     - +0.683 extracted (func, slow)
+     - 0.00
+     - +0.067 (fast)
+     - 0
+     - 0, router 0, antenna 0, LVS clean
+     - 1.010
+     - ``release-1.4.rst``
