@@ -277,17 +277,18 @@ module jsf_codesched
   endfunction
 
   // Pairs from each feed to the start of the lines 1 before to 2 after its own, registered
-  // from the feeds' next state: [0] the newest pair, [1] the centre rows' feed. The offsets
-  // of the lines after the feed's own lie within 11 and 12 bits for any width and pair, and
-  // are registered at that width, so that synthesis keeps every register bit.
-  logic [1:0][12:0] offset_before;
-  logic [1:0][12:0] offset_own;
-  logic [1:0][10:0] offset_after;
-  logic [1:0][11:0] offset_second;
+  // from the feeds' next state: [0] the newest pair, [1] the centre rows' feed. For any width
+  // and pair the four offsets lie within 12, 11, 11 and 12 bits, and the offsets of the two
+  // later lines have the low bit of the two earlier ones, since they differ by twice the width.
+  // Each bit is registered once, at that width.
+  logic [1:0][11:0] offset_before;
+  logic [1:0][10:0] offset_own;
+  logic [1:0][10:1] offset_after;
+  logic [1:0][11:1] offset_second;
   logic [1:0][12:0] offset_before_next;
   logic [1:0][12:0] offset_own_next;
-  logic [1:0][10:0] offset_after_next;
-  logic [1:0][11:0] offset_second_next;
+  logic [1:0][12:0] offset_after_next;
+  logic [1:0][12:0] offset_second_next;
   logic [1:0][3:0][12:0] line_offset;
 
   always_comb begin
@@ -296,25 +297,27 @@ module jsf_codesched
       pair = 13'((f == 0) ? entering_tag_next.pair : centre_feed_tag_next.pair);
       offset_before_next[f] = -13'(frame_pairs) - pair;
       offset_own_next[f] = -pair;
-      offset_after_next[f] = 11'(13'(frame_pairs) - pair);
-      offset_second_next[f] = 12'((13'(frame_pairs) << 1) - pair);
+      offset_after_next[f] = 13'(frame_pairs) - pair;
+      offset_second_next[f] = (13'(frame_pairs) << 1) - pair;
     end
   end
 
   always_ff @(posedge clk) begin
-    offset_before <= offset_before_next;
-    offset_own <= offset_own_next;
-    offset_after <= offset_after_next;
-    offset_second <= offset_second_next;
+    for (int f = 0; f < 2; f++) begin
+      offset_before[f] <= offset_before_next[f][11:0];
+      offset_own[f] <= offset_own_next[f][10:0];
+      offset_after[f] <= offset_after_next[f][10:1];
+      offset_second[f] <= offset_second_next[f][11:1];
+    end
   end
 
-  // Offsets at the full width, the shorter ones sign-extended
+  // Offsets at the full width, sign-extended
   always_comb begin
     for (int f = 0; f < 2; f++) begin
-      line_offset[f][0] = offset_before[f];
-      line_offset[f][1] = offset_own[f];
-      line_offset[f][2] = {{2{offset_after[f][10]}}, offset_after[f]};
-      line_offset[f][3] = {offset_second[f][11], offset_second[f]};
+      line_offset[f][0] = {offset_before[f][11], offset_before[f]};
+      line_offset[f][1] = {{2{offset_own[f][10]}}, offset_own[f]};
+      line_offset[f][2] = {{2{offset_after[f][10]}}, offset_after[f], offset_before[f][0]};
+      line_offset[f][3] = {offset_second[f][11], offset_second[f], offset_own[f][0]};
     end
   end
 
