@@ -176,18 +176,21 @@ def break_chain(netlist, report, out, chain, mode):
         order = read_report(report)[chain]
     victim = order[len(order) // 2]
     cell, pins, m = insts[victim]
-    previous = insts[order[len(order) // 2 - 1]][1]["SCD"]
+    scd_pin = re.compile(r"\.SCD\((.*?)\)(?=\s*(?:,|$))", re.S)
     body = m.group(3)
-    scd = re.search(r"\.SCD\((.*?)\)(?=\s*(?:,|$))", body, re.S)
-    escape = lambda n: n if re.fullmatch(r"[A-Za-z_]\w*(\[\d+\])?", n) else "\\" + n + " "
+    scd = scd_pin.search(body)
+
+    # Net expressions as the netlist writes them, since a bus bit may be an escaped scalar net
+    previous = scd_pin.search(insts[order[len(order) // 2 - 1]][2].group(3)).group(1).strip()
+    own = scd.group(1).strip()
     extra = ""
     if mode == "skip":
-        new = f".SCD({escape(previous)})"
+        new = f".SCD({previous} )"
     elif mode == "open":
         new = ".SCD()"
     elif mode == "invert":
         new = ".SCD(scan_break_n)"
-        extra = f"wire scan_break_n;\n sg13g2_inv_1 scan_break_inv (.A({escape(pins['SCD'])}), .Y(scan_break_n));\n "
+        extra = f"wire scan_break_n;\n sg13g2_inv_1 scan_break_inv (.A({own} ), .Y(scan_break_n));\n "
     else:
         sys.exit(f"chains.py: unknown break mode {mode}")
     body = body[:scd.start()] + new + body[scd.end():]
