@@ -11,7 +11,7 @@ Release 1.4
 -----------
 
 Release 1.4 mends two faults of release 1.3 at the video and memory test
-ports and signs off the flow's own layout with no repair round, in run 44
+ports and signs off the flow's own layout with no repair round, in run 46
 (``runs/release-1.4.rst``). ``views/`` holds its views. For the chip team:
 
 * BIST entry empties the block's input buffer. Beats accepted up to edge
@@ -27,9 +27,9 @@ ports and signs off the flow's own layout with no repair round, in run 44
   latency, the throughput and the port protocols is unchanged.
 * Registers, the ring format and the pins are unchanged. ``jsf.lef``
   equals release 1.3's and release 1.2's.
-* Clock insertion of ``clk`` at slow is 2.267 ns with 0.221 ns of skew
-  (release 1.3: 2.315 and 0.272 ns). Setup is +0.683 ns at slow and hold
-  +0.067 ns at fast (+0.704 and +0.094 ns). Workload power is 84.59 mW
+* Clock insertion of ``clk`` at slow is 2.294 ns with 0.273 ns of skew
+  (release 1.3: 2.315 and 0.272 ns). Setup is +0.813 ns at slow and hold
+  +0.088 ns at fast (+0.704 and +0.094 ns). Workload power is 85.07 mW
   (85.08 mW). The models below are release 1.4's, and the top should
   balance to them.
 * The scan chains keep their lengths, and the flow stitched them again on
@@ -95,7 +95,7 @@ Views
 ``make views`` writes the views of the layout that sign-off judges (the
 flow's own layout, variant ``base``, since release 1.3) into ``build/views``
 and checks them with ``scripts/check_views.py``. The views in ``views/`` are
-release 1.4's, written in run 44. Each timing model is written in an
+release 1.4's, written in run 46. Each timing model is written in an
 openroad session that holds one corner's Liberty files only, so that no
 corner's delays leak into another's model. On run 15's layout it takes 3
 minutes 38 seconds from an empty folder, 1 minute 22 seconds of them for
@@ -312,9 +312,9 @@ band (1.8 um wide, one pair every 75.6 um), all under the LEF's
 obstruction. The TopMetal1 straps are the supply pins. The top joins them
 from TopMetal2 with TopVia2 and draws nothing else on TopMetal1 over the
 macro. The block draws nothing on TopMetal2, so the top
-may route and strap over it there. The block's own static drop is 0.27% of
-VDD (3.2 mV) and 0.16% on VSS (1.89 mV) at 84.59 mW of workload power, fed
-at the TopMetal1 pins (release 1.4, run 44, sign-off). Drops of the block
+may route and strap over it there. The block's own static drop is 0.24% of
+VDD (2.93 mV) and 0.24% on VSS (2.89 mV) at 85.07 mW of workload power, fed
+at the TopMetal1 pins (release 1.4, run 46, sign-off). Drops of the block
 and the chip add, so the block uses about a twelfth of the 3% limit on
 VDD and leaves 2.75% to the chip's grid down to the block's pins. Since
 release 1.3 each via stack from a TopMetal1 strap to an SRAM's Metal4
@@ -339,38 +339,38 @@ the block's ports are clocked at the block's registers' mean arrival.
 Setup and hold arcs of the models count from the clock pin.
 
 Insertion delay of the models (``func``, ``make views`` on release 1.4's
-layout, run 44, ``scripts/view_summary.py``):
+layout, run 46, ``scripts/view_summary.py``):
 
 =========  ==================  ==================
 corner     ``clk``             ``ring_clk``
 =========  ==================  ==================
-slow       1.789 to 2.116 ns   0.662 to 0.862 ns
-typ        1.153 to 1.381 ns   0.431 to 0.562 ns
-fast       0.785 to 0.960 ns   0.295 to 0.389 ns
+slow       1.774 to 2.134 ns   0.653 to 0.851 ns
+typ        1.143 to 1.406 ns   0.426 to 0.555 ns
+fast       0.778 to 0.987 ns   0.292 to 0.384 ns
 =========  ==================  ==================
 
 These figures carry no derate. With the sign-off's 5% derates the longest
-is 2.267 ns at slow, with 0.221 ns of skew (``make check-clock``, run 44).
+is 2.294 ns at slow, with 0.273 ns of skew (``make check-clock``, run 46).
 Release 1.3 had 2.315 ns with 0.272 ns of skew (run 42).
 
 Since the inputs reach their first register early and its clock late, most
 input setup arcs are negative and hold arcs are large. At the slow corner
 the models give, with clock-to-output at the SDC's load on each port
-(release 1.4, run 44):
+(release 1.4, run 46):
 
 ======================  ===================  ===================  =================
 ports                   setup                hold                 clock to output
 ======================  ===================  ===================  =================
-``pix_in_*``            -1.133 to 0.646 ns   0.441 to 1.269 ns
-``pix_in_ready``                                                  3.214 to 3.321 ns
-``pix_out_ready``       1.198 to 1.257 ns    0.740 to 0.833 ns
-``pix_out_*``                                                     2.508 to 4.270 ns
-``ring_in_*``           0.294 to 2.877 ns    -0.530 to 0.158 ns
-``ring_out_*``                                                    1.210 to 1.512 ns
-``bist_*``              -1.290 to 0.725 ns   0.171 to 1.454 ns    2.382 to 3.286 ns
-``scan_in``             -1.185 to 0.348 ns   -0.216 to 1.346 ns
-``scan_out``                                                      1.532 to 3.335 ns
-reset ports             -1.493 to -0.312 ns
+``pix_in_*``            -1.127 to 0.998 ns   0.521 to 1.271 ns
+``pix_in_ready``                                                  2.652 to 2.686 ns
+``pix_out_ready``       0.976 to 1.047 ns    1.091 to 1.149 ns
+``pix_out_*``                                                     2.495 to 3.167 ns
+``ring_in_*``           0.292 to 2.845 ns    -0.459 to 0.158 ns
+``ring_out_*``                                                    1.212 to 1.377 ns
+``bist_*``              -1.175 to 0.742 ns   0.172 to 1.336 ns    2.385 to 3.250 ns
+``scan_in``             -1.118 to 0.345 ns   -0.213 to 1.283 ns
+``scan_out``                                                      1.474 to 3.360 ns
+reset ports             -1.460 to -0.358 ns
 ======================  ===================  ===================  =================
 
 The port budgets that the block was closed to are those of
@@ -404,9 +404,9 @@ Limits of the views
 * No top level was built with these views, so the LEF's pin access through
   the blocked layers, the antenna note above and the models' figures
   against flat timing of a top are untested.
-* The views in ``views/`` are release 1.4's (run 44), whose layout
+* The views in ``views/`` are release 1.4's (run 46), whose layout
   sign-off passed (README). Its models contain its internal hold margin,
-  0.067 ns at the fast corner in sign-off, and the top's own clock
+  0.088 ns at the fast corner in sign-off, and the top's own clock
   uncertainty applies on the ports alone. They are written from revision
   0.1.4 of the kit's cells, as sign-off read it; with revision 0.1.3 they
   differ by up to 0.126 ns (Liberty revision, above).
@@ -423,17 +423,17 @@ Release 1.4 first. Each line under Open items in *Revelstoke-JSF*
   Those registers hang far down the H-tree nets, whose detailed routes have
   some 80 vias each, and the global routes show none of that resistance:
   in run 40 the flow read the worst hold path into channel 1 0.135 ns
-  optimistic. The flow's constraints give the 1,132 registers in the macro
-  strip 0.06 ns more hold uncertainty (``flow/strip_hold.tcl``), which
-  stands in for the cause. Routing the H-tree nets with fewer layer
+  optimistic. The flow's constraints give the registers in the macro strip
+  (1,082 in release 1.4's flow, run 45) 0.06 ns more hold uncertainty
+  (``flow/strip_hold.tcl``), which stands in for the cause. Routing the H-tree nets with fewer layer
   changes was not tried.
 * The ECO scripts (``make eco``) time on the platform's layer values, not
   on the flow's ``flow/layer_rc.tcl``. No repair round ran in releases 1.3
   and 1.4.
 * The slew repair on the final global routes works 40% inside the limit,
   since sign-off reads long Metal5 nets over the SRAMs slower than the
-  estimate (1.58 times on ``A_DIN[49]`` in run 36). In run 43, the flow of
-  release 1.4, its first pass added 479 buffers in 504 nets, and in run 39, with the same margins,
+  estimate (1.58 times on ``A_DIN[49]`` in run 36). In release 1.4's flow
+  (run 45) its first pass added 472 buffers in 492 nets, and in run 39, with the same margins,
   565 of the stage's 745 new buffers drove SRAM pins. A better estimate
   would leave many of them out.
 

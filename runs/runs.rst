@@ -503,14 +503,39 @@ area without macros.
      - 1.010
      - ``release-1.4.rst``
    * - 44
-     - b471696, ``make signoff`` on a fresh clone with run 43's flow,
-       release 1.4
+     - b471696, ``make signoff`` on a fresh clone with run 43's flow
      - SIGNOFF PASS with ``--record`` and ``--release``; clk insertion
-       2.267 ns at slow
+       2.267 ns at slow; not released, since synthesis still dropped 6
+       line-offset bits of lines 0 and 1
      - +0.683 extracted (func, slow)
      - 0.00
      - +0.067 (fast)
      - 0
      - 0, router 0, antenna 0, LVS clean
      - 1.010
+     - ``release-1.4.rst``
+   * - 45
+     - 7bbb382 (every line offset at its width), ``make signoff`` on a
+       fresh clone with an empty build folder
+     - SIGNOFF PASS with ``--record``; the call ended with status 2 in our
+       scan flush self-test (a bus bit written as a bit select), mended in
+       6c3f964; clk insertion 2.294 ns at slow
+     - +0.813 extracted (func, slow)
+     - 0.00
+     - +0.088 (fast)
+     - 0
+     - 0, router 0, antenna 0, LVS clean
+     - 1.008
+     - ``release-1.4.rst``
+   * - 46
+     - 72c80e3, ``make signoff`` on a fresh clone with run 45's flow,
+       release 1.4
+     - SIGNOFF PASS with ``--record`` and ``--release``; clk insertion
+       2.294 ns at slow
+     - +0.813 extracted (func, slow)
+     - 0.00
+     - +0.088 (fast)
+     - 0
+     - 0, router 0, antenna 0, LVS clean
+     - 1.008
      - ``release-1.4.rst``
