@@ -8,6 +8,7 @@
 #   make reset-tree                        each reset tree's nets with their load at slow, on the routed design
 #   make slice-plan                        the slice site plan made again from the floorplan, against the committed one
 #   make scan-flush                        a pattern through every scan chain of the final netlist
+#   make antenna-strict                    antenna ratios of the final GDS with the SRAMs' own wires, a diode counting from its layer
 #   make proof                             the proofs that the surviving mutants of jsf_pixsched and jsf_ctrl are equivalent
 #   make grt                               global routing and its repair, for judging setup before detailed routing
 #   make eco                               electrical and timing repair on the routed design, to GDS, run by hand
@@ -61,7 +62,7 @@ define key
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth floorplan gp place cts grt route final early check-floorplan check-slices slice-plan check-clock reset-tree scan-flush ci liberty-check keys views-revision other-revision proof xcheck reach signoff eco views clean FORCE \
+.PHONY: all synth floorplan gp place cts grt route final early check-floorplan check-slices slice-plan check-clock reset-tree scan-flush ci liberty-check keys views-revision other-revision proof xcheck reach antenna-strict signoff eco views clean FORCE \
 	ci-source
 all: place
 
@@ -329,6 +330,7 @@ keys:
 ci:
 	$(MAKE) liberty-check
 	$(MAKE) keys
+	PYTHON=$(PYTHON) tests/antenna/run.sh
 	mkdir -p build
 	status=0; \
 	$(MAKE) --no-print-directory place > build/ci-place.log 2>&1 & place=$$!; \
@@ -356,6 +358,15 @@ CHAINS ?= $(REPORTS)/scan_chains.txt
 scan-flush: $(NETLIST)
 	tests/scan/flush.sh $(NETLIST) $(CHAINS)
 
+# Antenna ratios of the final GDS, the SRAMs' own wires and gates included, by a copy of the
+# kit's deck in which a diode or driver protects only the metal that joins it
+# (scripts/antenna_strict.sh; its self-test is tests/antenna/run.sh)
+ANTENNA_GDS ?= $(RESULTS)/6_final.gds
+ANTENNA_REPORT ?= $(WORK)/check/antenna-$(VARIANT)
+antenna-strict: $(ANTENNA_GDS)
+	mkdir -p $(WORK)/check
+	PYTHON=$(PYTHON) scripts/antenna_strict.sh $(ANTENNA_GDS) jsf $(ANTENNA_REPORT) 4 | tee $(ANTENNA_REPORT).txt
+
 # Clock tree insertion delay and skew at every corner and mode, on the sign-off parasitics
 # ('make check-clock SPEF_DIR=' estimates them from the database instead)
 SPEF_DIR ?= build/signoff/jsf/parasitics
@@ -377,9 +388,12 @@ reset-tree: $(ROUTED)
 
 # Sign-off of the flow's layout, with no repair round: the LEF first, since sign-off compares
 # it with the committed one, then the sign-off command with every check, our own checks and
-# the other hand-off views. Every step runs; the target fails when any of them failed.
+# the other hand-off views. The strict antenna deck runs beside them on 4 threads. Every step
+# runs; the target fails when any of them failed.
 signoff: $(RESULTS)/6_final.gds
 	status=0; \
+	mkdir -p $(WORK)/check; \
+	$(MAKE) --no-print-directory antenna-strict > $(WORK)/check/antenna-strict.log 2>&1 & antenna=$$!; \
 	$(MAKE) $(VIEWS)/jsf.lef || status=1; \
 	signoff run signoff/jsf.toml --record -j $(NUM_CORES) || status=1; \
 	$(MAKE) check-clock || status=1; \
@@ -389,6 +403,8 @@ signoff: $(RESULTS)/6_final.gds
 	$(MAKE) xcheck || status=1; \
 	$(MAKE) check-floorplan PLACED=$(RESULTS)/6_final.odb || status=1; \
 	$(MAKE) views || status=1; \
+	wait $$antenna || status=1; \
+	cat $(WORK)/check/antenna-strict.log; \
 	exit $$status
 
 clean:
