@@ -52,7 +52,7 @@ FLOORPLAN_INPUTS := $(KEYS)/synth flow/config.mk flow/slice_sites.tsv \
 	$(addprefix flow/,layer_rc.tcl tracks.tcl fastroute.tcl scan_replace.tcl macros.tcl pins.tcl rows.tcl pdn.tcl slices.tcl)
 PLACE_INPUTS := $(KEYS)/floorplan flow/scan_stitch.tcl flow/ties.tcl flow/resize_pre.tcl
 CTS_INPUTS := $(KEYS)/place flow/layout.mk flow/clock_tree.tcl flow/clock_fanout.tcl flow/clock_balance.tcl flow/cts_post.tcl flow/bist_inputs.tcl flow/strip_hold.tcl
-GRT_INPUTS := $(KEYS)/cts flow/grt_open.tcl flow/grt_close.tcl
+GRT_INPUTS := $(KEYS)/cts flow/grt_open.tcl flow/macro_diodes.tcl flow/grt_close.tcl
 ROUTE_INPUTS := $(KEYS)/grt flow/drt_pre.tcl flow/drt_post.tcl flow/eco_unroute.tcl
 
 # Key: a hash of the named files' content, rewritten only when it changes

@@ -1,3 +1,10 @@
+# Before global routing: diodes at the SRAMs, and Metal5 opened over them
+
+# SRAM diodes, only in the flow's stage: an ECO keeps those it finds
+if {![info exists ::env(JSF_ECO_TO)]} {
+  source flow/macro_diodes.tcl
+}
+
 # Global routing over the SRAMs on Metal5
 # The global router blocks its top layer over a macro whose obstructions reach
 # the layer below, so with Metal5 on top it closes Metal5 over every SRAM,
