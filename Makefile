@@ -363,9 +363,10 @@ scan-flush: $(NETLIST)
 # (scripts/antenna_strict.sh; its self-test is tests/antenna/run.sh)
 ANTENNA_GDS ?= $(RESULTS)/6_final.gds
 ANTENNA_REPORT ?= $(WORK)/check/antenna-$(VARIANT)
+ANTENNA_STRICT = PYTHON=$(PYTHON) scripts/antenna_strict.sh $(ANTENNA_GDS) jsf $(ANTENNA_REPORT) 4
 antenna-strict: $(ANTENNA_GDS)
 	mkdir -p $(WORK)/check
-	PYTHON=$(PYTHON) scripts/antenna_strict.sh $(ANTENNA_GDS) jsf $(ANTENNA_REPORT) 4 | tee $(ANTENNA_REPORT).txt
+	$(ANTENNA_STRICT) | tee $(ANTENNA_REPORT).txt
 
 # Clock tree insertion delay and skew at every corner and mode, on the sign-off parasitics
 # ('make check-clock SPEF_DIR=' estimates them from the database instead)
@@ -388,12 +389,13 @@ reset-tree: $(ROUTED)
 
 # Sign-off of the flow's layout, with no repair round: the LEF first, since sign-off compares
 # it with the committed one, then the sign-off command with every check, our own checks and
-# the other hand-off views. The strict antenna deck runs beside them on 4 threads. Every step
-# runs; the target fails when any of them failed.
+# the other hand-off views. The strict antenna deck runs beside them on 4 threads, as a plain
+# command, since a second make would write the stage keys at the same time. Every step runs;
+# the target fails when any of them failed.
 signoff: $(RESULTS)/6_final.gds
 	status=0; \
 	mkdir -p $(WORK)/check; \
-	$(MAKE) --no-print-directory antenna-strict > $(WORK)/check/antenna-strict.log 2>&1 & antenna=$$!; \
+	$(ANTENNA_STRICT) > $(ANTENNA_REPORT).txt 2>&1 & antenna=$$!; \
 	$(MAKE) $(VIEWS)/jsf.lef || status=1; \
 	signoff run signoff/jsf.toml --record -j $(NUM_CORES) || status=1; \
 	$(MAKE) check-clock || status=1; \
@@ -404,7 +406,7 @@ signoff: $(RESULTS)/6_final.gds
 	$(MAKE) check-floorplan PLACED=$(RESULTS)/6_final.odb || status=1; \
 	$(MAKE) views || status=1; \
 	wait $$antenna || status=1; \
-	cat $(WORK)/check/antenna-strict.log; \
+	cat $(ANTENNA_REPORT).txt; \
 	exit $$status
 
 clean:
