@@ -11,9 +11,10 @@
 # the SRAMs' own wires and gates, which the checker of the routed wires does not read.
 set -euo pipefail
 
-gds=$1
+# Absolute paths, since the deck writes a relative report path under the GDS's folder
+gds=$(realpath -m "$1")
 top=$2
-out=$3
+out=$(realpath -m "$3")
 threads=${4:-4}
 python=${PYTHON:-python3}
 decks=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
@@ -49,6 +50,13 @@ if ! klayout -b -r "$out/strict.drc" -rd input="$gds" -rd topcell="$top" -rd rep
     -rd threads="$threads" -rd log="$out/klayout.log" > "$out/run.log" 2>&1; then
   tail -n 20 "$out/run.log"
   echo "FAIL  strict antenna: klayout stopped on $gds"
+  exit 1
+fi
+
+# KLayout ends with status 0 when it cannot write the report
+if grep -q '^ERROR' "$out/run.log"; then
+  grep '^ERROR' "$out/run.log"
+  echo "FAIL  strict antenna: klayout reported an error on $gds"
   exit 1
 fi
 echo "Strict antenna deck on $gds: $(( $(date +%s) - start )) s"

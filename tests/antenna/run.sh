@@ -9,8 +9,11 @@ rm -rf "$out"
 mkdir -p "$out"
 
 for diode in none metal1 metal3; do
-  $python "$root/tests/antenna/layouts.py" "$out/$diode.gds" $diode
-  if PYTHON=$python "$root/scripts/antenna_strict.sh" "$out/$diode.gds" top "$out/$diode" 1 > "$out/$diode.log" 2>&1; then
+  mkdir -p "$out/layouts"
+  $python "$root/tests/antenna/layouts.py" "$out/layouts/$diode.gds" $diode
+
+  # Relative paths from another folder than the GDS's, as make passes them
+  if (cd "$out" && PYTHON=$python "$root/scripts/antenna_strict.sh" layouts/$diode.gds top $diode 1) > "$out/$diode.log" 2>&1; then
     result=pass
   else
     result=fail
