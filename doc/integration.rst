@@ -7,6 +7,28 @@ hand-off views contain, how the macro is supplied, clocked and reached, and
 what the top must add. The function and the port protocols are in the
 specification (``doc/plan.rst``) and the interface (``doc/interface.rst``).
 
+Release 1.5
+-----------
+
+Release 1.5 mends antenna faults of release 1.4 that sign-off does not see
+and signs off the flow's own layout with no repair round, in run 53
+(``runs/release-1.5.rst``). ``views/`` holds its views. For the chip team:
+
+* The block has an antenna diode beside each SRAM input pin and beside
+  each register that an SRAM output drives, 2,784 in all, and its wires
+  stay within 90% of the checker's antenna limits. The kit's antenna deck,
+  made strict so that a diode or driver counts only from the metal that
+  joins it, finds no gate over the limit on the GDS with the SRAMs' own
+  wires (``make antenna-strict``). On release 1.4's layout it found four
+  inputs over it, up to 234.6 against 200 (run 47).
+* Function, registers, pins, ``jsf.lef`` and ``jsf_scan_chains.txt`` are
+  release 1.4's.
+* Clock insertion of ``clk`` at slow is 2.306 ns with 0.256 ns of skew
+  (release 1.4: 2.294 and 0.273 ns). Setup is +0.804 ns at slow and hold
+  +0.080 ns at fast (+0.813 and +0.088 ns). Workload power is 85.12 mW
+  (85.07 mW). The models below are release 1.5's, and the top should
+  balance to them.
+
 Release 1.4
 -----------
 
@@ -95,7 +117,7 @@ Views
 ``make views`` writes the views of the layout that sign-off judges (the
 flow's own layout, variant ``base``, since release 1.3) into ``build/views``
 and checks them with ``scripts/check_views.py``. The views in ``views/`` are
-release 1.4's, written in run 46. Each timing model is written in an
+release 1.5's, written in run 53. Each timing model is written in an
 openroad session that holds one corner's Liberty files only, so that no
 corner's delays leak into another's model. On run 15's layout it takes 3
 minutes 38 seconds from an empty folder, 1 minute 22 seconds of them for
@@ -126,7 +148,7 @@ The LEF blocks Metal1 to Metal5 whole over the macro. On TopMetal1 it
 holds the supply straps as the VDD and VSS pins and nothing else, since the
 block draws nothing else there, so the gaps between the straps stay open to
 the top. On TopMetal2 it holds nothing. The netlist without supplies keeps
-the 630 antenna diodes, whose pins the SPEF loads. Without them OpenSTA
+the 3,240 antenna diodes of release 1.5 (run 53), whose pins the SPEF loads. Without them OpenSTA
 leaves those pins out of the parasitics, and ``bist_dout[0]`` comes out
 0.031 ns early at slow (record *Views 16*).
 
@@ -313,8 +335,8 @@ obstruction. The TopMetal1 straps are the supply pins. The top joins them
 from TopMetal2 with TopVia2 and draws nothing else on TopMetal1 over the
 macro. The block draws nothing on TopMetal2, so the top
 may route and strap over it there. The block's own static drop is 0.24% of
-VDD (2.93 mV) and 0.24% on VSS (2.89 mV) at 85.07 mW of workload power, fed
-at the TopMetal1 pins (release 1.4, run 46, sign-off). Drops of the block
+VDD (3.01 mV) and 0.25% on VSS (2.94 mV) at 85.12 mW of workload power, fed
+at the TopMetal1 pins (release 1.5, run 53, sign-off). Drops of the block
 and the chip add, so the block uses about a twelfth of the 3% limit on
 VDD and leaves 2.75% to the chip's grid down to the block's pins. Since
 release 1.3 each via stack from a TopMetal1 strap to an SRAM's Metal4
@@ -323,8 +345,8 @@ supply pin has one row of cuts, inside the LEF's obstruction.
 The LEF has no antenna figures, so the top's antenna check does not see the
 gates inside the block that its wires charge. Each of the 209 signal inputs
 leads to one or two cell inputs inside the block (a buffer or a hold delay
-cell), and 16 of them also have an antenna diode there from the block's own
-repair (run 15). Put an antenna diode (sg13g2_antennanp) beside each input pin of the
+cell), and 15 of them also have an antenna diode on the port's net from the
+block's own repair (release 1.5, run 53). Put an antenna diode (sg13g2_antennanp) beside each input pin of the
 macro at the top, or keep the top's wire to it below the kit's ratio for one
 gate.
 
@@ -338,39 +360,39 @@ sink with the insertion delay of the models, so that its own registers on
 the block's ports are clocked at the block's registers' mean arrival.
 Setup and hold arcs of the models count from the clock pin.
 
-Insertion delay of the models (``func``, ``make views`` on release 1.4's
-layout, run 46, ``scripts/view_summary.py``):
+Insertion delay of the models (``func``, ``make views`` on release 1.5's
+layout, run 53, ``scripts/view_summary.py``):
 
 =========  ==================  ==================
 corner     ``clk``             ``ring_clk``
 =========  ==================  ==================
-slow       1.774 to 2.134 ns   0.653 to 0.851 ns
-typ        1.143 to 1.406 ns   0.426 to 0.555 ns
-fast       0.778 to 0.987 ns   0.292 to 0.384 ns
+slow       1.804 to 2.159 ns   0.654 to 0.852 ns
+typ        1.181 to 1.429 ns   0.427 to 0.557 ns
+fast       0.814 to 1.011 ns   0.293 to 0.386 ns
 =========  ==================  ==================
 
 These figures carry no derate. With the sign-off's 5% derates the longest
-is 2.294 ns at slow, with 0.273 ns of skew (``make check-clock``, run 46).
-Release 1.3 had 2.315 ns with 0.272 ns of skew (run 42).
+is 2.306 ns at slow, with 0.256 ns of skew (``make check-clock``, run 53).
+Release 1.4 had 2.294 ns with 0.273 ns of skew (run 46).
 
 Since the inputs reach their first register early and its clock late, most
 input setup arcs are negative and hold arcs are large. At the slow corner
 the models give, with clock-to-output at the SDC's load on each port
-(release 1.4, run 46):
+(release 1.5, run 53):
 
 ======================  ===================  ===================  =================
 ports                   setup                hold                 clock to output
 ======================  ===================  ===================  =================
-``pix_in_*``            -1.127 to 0.998 ns   0.521 to 1.271 ns
-``pix_in_ready``                                                  2.652 to 2.686 ns
-``pix_out_ready``       0.976 to 1.047 ns    1.091 to 1.149 ns
-``pix_out_*``                                                     2.495 to 3.167 ns
-``ring_in_*``           0.292 to 2.845 ns    -0.459 to 0.158 ns
-``ring_out_*``                                                    1.212 to 1.377 ns
-``bist_*``              -1.175 to 0.742 ns   0.172 to 1.336 ns    2.385 to 3.250 ns
-``scan_in``             -1.118 to 0.345 ns   -0.213 to 1.283 ns
-``scan_out``                                                      1.474 to 3.360 ns
-reset ports             -1.460 to -0.358 ns
+``pix_in_*``            -1.154 to 1.027 ns   0.525 to 1.300 ns
+``pix_in_ready``                                                  2.658 to 2.688 ns
+``pix_out_ready``       0.941 to 1.010 ns    1.123 to 1.186 ns
+``pix_out_*``                                                     2.539 to 3.204 ns
+``ring_in_*``           0.354 to 2.765 ns    -0.452 to 0.159 ns
+``ring_out_*``                                                    1.216 to 1.392 ns
+``bist_*``              -1.217 to 0.715 ns   0.232 to 1.382 ns    2.396 to 3.274 ns
+``scan_in``             -1.142 to 0.363 ns   -0.232 to 1.310 ns
+``scan_out``                                                      1.480 to 3.535 ns
+reset ports             -1.504 to -0.360 ns
 ======================  ===================  ===================  =================
 
 The port budgets that the block was closed to are those of
@@ -404,9 +426,9 @@ Limits of the views
 * No top level was built with these views, so the LEF's pin access through
   the blocked layers, the antenna note above and the models' figures
   against flat timing of a top are untested.
-* The views in ``views/`` are release 1.4's (run 46), whose layout
+* The views in ``views/`` are release 1.5's (run 53), whose layout
   sign-off passed (README). Its models contain its internal hold margin,
-  0.088 ns at the fast corner in sign-off, and the top's own clock
+  0.080 ns at the fast corner in sign-off, and the top's own clock
   uncertainty applies on the ports alone. They are written from revision
   0.1.4 of the kit's cells, as sign-off read it; with revision 0.1.3 they
   differ by up to 0.126 ns (Liberty revision, above).
@@ -416,9 +438,20 @@ Limits of the views
 Known limitations
 -----------------
 
-Release 1.4 first. Each line under Open items in *Revelstoke-JSF*
+Release 1.5 first. Each line under Open items in *Revelstoke-JSF*
 (``README.rst``) points to one of these.
 
+* Sign-off's ``antenna`` check runs the flow's checker, which reads no
+  metal or gate inside the SRAMs, and the kit's antenna deck counts a
+  driver that only a higher metal joins as protection for the wires below
+  it. Neither saw SRAM 2's ``A_ADDR[5]`` at a Metal2 ratio of 234.6 against
+  200 in release 1.4 (run 47). ``make antenna-strict`` stands in: a copy of
+  the kit's deck, edited at run time so that a diode or driver counts only
+  from the metal that joins it, on the final GDS with the SRAMs' own wires.
+  It finds no gate over the limit in release 1.5 (run 53) and four inputs
+  over it in release 1.4 (``doc/plan.rst``, Antennas at the SRAMs). The
+  block's own wires keep 10% below the checker's limits, and the copy read
+  standard-cell gates up to 1.9% above the checker in run 48.
 * The flow reads the clock of the channels' registers too early at fast.
   Those registers hang far down the H-tree nets, whose detailed routes have
   some 80 vias each, and the global routes show none of that resistance:

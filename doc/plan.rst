@@ -1111,6 +1111,55 @@ which brings that ratio to about 90. Jumpers (``repair_antennas
 -jumper_only``) inserted nothing on the detailed wires in a scratch run on
 that database.
 
+Antennas at the SRAMs
+~~~~~~~~~~~~~~~~~~~~~
+
+The flow's antenna checker (``check_antennas``), which sign-off's
+``antenna`` check also runs, reads an SRAM input as the gate area that the
+LEF gives at the pin and none of the SRAM's own wiring behind it. That
+wiring is large: the LEF gives the Metal2 behind ``A_ADDR[5]`` as 69 times
+its gate area and behind ``A_ADDR[3]`` as 72 times, a third of the limit of
+200. The kit's antenna deck reads the GDS with the SRAMs' own wires and
+gates, but it sets one diode flag for a whole net, so that a driver which
+only a higher metal joins protects the wires below it too.
+``make antenna-strict`` (``scripts/antenna_strict.sh``) therefore runs a
+copy of the kit's deck, edited at run time, in which a layer's ratio counts
+zero only where a diode or a driver is joined to the gate by that layer or
+a lower one, and every cumulative ratio stands against the limit without a
+diode, 200 for the metals. It fails on any gate over the limit and names
+each with its first layer over it and its ratio. ``make signoff`` runs it
+on 4 threads beside sign-off, and its self-test in ``make ci``
+(``tests/antenna/run.sh``) fails a gate at a Metal2 ratio of 300 without a
+diode and with a diode joined through Metal3 only, and passes it with a
+diode joined on Metal1.
+
+On release 1.4's layout (run 47) the copy found four inputs over the
+limit, each at two gates:
+
+=============================================  ===========  =====
+input                                          first layer  ratio
+=============================================  ===========  =====
+SRAM 2, ``A_ADDR[5]``                          Metal2       234.6
+SRAM 0, ``A_DIN[19]`` (by position)            Metal4       207.1
+SRAM 0, ``A_DIN[51]`` (by position)            Metal4       203.8
+hold delay cell in channel 6/7 (959, 1,294)    Metal2       202.5
+=============================================  ===========  =====
+
+The flow now puts an antenna diode (sg13g2_antennanp) beside each of the
+2,272 SRAM input pins, outside the keep-out in the pin's row, and one
+beside each of the 512 capture registers that the SRAM outputs drive,
+before global routing (``flow/macro_diodes.tcl``). Detailed placement moves
+them 5.6 um on average and 25.4 um at most. With them (run 48) no SRAM
+gate was over the limit, and two standard-cell gates were, on Metal4: an
+sg13g2_nor2b_1 at 200.3 and an sg13g2_dlygate4sd3_1 at 201.7, which the
+checker read at 199.54 and 197.85. ``repair_antennas -ratio_margin 10``
+found nothing there (run 50), since its margin lowers no cumulative limit.
+The passes of detailed routing (``flow/drt_post.tcl``) therefore check and
+repair against cumulative limits 10% under the technology's, 180 for the
+metals, and put the technology's limits back after the last pass. In run
+51 the checker found 31 nets over 180 after the first routing and 4 after
+the first repair, and none after the second.
+
 Frame count
 -----------
 

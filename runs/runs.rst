@@ -539,3 +539,85 @@ area without macros.
      - 0, router 0, antenna 0, LVS clean
      - 1.008
      - ``release-1.4.rst``
+   * - 47
+     - ef86d14 (release 1.4's flow), the stages after the clock tree again
+       from run 48's, then ``scripts/antenna_strict.sh`` on its GDS
+     - GDS; its final database equals release 1.4's bit for bit; the
+       strict antenna deck finds four inputs over the limit, SRAM 2's
+       ``A_ADDR[5]`` at 234.6 on Metal2 the worst
+     - as run 46
+     - as run 46
+     - as run 46
+     - 0
+     - router 0
+     - 1.008
+     - ``release-1.5.rst``
+   * - 48
+     - 1ed6a5c (diodes at the SRAMs), ``make final`` from an empty folder
+     - GDS; 2,784 SRAM diodes; the strict deck finds two standard-cell
+       gates on Metal4 at 200.3 and 201.7
+     - not signed off
+     - not signed off
+     - not signed off
+     - 0
+     - router 0, antenna 0
+     - not signed off
+     - ``release-1.5.rst``
+   * - 49
+     - 1ed6a5c, ``make signoff`` on a fresh clone with run 48's flow
+     - stopped by hand: the strict deck ran as a second make, which wrote
+       the stage keys beside the first and stopped (mended in 97a1671)
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - not reached
+     - not reached
+     - ``release-1.5.rst``
+   * - 50
+     - 97a1671 with ``repair_antennas -ratio_margin 10`` in the routing
+       passes (not committed), detailed routing from run 48's global routes
+     - GDS; the margin repair put diodes on no net, since it lowers no
+       cumulative limit
+     - not signed off
+     - not signed off
+     - not signed off
+     - 0
+     - router 0, antenna 0
+     - not signed off
+     - ``release-1.5.rst``
+   * - 51
+     - 98000be (routing passes within 90% of the antenna limits), detailed
+       routing from run 48's global routes
+     - GDS; 31, 4 and 0 nets over 90% of the limits after the routings
+     - not signed off
+     - not signed off
+     - not signed off
+     - 0
+     - router 0, antenna 0
+     - not signed off
+     - ``release-1.5.rst``
+   * - 52
+     - 98000be, ``make signoff`` on a fresh clone with run 51's flow
+     - stopped by hand: the strict deck ran in full but KLayout wrote its
+       report under the GDS's folder, so the check failed (mended in
+       4395471)
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - not reached
+     - not reached
+     - ``release-1.5.rst``
+   * - 53
+     - 4395471, ``make signoff`` on a fresh clone with run 51's flow,
+       release 1.5
+     - SIGNOFF PASS with ``--record`` and ``--release``; strict antenna
+       deck with no gate over the limit; clk insertion 2.306 ns at slow
+     - +0.804 extracted (func, slow)
+     - 0.00
+     - +0.080 (fast)
+     - 0
+     - 0, router 0, antenna 0, LVS clean
+     - 1.025
+     - ``release-1.5.rst``
